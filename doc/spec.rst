@@ -625,3 +625,86 @@ The core_clk tree is a trunk from the south-west pin to two taps, one at the
 centroid of the west third's sinks and one at the centroid of the east two
 thirds' sinks, balanced to each other. SRAM clock pins hang on the register
 tree. Signals use M1 to M7 and power M8 and M9.
+
+12. Memories
+============
+
+The thirteen macros are the kit's fakeram views, 9,129 um2 in all. Their
+Liberty is typical only, so timing carries a 10 % derate on them and every
+figure that rests on them is an estimate. Each sits behind a wrapper
+(rex_sram_256x128, rex_sram_256x64, rex_sram_256x32) whose macro instance is
+u_macro.
+
+============== =============== ============== ================================
+Instance       Master          Size (um)      Readers and writers
+============== =============== ============== ================================
+u_window_ram   fakeram_256x128 16.72 x 84.0   intake writes, backtracking and
+                                              AHB read
+u_class_ram    fakeram_256x64  16.72 x 42.0   intake writes, lanes and capture
+                                              read
+u_bank0 to 7   fakeram_256x64  16.72 x 42.0   lanes and capture read, AHB
+                                              writes while stopped
+u_tagop_ram    fakeram_256x64  16.72 x 42.0   capture reads, AHB writes while
+                                              stopped
+u_prog_ram     fakeram7_256x32 8.36 x 42.0    backtracking reads, AHB writes
+                                              while stopped
+u_stack_ram    fakeram7_256x32 8.36 x 42.0    backtracking reads and writes
+============== =============== ============== ================================
+
+The macros have no write mask and one port. Their signal pins lie on one edge
+on M4, so they are placed R0, MX, MY or R180. Every macro input needs about
+50 ps of hold at every corner.
+
+13. Sizes and margins
+=====================
+
+13.1 Rates
+----------
+
+A lane retires one DFA step a cycle, so LANES lanes give at most
+1,000 x LANES steps per 1,000 cycles. The requirement of 950 steps per lane
+leaves 5 % for job starts, class fetches and the turn from the forward to the
+reverse pass. Intake takes eight bytes every two cycles, at most 4,000 bytes
+per 1,000 cycles, against the required 3,800. One job in 32 of the workload
+goes to backtracking and gives the lanes no steps, so the lanes can scan at
+most about 31/32 of the intake rate plus the reverse passes.
+
+Sixteen half-windows hold eight 512-byte jobs, as many as there are lane
+contexts, or sixteen short ones. A lane count above four adds rate only on
+short windows.
+
+13.2 Timing budget
+------------------
+
+At 800 MHz the period is 1,250 ps. The budget below is for the slow corner
+(SS, 0.63 V, 100 C) with 35 ps of setup uncertainty, 5 % derate on cells and
+wires and 10 % on the macros.
+
+=========================== ==================================== ==========
+Path                        Items                                Estimate
+=========================== ==================================== ==========
+DFA step, first cycle       flop, bank base add, lane-to-bank    400 ps
+                            mux, 160 um of wire, SRAM setup
+DFA step, second cycle      SRAM read 240 ps, 160 um of wire,    700 ps
+                            8:1 and 4:1 mux, next state, setup
+Tag update, one cycle       two chained operations, each a 17:1  450 ps
+                            source mux and a 16-way write
+Class map read              256:1 mux of 4 bits, four ports      300 ps
+=========================== ==================================== ==========
+
+13.3 Clock tree
+---------------
+
+The core_clk tree must reach every sink, SRAM clock pins included, within
+350 ps with at most 80 ps of skew. The clock enters at the south-west corner
+and the banks and lanes fill the far two thirds, so a single tap in the middle
+of that region would stretch every branch to about 430 um. The trunk to two
+balanced taps keeps each branch near half of that.
+
+13.4 Power grid
+---------------
+
+The static IR drop is held to 2 % of the supply on each rail, counting
+1.5 mW for each 256x64 or 256x32 macro and 2.5 mW for the 256x128, 20.5 mW of
+macro power in all. A chip that places the block shares its own drop budget
+with the block's, since the drops of the two levels add.

@@ -1,0 +1,182 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings of the design reviews and their coverage
+.. ==========================================================================
+
+=====================
+Design review record
+=====================
+
+1. Scope
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. A second review of the plan
+worked five further cases. Each finding below gives the failing case, its
+severity, the fix taken into the specification and the test or run that
+covers it. A coverage entry names a bench run (``+test=NAME``), a project
+script or a sign-off check; section 3 states which of them have been run and
+with what result.
+
+2. Findings
+===========
+
+The findings of the first review are R1 to R14, and those of the second
+review R15 to R19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank-mask dispatch with eight windows for eight contexts. With one rule
+       in one bank only two contexts run, and with rules in disjoint bank
+       pairs a freed context idles while the next job's banks are busy.
+     - high
+     - Bank offsets relative to a per-job bank base, copies of a rule placed
+       by the loader, and dispatch of the oldest waiting job with a free copy
+       in the freed context's parity (section 6.5).
+     - ``+test=workload`` (scan_bytes_per_kcycle), ``+test=one_bank``, the
+       crossbar assertion that no bank is addressed twice in a cycle
+   * - R2
+     - A rule spanning several banks waits while smaller jobs keep taking its
+       banks, and can starve.
+     - medium
+     - Starts of younger jobs are counted against the oldest waiting job, and
+       at AGE_LIMIT only that job may start (section 6.5).
+     - ``+test=starvation``
+   * - R3
+     - Capture caps the scan rate for tagged jobs, and a capture job holds
+       its window.
+     - medium
+     - Tag words read only for flagged transitions, capture holds only the
+       job's half-windows, and the capture rate is stated (section 8).
+     - ``+test=workload``, ``+test=long_tagged``
+   * - R4
+     - Intake cannot sustain four bytes a cycle on 64-byte jobs when the
+       header takes its own cycle.
+     - medium
+     - A one-beat buffer takes the header while the previous beat is
+       classified, and the last beat looks up only its valid bytes
+       (section 6.2).
+     - ``+test=intake`` (intake_bytes_per_kcycle)
+   * - R5
+     - Records leave in completion order, so two jobs of one flow tag and
+       rule cannot be told apart.
+     - medium
+     - A 16-bit job number in the header, returned in the record
+       (sections 3.1 and 4.1).
+     - ``+test=backpressure``
+   * - R6
+     - A core reset during an AHB handshake loses the acknowledge, and the
+       write is performed twice after the reset.
+     - high
+     - The core reset is synchronized into hclk, the hclk side answers ERROR
+       while it is asserted, and the core ignores a request until it has
+       seen it low (section 10.2).
+     - ``+test=reset_core``
+   * - R7
+     - An hclk reset during a handshake changes the held address and data
+       under the core, and the next access can take an old acknowledge.
+     - medium
+     - The held registers have no reset, and no request is raised until the
+       acknowledge synchronizer reads low (section 10.2).
+     - ``+test=reset_hclk``
+   * - R8
+     - Registered job_ready and res_valid stay high into a core reset, so a
+       beat is taken by a domain in reset, and a cut record misaligns the
+       receiver.
+     - high
+     - Both outputs are gated by the synchronized core reset, and the first
+       beat of a record is marked (sections 4.1 and 10.2).
+     - ``+test=reset_core``
+   * - R9
+     - An early or late job_last, or a length of 0 or above 512, hangs a lane
+       or writes into the next window.
+     - high
+     - Header checks, writes confined to the job's half-windows, dropped beats
+       and the SHORT and LONG statuses (section 3.2).
+     - ``+test=malformed``
+   * - R10
+     - Five or six lanes cannot be kept busy by eight windows on 512-byte
+       jobs.
+     - high
+     - A lane count is taken only if the workload still gives 950 steps per
+       lane per 1,000 cycles with it.
+     - first synthesis cell count by module (runs/), ``+test=workload``
+   * - R11
+     - One clock tap in the middle of the east two thirds stretches every
+       branch to about 430 um and exceeds the 350 ps insertion cap.
+     - medium
+     - A trunk to two balanced taps, LVT clock buffers and clock wire RC set
+       for the tree's layers (section 11).
+     - clock tree run; the project's skew and insertion script
+   * - R12
+     - The macro area was overstated, which put the planned core at 49.5 %
+       instead of 52 %.
+     - low
+     - The floorplan script derives the core from the measured area.
+     - the floorplan check's utilization figure
+   * - R13
+     - The DFA loop wires are about 160 um in each cycle of the step, and the
+       orientation rule was wrong.
+     - low
+     - Budgets of 400 and 700 ps, and the south row flipped so its read pins
+       face the band.
+     - bank net lengths and paths through the bank outputs after global
+       placement
+   * - R14
+     - The macros have no write mask, so a 32-bit write cannot update half
+       of a 64-bit table word.
+     - low
+     - A staged low half written with the high half (section 5.2).
+     - ``+test=ahb``
+   * - R15
+     - After a core reset in mid-job, intake takes a payload beat for a
+       header and returns a record with an invented flow tag and job number.
+     - high
+     - A job_first input marks header beats, and after a reset intake drops
+       beats until one has job_first high (section 3.3).
+     - ``+test=reset_core``, ``+test=malformed``
+   * - R16
+     - Stopping the forward pass at the first accept reports "bc" for the
+       rule abcd|bc on the window "abcd" instead of the leftmost match.
+     - high
+     - Both passes keep the latest accept and end on a stop flag or the
+       window edge, and the table contract gives leftmost-longest results
+       (sections 7.2 to 7.4).
+     - the model's self-test on abcd|bc; the generator's brute-force check;
+       ``+test=capture``
+   * - R17
+     - Nothing defines the tag word that a transition uses, so two tagged
+       rules in different banks that share a state number read one word.
+     - medium
+     - A tag_base field in the descriptor, and the word at
+       (tag_base + next) mod 256 (sections 7.1 and 8).
+     - ``+test=capture``
+   * - R18
+     - A match record can leave before intake finds that the job is
+       malformed, so the job gets a wrong status or two records.
+     - high
+     - A record is sent only after its job_last has been seen, and SHORT and
+       LONG replace the scan result (sections 3.2 and 4.1).
+     - ``+test=malformed``
+   * - R19
+     - An asynchronous reset assertion drops res_valid and job_ready between
+       clock edges, which can upset the live neighbours.
+     - medium
+     - The reset synchronizer synchronizes assertion as well as release, so
+       both outputs change only on core_clk edges (section 10.2).
+     - ``+test=reset_core``; sign-off crossings (reset scheme)
+
+3. Status of the coverage
+=========================
+
+No bench run, script or layout run has been recorded against these findings
+yet. This section is filled in as the runs land, each with the run that made
+its figure.

@@ -1,0 +1,195 @@
+.. ==========================================================================
+.. interface.rst
+.. Port protocols, register behaviour and access conflicts
+.. ==========================================================================
+
+============================
+rex_engine interface
+============================
+
+1. Design
+=========
+
+rex_engine has three interfaces: the job stream from the prefilter, the
+result stream to the flow manager, and an AHB-Lite slave for tables and
+configuration. This document states what is seen at those ports, cycle by
+cycle where it matters, and the outcome wherever two requests can meet on one
+address or resource. Field layouts, status codes and the register map are
+those of the rex_engine specification, sections 3 to 5.
+
+2. Ports
+========
+
+The ports are listed below with their timing budgets outside the block.
+Budgets count from the mean clock arrival at the block's registers.
+
+=============== ==== ===== ========== ===================================
+Port            Dir  Width Clock      Budget outside the block
+=============== ==== ===== ========== ===================================
+job_valid       in   1     core_clk   500 ps
+job_ready       out  1     core_clk   500 ps
+job_first       in   1     core_clk   500 ps
+job_data        in   64    core_clk   500 ps
+job_last        in   1     core_clk   500 ps
+res_valid       out  1     core_clk   625 ps
+res_ready       in   1     core_clk   625 ps
+res_data        out  64    core_clk   625 ps
+res_last        out  1     core_clk   625 ps
+ahb_*           in   --    hclk       1,250 ps
+ahb_hrdata      out  32    hclk       1,250 ps
+ahb_hreadyout   out  1     hclk       1,250 ps
+ahb_hresp       out  1     hclk       1,250 ps
+core_rst_n      in   1     async      held low four core_clk cycles
+hresetn         in   1     async      held low four hclk cycles
+scan_en         in   1     static     0 in func, 1 in shift
+test_mode       in   1     static     0 in func, 1 in shift
+=============== ==== ===== ========== ===================================
+
+Every output is driven from a register of its clock domain. job_ready and
+res_valid are each ANDed with the synchronized core reset, which is itself a
+register output, so no output changes between edges of its clock.
+
+3. Job stream
+=============
+
+3.1 Handshake
+-------------
+
+A beat is taken at a core_clk edge where job_valid and job_ready are both
+high. job_ready is a register, computed from the state before the edge, and
+never from job_valid or job_data in the same cycle. The sender may raise
+job_valid at any time and must hold the beat until it is taken. job_ready may
+fall while job_valid is low.
+
+3.2 Rates
+---------
+
+Intake takes one beat every two cycles in steady state, four bytes a cycle,
+and the one-beat buffer takes the next header while the last payload beat of
+the previous job is classified. The intake figure of the testbench measures
+the rate into empty memories. Once the half-windows are full, job_ready
+follows the scan rate.
+
+3.3 Framing
+-----------
+
+Outcomes for each framing case are given below. "Dropped" means the beat is
+taken and discarded.
+
+=================================================== =========================
+Case                                                Outcome
+=================================================== =========================
+Beat with job_first low while a header is expected  dropped, no record
+Header, length 0 or above 512                       BAD_LENGTH record after
+                                                    job_last, beats dropped
+Header, rule not enabled                            BAD_RULE record after
+                                                    job_last, beats dropped
+job_last before the stated length                   SHORT record
+Stated length reached without job_last              later beats dropped up to
+                                                    job_last, LONG record
+Header with job_last high and a legal length        SHORT record
+job_first high on a payload beat                    ignored, beat is payload
+=================================================== =========================
+
+4. Result stream
+================
+
+A beat is taken at a core_clk edge where res_valid and res_ready are both
+high. Once res_valid is high, res_valid, res_data and res_last hold until the
+beat is taken or the core domain enters reset. Records are two to six beats,
+the first marked by bit 63, the last by res_last, and their beats are never
+interleaved with another record's. res_valid may stay high from the last beat
+of one record into the first beat of the next.
+
+5. AHB-Lite slave
+=================
+
+5.1 Transfers
+-------------
+
+The slave samples an address phase at an hclk edge where ahb_hsel,
+ahb_hready and ahb_htrans[1] are high. IDLE and BUSY transfers get a
+zero-wait OKAY. A NONSEQ or SEQ transfer is carried to the core domain, and
+ahb_hreadyout is low in its data phase until the access completes, about
+eight hclk cycles later. An OKAY read returns ahb_hrdata in the cycle in which
+ahb_hreadyout rises. An ERROR response is two cycles: ahb_hresp high with
+ahb_hreadyout low, then ahb_hresp high with ahb_hreadyout high. Pipelined
+address phases are accepted only when the previous transfer completes, as
+AHB-Lite requires.
+
+5.2 Access outcomes
+-------------------
+
+The outcome of each access, in the order the checks are made, is listed
+below.
+
+============================================== ======== =====================
+Access                                         Response Effect
+============================================== ======== =====================
+Any access while the core domain is in reset   ERROR    none
+Write of a size other than a word              ERROR    none
+Write to an address not aligned to 4           ERROR    none
+Address outside the map                        ERROR    none
+Write to STATUS, JOB_COUNT, SCAN_STEPS, CONFIG ERROR    none
+Write to the window region                     ERROR    none
+Table region while RUN is 1 or IDLE is 0       ERROR    none
+Read of any size                               OKAY     whole word returned
+Write of a register or table word              OKAY     written
+============================================== ======== =====================
+
+6. Requests that meet
+=====================
+
+Requests that meet on one address or resource have the outcomes below.
+
+========================================== ==================================
+Meeting                                    Outcome
+========================================== ==================================
+Table write while jobs run                 ERROR, nothing written; clear RUN
+                                           and wait for IDLE first
+Table write while RUN is 0 but a job is    ERROR until IDLE is 1
+still in flight
+CTRL.RUN cleared during a job's payload    the job is taken to job_last and
+                                           completes; the next header waits
+Intake write and scan reads of the class   intake is served first; a lane
+memory in one cycle                        never reads a word not yet written
+Intake write and backtracking read of the  intake is served first
+window memory in one cycle
+Two jobs with the same flow tag and rule   both get records, in completion
+                                           order; the job number tells them
+                                           apart
+Records of different jobs                  completion order, which is free
+Low half of a 64-bit table word written    the staging register keeps the
+twice before the high half                 second value
+High half written with no low half since   the word takes the staging
+reset                                      register's content (zero after a
+                                           core reset)
+AHB access during a core reset             ERROR; performed at most once,
+                                           never after the reset
+AHB access during an hclk reset            the core completes an access
+                                           already taken; the master's bus
+                                           is reset with the slave
+Access in the first hclk cycle after       served normally once the core
+hresetn rises                              acknowledge has been seen low
+Job beat in the first core_clk cycle after taken only when job_ready is high;
+core_rst_n rises                           job_ready rises one cycle after
+                                           the synchronized reset falls
+SCAN_STEPS or JOB_COUNT read while running value at the core-side read, modulo
+                                           2^32
+========================================== ==================================
+
+7. Resets at the ports
+======================
+
+The effect of each reset on the ports is given below.
+
+=============== ======================================= =======================
+Reset           Core-side ports                         hclk-side ports
+=============== ======================================= =======================
+core_rst_n      job_ready and res_valid low from the    every access ERROR
+alone           first core_clk edge in reset; jobs and  while the core is in
+                records in flight dropped; rules        reset
+                disabled; registers to reset values
+hresetn alone   unchanged, scanning goes on             idle, ahb_hreadyout
+                                                        high, OKAY to IDLE
+=============== ======================================= =======================
