@@ -254,8 +254,8 @@ A 64-bit word of a bank or of the tag table is written in two accesses. A
 write to the low half (offset 0) is held in a staging register. A write to the
 high half (offset 4) writes the staging register and the new high half to the
 memory together. A read of either half returns that half of the stored word.
-The staging register is shared by all 64-bit regions and is not changed by a
-read.
+The staging register is shared by all 64-bit regions, is cleared by a core
+reset and is not changed by a read or by a write to any other region.
 
 5.3 Registers
 -------------
@@ -422,6 +422,12 @@ After a forward match the reverse pass starts in rev_start and steps over
 bytes end - 1, end - 2, and so on down to 0, with start set to end before its
 first step. An entry with accept set records start = p, so the latest accept
 gives the lowest start. It ends after an entry with stop set or after byte 0.
+A reverse pass that sees no accept leaves start equal to end, and the record
+still has status MATCH.
+
+SHORT and LONG jobs are scanned like others, over the bytes received and over
+the stated length respectively, and their steps count in SCAN_STEPS. A lane
+ignores the tagged bit and a capture unit ignores the accept and stop bits.
 
 7.4 Table contract
 ------------------
@@ -498,7 +504,8 @@ Opcode Name      Operands                  Action
 1      CHAR      7:0 byte                  byte at pos equal: pos+1, pc+1;
                                            else or pos = length: fail
 2      RANGE     7:0 low, 15:8 high, 16 neg byte at pos in low..high, inverted
-                                           by neg: pos+1, pc+1; else fail
+                                           by neg: pos+1, pc+1; else or
+                                           pos = length: fail
 3      SPLIT     7:0 x, 15:8 y             push alternative (y, pos); pc = x
 4      JMP       7:0 x                     pc = x
 5      SAVE      2:0 k                     push restore (k, cap[k]);
@@ -524,9 +531,12 @@ Bits    Kind    Fields
 9:0     restore old value
 ======= ======= =========================================================
 
-A push onto a full stack of 256 entries ends the job with STACK_OVERFLOW. When
-the step count of the job reaches STEP_LIMIT before a MATCH, the job ends with
-STEP_LIMIT. For a MATCH with a tag count above zero, tags 0 to 7 of the record
+A push onto a full stack of 256 entries ends the job with STACK_OVERFLOW. The
+step count of a job starts at zero and is compared with STEP_LIMIT before each
+instruction is fetched: when it equals STEP_LIMIT the job ends with
+STEP_LIMIT, so a MATCH that is the STEP_LIMIT-th instruction still matches and
+a STEP_LIMIT of zero runs no instruction. The program counter is eight bits
+and wraps from 255 to 0. For a MATCH with a tag count above zero, tags 0 to 7 of the record
 are the capture registers and tags 8 to 15 are 0x3FF.
 
 10. Clocks, resets and modes
