@@ -6,7 +6,7 @@
 package rex_pkg;
 
   // Sizing
-  localparam int LANES      = 4;
+  localparam int LANES      = 3;
   localparam int CONTEXTS   = 2 * LANES;
   localparam int REQUESTERS = LANES + 2;
   localparam int BANKS      = 8;

@@ -1,0 +1,2130 @@
+// ============================================================================
+// rex_engine_tb.sv
+// Self-checking top-level testbench of rex_engine
+// ============================================================================
+`timescale 1ns/1ps
+
+module rex_engine_tb;
+
+  // ==========================================================================
+  // Sizes and address map
+  // ==========================================================================
+  localparam int MAX_BEATS  = 1 << 18;
+  localparam int MAX_EXPECT = 1 << 18;
+  localparam int MAX_TABLE  = 1 << 15;
+  localparam int JOBS       = 65536;
+  localparam int OPS        = 65536;
+
+  localparam logic [15:0] A_CTRL       = 16'h0000;
+  localparam logic [15:0] A_STATUS     = 16'h0004;
+  localparam logic [15:0] A_STEP_LIMIT = 16'h0008;
+  localparam logic [15:0] A_AGE_LIMIT  = 16'h000C;
+  localparam logic [15:0] A_JOB_COUNT  = 16'h0010;
+  localparam logic [15:0] A_SCAN_STEPS = 16'h0014;
+  localparam logic [15:0] A_CONFIG     = 16'h0018;
+  localparam logic [15:0] A_RULE       = 16'h0200;
+  localparam logic [15:0] A_CLASS      = 16'h0400;
+  localparam logic [15:0] A_PROG       = 16'h0800;
+  localparam logic [15:0] A_TAG        = 16'h1000;
+  localparam logic [15:0] A_WINDOW     = 16'h2000;
+  localparam logic [15:0] A_BANK       = 16'h4000;
+
+  localparam logic [31:0] STEP_LIMIT_RESET = 32'h0000_1000;
+  localparam logic [31:0] AGE_LIMIT_RESET  = 32'h0000_0004;
+
+  localparam int ST_NO_MATCH       = 0;
+  localparam int ST_MATCH          = 1;
+  localparam int ST_BAD_LENGTH     = 2;
+  localparam int ST_BAD_RULE       = 3;
+  localparam int ST_SHORT          = 4;
+  localparam int ST_LONG           = 5;
+  localparam int ST_STACK_OVERFLOW = 6;
+  localparam int ST_STEP_LIMIT     = 7;
+
+  // Scoreboard states of a job number
+  localparam byte SB_FREE    = 0;
+  localparam byte SB_QUEUED  = 1;
+  localparam byte SB_HEAD    = 2;
+  localparam byte SB_LAST    = 3;
+  localparam byte SB_DONE    = 4;
+  localparam byte SB_DROPPED = 5;
+
+  // Bus watch limits in hclk cycles and core cycles
+  localparam int AHB_WAIT_MAX  = 100;
+  localparam int STALL_LIMIT   = 40000;
+  localparam int RETRY_MAX     = 64;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic        core_clk   = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        hclk       = 1'b0;
+  logic        hresetn    = 1'b0;
+
+  logic        job_valid;
+  logic        job_ready;
+  logic        job_first;
+  logic [63:0] job_data;
+  logic        job_last;
+
+  logic        res_valid;
+  logic        res_ready;
+  logic [63:0] res_data;
+  logic        res_last;
+
+  logic        ahb_hsel   = 1'b0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize  = 3'd2;
+  logic        ahb_hready;
+  logic [15:0] ahb_haddr  = 16'h0;
+  logic [31:0] ahb_hwdata = 32'h0;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in   = 8'h00;
+  logic [7:0]  scan_out;
+
+  rex_engine dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_first     (job_first),
+    .job_data      (job_data),
+    .job_last      (job_last),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .res_last      (res_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string       test_name   = "";
+  int unsigned rng         = 32'h2545_f491;
+  bit          failed      = 1'b0;
+  bit          judging     = 1'b0;
+  int          lanes       = 0;
+  realtime     deadline    = 3.0e6;
+  real         core_period = 1.25;
+  real         hclk_period = 2.5;
+  real         hclk_phase  = 0.37;
+  bit          core_clk_run = 1'b1;
+
+  int          cycle       = 0;
+  int          last_progress = 0;
+
+  // ==========================================================================
+  // Failure and counts
+  // ==========================================================================
+  int n_headers   = 0;
+  int n_beats_in  = 0;
+  int n_strays    = 0;
+  int n_records   = 0;
+  int n_rec_epoch = 0;
+  int n_cut       = 0;
+  int n_ahb       = 0;
+  int n_ahb_err   = 0;
+
+  // A failure is reported by one process, so every check stays small
+  string fail_reason = "";
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  // Unfilled lines keep a pattern no valid line can have, so a missing end
+  // marker or a short file is caught.
+  logic [67:0] job_mem   [MAX_BEATS];
+  logic [67:0] exp_mem   [MAX_EXPECT];
+  logic [51:0] tab_mem   [MAX_TABLE];
+  logic [35:0] cfg_mem   [2];
+  logic [35:0] steps_mem [1];
+
+  int          n_job_lines = 0;
+  int          n_exp_lines = 0;
+  int          n_tab_lines = 0;
+  int          exp_top     = 0;
+  logic [31:0] cfg_step_limit = 32'h0;
+  logic [31:0] cfg_age_limit  = 32'h0;
+  logic [31:0] case_steps     = 32'h0;
+  string       case_name      = "";
+
+  // Items of jobs.hex in send order: a job or a stray beat
+  int          n_items   = 0;
+  int          item_start [JOBS];
+  int          item_beats [JOBS];
+  int          item_job   [JOBS];
+
+  // Jobs of the case
+  int          n_case_jobs = 0;
+  int          cj_item   [JOBS];
+  int          cj_num    [JOBS];
+  int          cj_len    [JOBS];
+  int          cj_rule   [JOBS];
+  int          cj_status [JOBS];
+  int          cj_beats  [JOBS];
+  int          case_exp  [JOBS];
+  int          case_exp_len [JOBS];
+  bit          num_used  [JOBS];
+  int          next_free_num = JOBS - 1;
+
+  // Table image as loaded, keyed by byte address
+  logic [31:0] image [int];
+  logic [31:0] image_stage = 32'h0;
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  byte sb_state  [JOBS];
+  int  sb_exp    [JOBS];
+  int  sb_len    [JOBS];
+  int  sb_epoch  [JOBS];
+  int  sb_t_head [JOBS];
+  int  sb_t_done [JOBS];
+  int  sb_ahead  [JOBS];
+  bit  sb_case   [JOBS];
+  int  sb_open   = 0;
+  int  n_case_done = 0;
+  int  sb_inflight = 0;
+  int  epoch     = 0;
+
+  // ==========================================================================
+  // Job stream driver
+  // ==========================================================================
+  typedef struct {
+    logic        first;
+    logic        last;
+    logic [63:0] data;
+    int          gap;
+  } beat_t;
+
+  beat_t       send_q[$];
+  bit          idle_junk  = 1'b0;
+  logic        drv_valid  = 1'b0;
+  logic        drv_first  = 1'b0;
+  logic        drv_last   = 1'b0;
+  logic [63:0] drv_data   = 64'h0;
+  logic        probe_on   = 1'b0;
+  logic        probe_first = 1'b0;
+  logic        probe_last  = 1'b0;
+  logic [63:0] probe_data  = 64'h0;
+  logic        drv_res_ready = 1'b1;
+  logic        probe_res     = 1'b0;
+
+  assign job_valid = drv_valid | probe_on;
+  assign job_first = probe_on ? probe_first : drv_first;
+  assign job_last  = probe_on ? probe_last  : drv_last;
+  assign job_data  = probe_on ? probe_data  : drv_data;
+  assign res_ready = drv_res_ready ^ probe_res;
+
+  // Intake framing as the engine sees it
+  bit          frame_header = 1'b1;
+  int          frame_job    = 0;
+  int          frame_left   = 0;
+  int          frame_payload = 0;
+  int          first_header_cycle = -1;
+  int          last_beat_cycle    = 0;
+  longint      payload_bytes      = 0;
+
+  // Gap policy for pushed jobs
+  int          gap_pct = 0;
+  int          gap_max = 0;
+
+  // ==========================================================================
+  // Result stream collector
+  // ==========================================================================
+  logic [63:0] rec_beat [8];
+  int          rec_n       = 0;
+  bit          rec_open    = 1'b0;
+
+  // ==========================================================================
+  // Core domain protocol checks
+  // ==========================================================================
+  // A two-flop synchronizer puts the domain in reset after the second edge
+  // following the fall of core_rst_n, and takes it out after the second edge
+  // following the rise. The gated outputs are judged from the third edge on
+  // and up to the second edge after the rise.
+  int          core_fall_edges = 99;
+  int          core_rise_edges = 99;
+  bit          stall_prev      = 1'b0;
+  logic [63:0] stall_data      = 64'h0;
+  logic        stall_last      = 1'b0;
+
+  // Outputs must settle at the edge. Inputs change between edges and the
+  // outputs are compared before and after, which shows any combinational
+  // path from job_valid, job_data or res_ready.
+  bit          probe_enable    = 1'b0;
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  localparam int K_NONE    = 0;
+  localparam int K_XFER    = 1;
+  localparam int K_SELIDLE = 2;
+  localparam int K_OTHER   = 3;
+
+  // Checks applied when a transfer completes
+  localparam int CHK_NONE  = 0;
+  localparam int CHK_OKAY  = 1;
+  localparam int CHK_ERROR = 2;
+
+  typedef struct {
+    int          id;
+    int          kind;
+    logic        sel;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    int          waits;
+    bit          glued;
+  } ahb_op_t;
+
+  ahb_op_t     ahb_q[$];
+  ahb_op_t     ap;
+  int          ap_left      = 0;
+  int          dp_kind      = K_NONE;
+  int          dp_id        = 0;
+  int          other_cnt    = 0;
+  int          bus_kind     = K_NONE;
+  int          bus_other    = 0;
+  int          ahb_next_id  = 0;
+  int          ahb_last_id  = -1;
+  int          ahb_noise    = 0;
+  int          ahb_wait_cnt = 0;
+  bit          ahb_err_first = 1'b0;
+
+  logic [31:0] op_rdata [OPS];
+  bit          op_err   [OPS];
+  bit          op_done  [OPS];
+  bit          op_abort [OPS];
+  bit          op_taken [OPS];
+  bit          op_write [OPS];
+  logic [15:0] op_addr  [OPS];
+  int          op_chk   [OPS];
+  logic [31:0] op_exp   [OPS];
+  logic [31:0] op_mask  [OPS];
+  string       op_what  [OPS];
+
+  // The master leaves reset through its own two-flop synchronizer, like the
+  // slave, so its first transfer after hresetn meets a slave out of reset.
+  logic        m_sync1 = 1'b0;
+  logic        m_rst_n = 1'b0;
+  int          h_fall_edges = 99;
+
+  // The master works on its own copies of the phase state and hands them to
+  // the hready mux through nonblocking copies, so the slave never sees a
+  // change in the edge at which it samples.
+  assign ahb_hready = (bus_kind == K_XFER || bus_kind == K_SELIDLE) ? ahb_hreadyout :
+                      (bus_kind == K_OTHER) ? (bus_other == 0) : 1'b1;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  bit measured      = 1'b0;
+  bit stall_done    = 1'b0;
+  bit stall_stopped = 1'b0;
+  int next_job      = 0;
+  bit feeding       = 1'b0;
+  bit fed           = 1'b0;
+  int feed_jobs[$];
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+  class bench;
+
+    // ------------------------------------------------------------------------
+    // Run state
+    // ------------------------------------------------------------------------
+
+    static function int unsigned rnd();
+      rng = rng ^ (rng << 13);
+      rng = rng ^ (rng >> 17);
+      rng = rng ^ (rng << 5);
+      return rng;
+    endfunction
+
+    static function int rnd_range(int lo, int hi);
+      return lo + int'(rnd() % (hi - lo + 1));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Failure and counts
+    // ------------------------------------------------------------------------
+
+    static function void print_counts();
+      $display("COUNTS test %s jobs %0d beats %0d strays %0d records %0d cut %0d ahb %0d ahb_error %0d cycles %0d",
+               test_name, n_headers, n_beats_in, n_strays, n_records, n_cut, n_ahb, n_ahb_err, cycle);
+    endfunction
+
+    static function void fail(string why);
+      if (!failed) begin
+        failed = 1'b1;
+        fail_reason = why;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    static function bit is_wide(logic [15:0] addr);
+      return (addr >= A_TAG && addr < 16'h1800) || (addr >= A_BANK && addr < 16'h8000);
+    endfunction
+
+    static function void image_write(logic [15:0] addr, logic [31:0] data);
+      if (is_wide(addr)) begin
+        if (addr[2] == 1'b0) image_stage = data;
+        else begin
+          image[int'({addr[15:3], 3'b000})] = image_stage;
+          image[int'(addr)] = data;
+        end
+      end else begin
+        image[int'(addr)] = data;
+      end
+    endfunction
+
+    static task load_case(string name);
+      string dir;
+      int    ptr;
+      bit    in_header;
+      int    start;
+
+      case_name = name;
+      dir = {"tests/cases/", name, "/"};
+      for (int i = 0; i < MAX_BEATS; i++)  job_mem[i] = {4'h8, 64'h0};
+      for (int i = 0; i < MAX_EXPECT; i++) exp_mem[i] = {4'h8, 64'h0};
+      for (int i = 0; i < MAX_TABLE; i++)  tab_mem[i] = {4'h8, 48'h0};
+      cfg_mem[0] = 36'h8_0000_0000;
+      cfg_mem[1] = 36'h8_0000_0000;
+      steps_mem[0] = 36'h8_0000_0000;
+      $readmemh({dir, "tables.hex"}, tab_mem);
+      $readmemh({dir, "config.hex"}, cfg_mem);
+      $readmemh({dir, "jobs.hex"},   job_mem);
+      $readmemh({dir, "expect.hex"}, exp_mem);
+      $readmemh({dir, "steps.hex"},  steps_mem);
+
+      // tables.hex
+      n_tab_lines = -1;
+      for (int i = 0; i < MAX_TABLE; i++) begin
+        if (tab_mem[i][51:48] != 4'h0) break;
+        if (tab_mem[i][47:0] == 48'hffff_ffff_ffff) begin
+          n_tab_lines = i;
+          break;
+        end
+      end
+      if (n_tab_lines < 0) begin
+        fail({"tables.hex of case ", name, " is missing or has no end line"});
+        return;
+      end
+
+      // config.hex and steps.hex
+      if (cfg_mem[0][35:32] != 0 || cfg_mem[1][35:32] != 0 || steps_mem[0][35:32] != 0)
+        fail({"config.hex or steps.hex of case ", name, " is incomplete"});
+      cfg_step_limit = cfg_mem[0][31:0];
+      cfg_age_limit  = cfg_mem[1][31:0];
+      case_steps     = steps_mem[0][31:0];
+      if (cfg_step_limit > 32'hffff || cfg_age_limit > 32'hf)
+        fail({"config.hex of case ", name, " holds a value wider than its field"});
+
+      // jobs.hex, split into jobs and stray beats as intake frames them
+      n_job_lines = -1;
+      for (int i = 0; i < MAX_BEATS; i++) begin
+        if (job_mem[i] == 68'hc_0000_0000_0000_0000) begin
+          n_job_lines = i;
+          break;
+        end
+        if (job_mem[i][67:66] != 2'b00) break;
+      end
+      if (n_job_lines < 0) begin
+        fail({"jobs.hex of case ", name, " is missing or has no end line"});
+        return;
+      end
+      n_items = 0;
+      n_case_jobs = 0;
+      for (int i = 0; i < JOBS; i++) num_used[i] = 1'b0;
+      in_header = 1'b1;
+      start = 0;
+      for (int i = 0; i < n_job_lines; i++) begin
+        if (in_header) begin
+          if (job_mem[i][65]) begin
+            start = i;
+            if (job_mem[i][64]) add_job_item(start, 1);
+            else in_header = 1'b0;
+          end else begin
+            item_start[n_items] = i;
+            item_beats[n_items] = 1;
+            item_job[n_items]   = -1;
+            n_items++;
+          end
+        end else if (job_mem[i][64]) begin
+          add_job_item(start, i - start + 1);
+          in_header = 1'b1;
+        end
+      end
+      if (!in_header) fail({"jobs.hex of case ", name, " ends inside a job"});
+
+      // expect.hex, records keyed by job number
+      for (int i = 0; i < JOBS; i++) begin
+        case_exp[i] = -1;
+        case_exp_len[i] = 0;
+      end
+      n_exp_lines = -1;
+      for (int i = 0; i < MAX_EXPECT; i++) begin
+        if (exp_mem[i] == 68'hc_0000_0000_0000_0000) begin
+          n_exp_lines = i;
+          break;
+        end
+        if (exp_mem[i][67:65] != 3'b000) break;
+      end
+      if (n_exp_lines < 0) begin
+        fail({"expect.hex of case ", name, " is missing or has no end line"});
+        return;
+      end
+      ptr = 0;
+      while (ptr < n_exp_lines) begin
+        int num;
+        int len;
+        if (!exp_mem[ptr][63]) begin
+          fail($sformatf("expect.hex of case %s: line %0d does not start a record", name, ptr));
+          return;
+        end
+        num = int'(exp_mem[ptr][15:0]);
+        len = 1;
+        while (!exp_mem[ptr + len - 1][64]) begin
+          len++;
+          if (ptr + len > n_exp_lines) begin
+            fail({"expect.hex of case ", name, " ends inside a record"});
+            return;
+          end
+        end
+        if (len < 2 || len > 6) fail($sformatf("expect.hex of case %s: record of job %0d has %0d beats", name, num, len));
+        if (case_exp[num] >= 0) fail($sformatf("expect.hex of case %s: two records for job %0d", name, num));
+        case_exp[num] = ptr;
+        case_exp_len[num] = len;
+        ptr += len;
+      end
+      exp_top = n_exp_lines + 1;
+
+      // Every job has exactly one record
+      begin
+        int records;
+        records = 0;
+        for (int i = 0; i < JOBS; i++) if (case_exp[i] >= 0) records++;
+        if (records != n_case_jobs)
+          fail($sformatf("case %s: %0d jobs but %0d expected records", name, n_case_jobs, records));
+        for (int j = 0; j < n_case_jobs; j++) begin
+          if (case_exp[cj_num[j]] < 0) fail($sformatf("case %s: no expected record for job %0d", name, cj_num[j]));
+          cj_status[j] = int'(exp_mem[case_exp[cj_num[j]]][57:54]);
+        end
+      end
+
+      // Run time limit from the case's size, far above any healthy run
+      begin
+        longint bytes;
+        bytes = 0;
+        for (int j = 0; j < n_case_jobs; j++) bytes += cj_len[j];
+        deadline = $realtime + core_period * real'(300000 + 16 * bytes);
+      end
+
+      image.delete();
+      $display("CASE %s jobs %0d stray beats %0d beats %0d table writes %0d steps %0d step_limit %0h age_limit %0h",
+               name, n_case_jobs, n_items - n_case_jobs, n_job_lines, n_tab_lines, case_steps,
+               cfg_step_limit, cfg_age_limit);
+    endtask
+
+    static function void add_job_item(int start, int beats);
+      int num;
+      num = int'(job_mem[start][63:48]);
+      if (num_used[num]) fail($sformatf("case %s: job number %0d used twice", case_name, num));
+      num_used[num] = 1'b1;
+      item_start[n_items] = start;
+      item_beats[n_items] = beats;
+      item_job[n_items]   = n_case_jobs;
+      cj_item[n_case_jobs]  = n_items;
+      cj_num[n_case_jobs]   = num;
+      cj_len[n_case_jobs]   = int'(job_mem[start][15:6]);
+      cj_rule[n_case_jobs]  = int'(job_mem[start][5:0]);
+      cj_beats[n_case_jobs] = beats;
+      n_case_jobs++;
+      n_items++;
+    endfunction
+
+    static function int alloc_num();
+      while (next_free_num > 0 && num_used[next_free_num]) next_free_num--;
+      if (next_free_num <= 0) fail("no free job number left");
+      num_used[next_free_num] = 1'b1;
+      return next_free_num;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Scoreboard
+    // ------------------------------------------------------------------------
+
+    static function void sb_init();
+      for (int i = 0; i < JOBS; i++) begin
+        sb_state[i] = SB_FREE;
+        sb_exp[i]   = -1;
+        sb_len[i]   = 0;
+        sb_epoch[i] = 0;
+        sb_t_head[i] = 0;
+        sb_case[i]   = 1'b0;
+        sb_t_done[i] = 0;
+        sb_ahead[i]  = 0;
+      end
+    endfunction
+
+    static function void sb_expect(int num, int exp_line, int len);
+      if (sb_state[num] != SB_FREE) fail($sformatf("job number %0d queued twice", num));
+      sb_state[num] = SB_QUEUED;
+      sb_exp[num]   = exp_line;
+      sb_len[num]   = len;
+      sb_open++;
+    endfunction
+
+    static function void sb_header(int num);
+      if (sb_state[num] != SB_QUEUED)
+        fail($sformatf("header of job %0d accepted, but no such job is waiting to be sent", num));
+      sb_state[num]  = SB_HEAD;
+      sb_epoch[num]  = epoch;
+      sb_t_head[num] = cycle;
+      sb_ahead[num]  = sb_inflight;
+      sb_inflight++;
+    endfunction
+
+    static function void sb_job_last(int num);
+      sb_state[num] = SB_LAST;
+    endfunction
+
+    // Jobs of an old epoch give no record after a core reset
+    static function void sb_reset_epoch();
+      for (int i = 0; i < JOBS; i++) begin
+        if (sb_state[i] == SB_HEAD || sb_state[i] == SB_LAST) begin
+          sb_state[i] = SB_DROPPED;
+          sb_open--;
+        end
+      end
+      sb_inflight = 0;
+      epoch++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Job stream driver
+    // ------------------------------------------------------------------------
+
+    static function void take_beat(beat_t b);
+      n_beats_in++;
+      last_progress = cycle;
+      last_beat_cycle = cycle;
+      if (frame_header) begin
+        if (b.first) begin
+          int len;
+          n_headers++;
+          if (first_header_cycle < 0) first_header_cycle = cycle;
+          frame_job = int'(b.data[63:48]);
+          len = int'(b.data[15:6]);
+          frame_left = (len >= 1 && len <= 512) ? len : 0;
+          frame_payload = 0;
+          sb_header(frame_job);
+          if (b.last) sb_job_last(frame_job);
+          else frame_header = 1'b0;
+        end else begin
+          n_strays++;
+        end
+      end else begin
+        int bytes;
+        bytes = frame_left > 8 ? 8 : frame_left;
+        payload_bytes += bytes;
+        frame_left -= bytes;
+        frame_payload++;
+        if (b.last) begin
+          sb_job_last(frame_job);
+          frame_header = 1'b1;
+        end
+      end
+    endfunction
+
+    static function int pick_gap();
+      if (gap_pct == 0) return 0;
+      if (int'(rnd() % 100) >= gap_pct) return 0;
+      if (rnd() % 16 == 0) return rnd_range(20, 200);
+      return rnd_range(1, gap_max);
+    endfunction
+
+    static function void push_beats(int start, int beats, int num, bit renumber);
+      for (int b = 0; b < beats; b++) begin
+        beat_t bt;
+        bt.first = job_mem[start + b][65];
+        bt.last  = job_mem[start + b][64];
+        bt.data  = job_mem[start + b][63:0];
+        bt.gap   = (b == 0) ? pick_gap() : ((gap_pct > 0 && rnd() % 8 == 0) ? rnd_range(1, 3) : 0);
+        if (b == 0 && renumber) bt.data[63:48] = 16'(num);
+        send_q.push_back(bt);
+      end
+    endfunction
+
+    // Case job j under its own number, or renumbered with a copy of its record
+    static function int push_job(int j, bit renumber);
+      int num;
+      int line;
+      int orig;
+      orig = cj_num[j];
+      line = case_exp[orig];
+      if (renumber) begin
+        num = alloc_num();
+        for (int k = 0; k < case_exp_len[orig]; k++) exp_mem[exp_top + k] = exp_mem[line + k];
+        exp_mem[exp_top][15:0] = 16'(num);
+        line = exp_top;
+        exp_top += case_exp_len[orig];
+      end else begin
+        num = orig;
+      end
+      sb_expect(num, line, case_exp_len[orig]);
+      sb_case[num] = !renumber;
+      push_beats(item_start[cj_item[j]], item_beats[cj_item[j]], num, renumber);
+      return num;
+    endfunction
+
+    // Every item of jobs.hex in file order
+    static function void push_case();
+      for (int i = 0; i < n_items; i++) begin
+        if (item_job[i] >= 0) void'(push_job(item_job[i], 1'b0));
+        else push_beats(item_start[i], 1, 0, 1'b0);
+      end
+    endfunction
+
+    // A copy of case job j under a new number whose rule is disabled
+    static function int push_bad_rule(int j);
+      int num;
+      logic [63:0] head;
+      num = alloc_num();
+      head = job_mem[item_start[cj_item[j]]][63:0];
+      exp_mem[exp_top]     = {3'b000, 1'b0, 1'b1, 5'b0, 4'(ST_BAD_RULE), head[5:0], head[47:16], 16'(num)};
+      exp_mem[exp_top + 1] = {3'b000, 1'b1, 64'h0};
+      sb_expect(num, exp_top, 2);
+      exp_top += 2;
+      push_beats(item_start[cj_item[j]], item_beats[cj_item[j]], num, 1'b1);
+      return num;
+    endfunction
+
+    static function void push_stray(logic last, logic [63:0] data);
+      beat_t bt;
+      bt.first = 1'b0;
+      bt.last  = last;
+      bt.data  = data;
+      bt.gap   = 0;
+      send_q.push_back(bt);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Result stream collector
+    // ------------------------------------------------------------------------
+
+    static function void finish_record();
+      int num;
+      int line;
+      num = int'(rec_beat[0][15:0]);
+      case (sb_state[num])
+        SB_LAST: ;
+        SB_HEAD:    fail($sformatf("record of job %0d sent before its job_last", num));
+        SB_DONE:    fail($sformatf("second record of job %0d", num));
+        SB_DROPPED: fail($sformatf("record of job %0d that a core reset dropped", num));
+        default:    fail($sformatf("record of job %0d, which was never accepted", num));
+      endcase
+      if (sb_state[num] != SB_LAST) return;
+      if (sb_epoch[num] != epoch) fail($sformatf("record of job %0d from before a core reset", num));
+      line = sb_exp[num];
+      if (rec_n != sb_len[num])
+        fail($sformatf("record of job %0d has %0d beats, expected %0d (first beat %h, expected %h)",
+                       num, rec_n, sb_len[num], rec_beat[0], exp_mem[line][63:0]));
+      for (int k = 0; k < rec_n; k++) begin
+        if (rec_beat[k] !== exp_mem[line + k][63:0])
+          fail($sformatf("record of job %0d beat %0d is %h, expected %h", num, k, rec_beat[k], exp_mem[line + k][63:0]));
+      end
+      sb_state[num]  = SB_DONE;
+      sb_t_done[num] = cycle;
+      if (sb_case[num]) n_case_done++;
+      sb_open--;
+      sb_inflight--;
+      n_records++;
+      n_rec_epoch++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core domain protocol checks
+    // ------------------------------------------------------------------------
+
+    static function bit core_in_reset_window();
+      return (!core_rst_n && core_fall_edges >= 3) || (core_rst_n && core_rise_edges <= 2);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // AHB-Lite master
+    // ------------------------------------------------------------------------
+
+    static function ahb_op_t idle_op();
+      ahb_op_t op;
+      op.id    = -1;
+      op.kind  = K_NONE;
+      op.sel   = 1'b0;
+      op.trans = 2'b00;
+      op.write = 1'b0;
+      op.size  = 3'd2;
+      op.addr  = 16'h0;
+      op.wdata = 32'h0;
+      op.waits = 0;
+      op.glued = 1'b0;
+      return op;
+    endfunction
+
+    // IDLE and BUSY cycles, and transfers to another slave with wait states
+    static function ahb_op_t noise_op();
+      ahb_op_t op;
+      op = idle_op();
+      op.addr  = 16'(rnd());
+      op.write = rnd() % 2 == 0;
+      op.size  = 3'(rnd() % 3);
+      op.wdata = rnd();
+      case (rnd() % 4)
+        0: begin op.kind = K_NONE; op.waits = rnd_range(1, 3); end
+        1: begin op.kind = K_SELIDLE; op.sel = 1'b1; end
+        2: begin op.kind = K_SELIDLE; op.sel = 1'b1; op.trans = 2'b01; end
+        default: begin op.kind = K_OTHER; op.trans = 2'b10; op.waits = rnd_range(0, 4); end
+      endcase
+      return op;
+    endfunction
+
+    static function void drive_ap(ahb_op_t op);
+      ap = op;
+      ap_left = (op.kind == K_NONE && op.waits > 0) ? op.waits : 1;
+    endfunction
+
+    static function void ahb_abort_all();
+      if (dp_kind == K_XFER) begin
+        op_abort[dp_id] = 1'b1;
+        op_done[dp_id]  = 1'b1;
+      end
+      if (ap.kind == K_XFER) begin
+        op_abort[ap.id] = 1'b1;
+        op_done[ap.id]  = 1'b1;
+      end
+      dp_kind = K_NONE;
+      other_cnt = 0;
+      ahb_wait_cnt = 0;
+      ahb_err_first = 1'b0;
+      ap = idle_op();
+      ap_left = 1;
+    endfunction
+
+    static function void check_op(int id);
+      string access;
+      access = $sformatf("%s of %h", op_write[id] ? "write" : "read", op_addr[id]);
+      if (!op_err[id] && !op_write[id] && $isunknown(op_rdata[id])) fail({access, " returned unknown bits"});
+      case (op_chk[id])
+        CHK_OKAY: begin
+          if (op_err[id]) fail({op_what[id], ": ", access, " got ERROR"});
+          else if (!op_write[id] && ((op_rdata[id] ^ op_exp[id]) & op_mask[id]) != 0)
+            fail($sformatf("%s: %s gave %h, expected %h", op_what[id], access, op_rdata[id], op_exp[id]));
+        end
+        CHK_ERROR: if (!op_err[id]) fail({op_what[id], ": ", access, " answered OKAY, expected ERROR"});
+        default: ;
+      endcase
+    endfunction
+
+    // Queued accesses, checked by the master when they complete
+    static function int ahb_push(logic write, logic [15:0] addr, logic [2:0] size, logic [31:0] wdata,
+                                    int chk, logic [31:0] expected, string what);
+      ahb_op_t op;
+      int id;
+      id = ahb_next_id;
+      ahb_next_id = (ahb_next_id + 1) % OPS;
+      ahb_last_id = id;
+      op.id    = id;
+      op.kind  = K_XFER;
+      op.sel   = 1'b1;
+      op.trans = 2'b10;
+      op.write = write;
+      op.size  = size;
+      op.addr  = addr;
+      op.wdata = wdata;
+      op.waits = 0;
+      op.glued = 1'b0;
+      op_done[id]  = 1'b0;
+      op_abort[id] = 1'b0;
+      op_taken[id] = 1'b0;
+      op_err[id]   = 1'b0;
+      op_write[id] = write;
+      op_addr[id]  = addr;
+      op_chk[id]   = chk;
+      op_exp[id]   = expected;
+      op_mask[id]  = 32'hffff_ffff;
+      op_what[id]  = what;
+      ahb_q.push_back(op);
+      return id;
+    endfunction
+
+    static function void wr(logic [15:0] addr, logic [31:0] data);
+      void'(ahb_push(1'b1, addr, 3'd2, data, CHK_OKAY, 32'h0, "write"));
+      if (addr >= A_RULE) image_write(addr, data);
+    endfunction
+
+    static function void rd_expect(logic [15:0] addr, logic [31:0] expected, string what);
+      void'(ahb_push(1'b0, addr, 3'd2, 32'h0, CHK_OKAY, expected, what));
+    endfunction
+
+    static function void rd_sized(logic [15:0] addr, logic [2:0] size, logic [31:0] expected, string what);
+      void'(ahb_push(1'b0, addr, size, 32'h0, CHK_OKAY, expected, what));
+    endfunction
+
+    static function void rd_error(logic [15:0] addr, logic [2:0] size, string what);
+      void'(ahb_push(1'b0, addr, size, 32'h0, CHK_ERROR, 32'h0, what));
+    endfunction
+
+    static function void wr_error(logic [15:0] addr, logic [2:0] size, logic [31:0] data, string what);
+      void'(ahb_push(1'b1, addr, size, data, CHK_ERROR, 32'h0, what));
+    endfunction
+
+    static function void rd_image(logic [15:0] addr, string what);
+      rd_expect(addr, image.exists(int'(addr)) ? image[int'(addr)] : 32'h0, what);
+    endfunction
+
+    static function void set_run(bit run);
+      wr(A_CTRL, {31'b0, run});
+    endfunction
+
+    static function void write_config();
+      wr(A_STEP_LIMIT, cfg_step_limit);
+      wr(A_AGE_LIMIT,  cfg_age_limit);
+    endfunction
+
+    // Waits for every queued access
+    static task ahb_sync();
+      if (ahb_last_id >= 0) while (!op_done[ahb_last_id]) @(posedge hclk);
+    endtask
+
+    static task ahb_wait(int id);
+      while (!op_done[id]) @(posedge hclk);
+    endtask
+
+    // One read whose value the run needs
+    static task reg_read(logic [15:0] addr, output logic [31:0] data);
+      int id;
+      id = ahb_push(1'b0, addr, 3'd2, 32'h0, CHK_OKAY, 32'h0, "read");
+      op_mask[id] = 32'h0;
+      ahb_wait(id);
+      data = op_rdata[id];
+    endtask
+
+    // An access that may meet a core domain still in reset is repeated while
+    // it gets ERROR, within a bound
+    static task retry_access(logic write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] data);
+      int id;
+      int tries;
+      tries = 0;
+      do begin
+        id = ahb_push(write, addr, 3'd2, wdata, CHK_NONE, 32'h0, "retried access");
+        ahb_wait(id);
+        tries++;
+        if (tries > RETRY_MAX) fail($sformatf("access to %h still ERROR after %0d tries", addr, RETRY_MAX));
+      end while (op_err[id] && !failed);
+      data = op_rdata[id];
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Common steps
+    // ------------------------------------------------------------------------
+
+    static task core_cycles(int n);
+      repeat (n) @(posedge core_clk);
+    endtask
+
+    static task hclk_cycles(int n);
+      repeat (n) @(posedge hclk);
+    endtask
+
+    static task power_on();
+      core_rst_n = 1'b0;
+      hresetn    = 1'b0;
+      core_fall_edges = 0;
+      core_cycles(12);
+      #(0.3);
+      hresetn = 1'b1;
+      core_cycles(3);
+      #(0.41);
+      core_rst_n = 1'b1;
+      core_rise_edges = 0;
+      core_cycles(6);
+      hclk_cycles(4);
+      judging = 1'b1;
+    endtask
+
+    static task read_lanes();
+      logic [31:0] cfg;
+      reg_read(A_CONFIG, cfg);
+      lanes = int'(cfg[3:0]);
+      if (cfg[31:4] != 0 || lanes < 3 || lanes > 6) fail($sformatf("CONFIG reads %h, LANES must be 3 to 6", cfg));
+    endtask
+
+    // Writes of tables.hex, kept a bounded distance ahead of completion
+    static task load_tables();
+      int ids[$];
+      for (int i = 0; i < n_tab_lines; i++) begin
+        ids.push_back(ahb_push(1'b1, tab_mem[i][47:32], 3'd2, tab_mem[i][31:0], CHK_OKAY, 32'h0, "table load"));
+        image_write(tab_mem[i][47:32], tab_mem[i][31:0]);
+        if (ids.size() > 32) ahb_wait(ids.pop_front());
+      end
+      ahb_sync();
+    endtask
+
+    static task wait_idle(string what);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(A_STATUS, status);
+        polls++;
+        if (polls > 4000) fail({what, ": STATUS.IDLE never set"});
+      end while (!status[1] && !failed);
+    endtask
+
+    static task wait_jobs_done(string what);
+      while ((send_q.size() > 0 || sb_open > 0) && !failed) @(posedge core_clk);
+      core_cycles(4);
+      if (rec_open) fail({what, ": a record is still open"});
+    endtask
+
+    // Registers after a reset, engine idle and stopped
+    static function void check_reset_values(string what);
+      rd_expect(A_CTRL,       32'h0,            {what, ": CTRL"});
+      rd_expect(A_STATUS,     32'h2,            {what, ": STATUS"});
+      rd_expect(A_STEP_LIMIT, STEP_LIMIT_RESET, {what, ": STEP_LIMIT"});
+      rd_expect(A_AGE_LIMIT,  AGE_LIMIT_RESET,  {what, ": AGE_LIMIT"});
+      rd_expect(A_JOB_COUNT,  32'h0,            {what, ": JOB_COUNT"});
+      rd_expect(A_SCAN_STEPS, 32'h0,            {what, ": SCAN_STEPS"});
+      rd_expect(A_CONFIG,     32'(lanes),       {what, ": CONFIG"});
+    endfunction
+
+    // End of a run in which every queued job has been sent
+    static task end_checks(bit steps_valid, string what);
+      wait_jobs_done(what);
+      wait_idle(what);
+      rd_expect(A_JOB_COUNT, 32'(n_rec_epoch), {what, ": JOB_COUNT against records received"});
+      if (steps_valid) rd_expect(A_SCAN_STEPS, case_steps, {what, ": SCAN_STEPS against the case's steps"});
+      ahb_sync();
+    endtask
+
+    static task start_case(string name);
+      load_case(name);
+      power_on();
+      read_lanes();
+      load_tables();
+      write_config();
+      set_run(1'b1);
+      ahb_sync();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rate figures
+    // ------------------------------------------------------------------------
+
+    static task measure_scan(string figure);
+      int          n20;
+      int          n80;
+      logic [31:0] steps_a;
+      logic [31:0] steps_b;
+      int          cycle_a;
+      int          cycle_b;
+      longint      rate;
+      n20 = (n_case_jobs * 2 + 9) / 10;
+      n80 = (n_case_jobs * 8) / 10;
+      if (n80 <= n20) fail("case too small to measure a rate");
+      while (n_records < n20) @(posedge core_clk);
+      reg_read(A_SCAN_STEPS, steps_a);
+      cycle_a = cycle;
+
+      // Jobs are in the engine between the samples, so IDLE is clear
+      if (sb_inflight > 2) rd_expect(A_STATUS, 32'h1, "STATUS while jobs are in the engine");
+      while (n_records < n80) @(posedge core_clk);
+      reg_read(A_SCAN_STEPS, steps_b);
+      cycle_b = cycle;
+      if (cycle_b <= cycle_a) fail("no cycles between the rate samples");
+      rate = longint'(steps_b - steps_a) * 1000 / longint'(cycle_b - cycle_a);
+      $display("RATE steps %0d cycles %0d from record %0d to %0d", steps_b - steps_a, cycle_b - cycle_a, n20, n80);
+      $display("FIGURE %s %0d", figure, rate);
+      measured = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs on one case
+    // ------------------------------------------------------------------------
+
+    static task run_rate(string name, string figure, bit print_lanes);
+      start_case(name);
+      push_case();
+      measured = 1'b0;
+      fork
+        measure_scan(figure);
+      join_none
+      end_checks(1'b1, name);
+      while (!measured && !failed) @(posedge core_clk);
+      if (print_lanes) $display("FIGURE lanes %0d", lanes);
+    endtask
+
+    static task run_intake();
+      longint rate;
+      int     cycles;
+      start_case("intake");
+      push_case();
+      end_checks(1'b1, "intake");
+      cycles = last_beat_cycle - first_header_cycle + 1;
+      rate = payload_bytes * 1000 / longint'(cycles);
+      $display("RATE payload bytes %0d cycles %0d", payload_bytes, cycles);
+      $display("FIGURE intake_bytes_per_kcycle %0d", rate);
+    endtask
+
+    static task run_plain(string name);
+      start_case(name);
+      push_case();
+      end_checks(1'b1, name);
+    endtask
+
+    static task stall_results();
+      while (!stall_done) begin
+        int mode;
+        mode = int'(rnd() % 10);
+        if (mode < 2) begin
+          drv_res_ready <= 1'b0;
+          core_cycles(rnd_range(100, 600));
+        end else if (mode < 6) begin
+          repeat (rnd_range(20, 200)) begin
+            @(posedge core_clk);
+            drv_res_ready <= rnd() % 2 == 0;
+          end
+        end else begin
+          drv_res_ready <= 1'b1;
+          core_cycles(rnd_range(10, 200));
+        end
+      end
+      drv_res_ready <= 1'b1;
+      stall_stopped = 1'b1;
+    endtask
+
+    static task run_backpressure();
+      start_case("backpressure");
+      gap_pct = 30;
+      gap_max = 6;
+      idle_junk = 1'b1;
+      probe_enable = 1'b1;
+      push_case();
+      stall_done = 1'b0;
+      stall_stopped = 1'b0;
+      fork
+        stall_results();
+      join_none
+      wait_jobs_done("backpressure");
+      stall_done = 1'b1;
+      while (!stall_stopped) @(posedge core_clk);
+      probe_enable = 1'b0;
+      end_checks(1'b1, "backpressure");
+    endtask
+
+    // Malformed jobs, then stray beats and a good job to show recovery
+    static task run_malformed();
+      int good;
+      int strays;
+      start_case("malformed");
+      gap_pct = 10;
+      gap_max = 3;
+      push_case();
+      end_checks(1'b1, "malformed");
+      good = -1;
+      for (int j = 0; j < n_case_jobs; j++)
+        if ((cj_status[j] == ST_MATCH || cj_status[j] == ST_NO_MATCH) && (good < 0 || cj_len[j] > cj_len[good])) good = j;
+      if (good < 0) fail("malformed: the case has no well-formed job");
+      strays = n_strays;
+      push_stray(1'b0, 64'hffff_0000_0000_4041);
+      push_stray(1'b1, 64'h8000_1234_5678_0081);
+      push_stray(1'b0, 64'h0000_0000_0000_0000);
+      void'(push_job(good, 1'b1));
+      end_checks(1'b0, "malformed, after stray beats");
+      if (n_strays != strays + 3) fail("malformed: stray beats were not taken as stray");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Starvation bound
+    // ------------------------------------------------------------------------
+
+    // A lane context spends two cycles a byte on each pass, so a job holds its
+    // context and banks for at most 4 * length cycles, and a capture unit for
+    // at most 2 * length more. Call the largest such time hold_max. While a
+    // job waits, no span of hold_max passes without a start, because with no
+    // start every bank and context frees and the oldest waiting job starts.
+    // Starts before the job's own are those of older jobs still waiting and,
+    // for each of them and the job itself as the oldest, at most AGE_LIMIT
+    // younger ones. With ahead the jobs still in the engine when its header
+    // was taken, the job's record is therefore complete within
+    //   (ahead + 1) * (AGE_LIMIT + 1) * hold_max + 6 * length + 64
+    // cycles of its header. The bound is loose, so one-bank traffic goes on
+    // after the case until every case job is done, and a starved job then
+    // overruns it.
+    static task run_starvation();
+      int     hold_max;
+      longint bound;
+      longint worst;
+      int     worst_job;
+      longint latency;
+      int     cap;
+
+      start_case("starvation");
+      push_case();
+      hold_max = 0;
+      for (int j = 0; j < n_case_jobs; j++) if (6 * cj_len[j] + 32 > hold_max) hold_max = 6 * cj_len[j] + 32;
+      cap = cycle + 17 * int'(cfg_age_limit + 1) * hold_max + 10000;
+
+      // One-bank traffic until the case is done
+      feed_jobs.delete();
+      for (int j = 0; j < n_case_jobs; j++) begin
+        logic [15:0] rule_low;
+        rule_low = A_RULE + 16'(8 * cj_rule[j]);
+        if (image.exists(int'(rule_low)) && image[int'(rule_low)][29:27] == 3'd0) feed_jobs.push_back(j);
+      end
+      if (feed_jobs.size() == 0) fail("starvation: the case has no one-bank job");
+      feeding = 1'b1;
+      fed = 1'b0;
+      fork
+        feed_engine();
+      join_none
+      while (n_case_done < n_case_jobs && cycle < cap && !failed) @(posedge core_clk);
+      feeding = 1'b0;
+      while (!fed && !failed) @(posedge core_clk);
+      end_checks(1'b0, "starvation");
+
+      worst = 0;
+      worst_job = 0;
+      for (int j = 0; j < n_case_jobs; j++) begin
+        int num;
+        num = cj_num[j];
+        latency = longint'(sb_t_done[num] - sb_t_head[num]);
+        bound = longint'(sb_ahead[num] + 1) * longint'(cfg_age_limit + 1) * longint'(hold_max) + longint'(6 * cj_len[j] + 64);
+        if (latency > bound)
+          fail($sformatf("starvation: job %0d took %0d cycles from its header to its record, bound %0d", num, latency, bound));
+        if (latency > worst) begin
+          worst = latency;
+          worst_job = num;
+        end
+      end
+      $display("STARVATION worst job %0d took %0d cycles, hold_max %0d, age_limit %0d, jobs after the case %0d",
+               worst_job, worst, hold_max, cfg_age_limit, n_headers - n_case_jobs);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // AHB run
+    // ------------------------------------------------------------------------
+
+    static function logic [31:0] pattern(logic [15:0] addr, int salt);
+      logic [31:0] x;
+      x = {addr, ~addr} ^ (32'h9e37_79b9 * 32'(salt + 1));
+      x = x ^ (x >> 15);
+      x = x * 32'h2c1b_3c6d;
+      return x ^ (x >> 12);
+    endfunction
+
+    // Values that fit the fields the specification defines
+    static function logic [31:0] legal(logic [15:0] addr, logic [31:0] value);
+      if (addr >= A_RULE && addr < A_CLASS && addr[2]) return value & 32'h1fff_ffff;
+      if (addr >= A_TAG && addr < 16'h1800) return value & 32'hffe0_ffe0;
+      if (addr >= A_BANK) return value & 32'h0fff_0fff;
+      return value;
+    endfunction
+
+    static function void table_round(logic [15:0] addrs[$], int salt, string what);
+      for (int i = 0; i < addrs.size(); i++) begin
+        wr(addrs[i], legal(addrs[i], pattern(addrs[i], salt)));
+        if (is_wide(addrs[i])) wr(addrs[i] + 4, legal(addrs[i] + 4, pattern(addrs[i] + 4, salt)));
+      end
+      for (int i = 0; i < addrs.size(); i++) begin
+        rd_image(addrs[i], what);
+        if (is_wide(addrs[i])) rd_image(addrs[i] + 4, what);
+      end
+    endfunction
+
+    static function void ahb_tables_test();
+      logic [15:0] addrs[$];
+      int          words[$];
+
+      // Rule table and class map in full
+      for (int r = 0; r < 128; r++) addrs.push_back(A_RULE + 16'(4 * r));
+      for (int w = 0; w < 32; w++) addrs.push_back(A_CLASS + 16'(4 * w));
+      table_round(addrs, 1, "rule table and class map read back");
+
+      // Program, tag table and banks on words that toggle every address bit
+      words.push_back(0);
+      for (int b = 0; b < 8; b++) words.push_back(1 << b);
+      for (int b = 0; b < 8; b++) words.push_back(255 ^ (1 << b));
+      words.push_back(255);
+      addrs.delete();
+      foreach (words[i]) addrs.push_back(A_PROG + 16'(4 * words[i]));
+      foreach (words[i]) addrs.push_back(A_TAG + 16'(8 * words[i]));
+      for (int b = 0; b < 8; b++)
+        foreach (words[i]) addrs.push_back(A_BANK + 16'(16'h800 * b) + 16'(8 * words[i]));
+      table_round(addrs, 2, "program, tag table and banks read back");
+    endfunction
+
+    static function void ahb_staging_test();
+      logic [15:0] bank_a;
+      logic [15:0] bank_b;
+      logic [15:0] tag_a;
+      bank_a = A_BANK + 16'h0800 * 3 + 16'h0128;
+      bank_b = A_BANK + 16'h0800 * 6 + 16'h07f8;
+      tag_a  = A_TAG + 16'h0230;
+
+      wr(bank_a,     32'h0123_0456);
+      wr(bank_a + 4, 32'h0789_0abc);
+      rd_expect(bank_a,     32'h0123_0456, "bank word after both halves");
+      rd_expect(bank_a + 4, 32'h0789_0abc, "bank word after both halves");
+
+      // A low half alone stays in the staging register
+      wr(bank_a, 32'h0fed_0cba);
+      rd_expect(bank_a,     32'h0123_0456, "bank low half before its high half");
+      rd_expect(bank_a + 4, 32'h0789_0abc, "bank high half before its high half");
+
+      // Reads leave the staging register alone, and it is shared by regions
+      rd_image(bank_b, "bank word read between the halves");
+      wr(tag_a + 4, 32'h4321_8760);
+      rd_expect(tag_a,     32'h0fed_0cba, "tag low half from the shared staging register");
+      rd_expect(tag_a + 4, 32'h4321_8760, "tag high half");
+
+      // A second high write uses the same staged low half
+      wr(bank_b + 4, 32'h0aaa_0555);
+      rd_expect(bank_b,     32'h0fed_0cba, "second high write reuses the staging register");
+      rd_expect(bank_b + 4, 32'h0aaa_0555, "second high write");
+
+      // A low write that gets ERROR leaves the staging register alone
+      wr(bank_a, 32'h0111_0222);
+      set_run(1'b1);
+      wr_error(bank_b, 3'd2, 32'h0333_0444, "bank low half while RUN is 1");
+      set_run(1'b0);
+      wr(bank_b + 4, 32'h0555_0666);
+      rd_expect(bank_b,     32'h0111_0222, "staging register after a refused low write");
+      rd_expect(bank_b + 4, 32'h0555_0666, "high half after a refused low write");
+
+      // A refused high write stores nothing
+      wr_error(bank_b + 4, 3'd0, 32'h0777_0888, "bank high half of byte size");
+      rd_expect(bank_b,     32'h0111_0222, "bank word after a refused high write");
+      rd_expect(bank_b + 4, 32'h0555_0666, "bank word after a refused high write");
+    endfunction
+
+    static function void ahb_size_test();
+      logic [15:0] rule_w;
+      logic [31:0] word;
+
+      // Reads of every size and offset return the whole word
+      rule_w = A_RULE + 16'h0058;
+      word = 32'h1bcd_e5f7;
+      wr(rule_w, word);
+      wr(A_STEP_LIMIT, 32'h0000_c35a);
+      for (int off = 0; off < 4; off++) begin
+        for (int size = 0; size < 3; size++) begin
+          rd_sized(rule_w + 16'(off), 3'(size), word, $sformatf("read of size %0d at offset %0d of a rule word", size, off));
+          rd_sized(A_STEP_LIMIT + 16'(off), 3'(size), 32'h0000_c35a, $sformatf("read of size %0d at offset %0d of STEP_LIMIT", size, off));
+        end
+      end
+
+      // Writes of any size but a word, or unaligned, are refused
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        wr_error(rule_w, 3'(size), 32'hffff_ffff, $sformatf("write of size %0d to the rule table", size));
+        wr_error(A_STEP_LIMIT, 3'(size), 32'h0000_1111, $sformatf("write of size %0d to STEP_LIMIT", size));
+        wr_error(A_CTRL, 3'(size), 32'h0000_0001, $sformatf("write of size %0d to CTRL", size));
+      end
+      for (int off = 1; off < 4; off++) begin
+        wr_error(rule_w + 16'(off), 3'd2, 32'h0000_0000, "unaligned word write to the rule table");
+        wr_error(A_STEP_LIMIT + 16'(off), 3'd2, 32'h0000_2222, "unaligned word write to STEP_LIMIT");
+        wr_error(A_CTRL + 16'(off), 3'd0, 32'hffff_ffff, "byte write to CTRL");
+      end
+      wr_error(A_CLASS + 16'h0002, 3'd1, 32'hffff_ffff, "halfword write to the class map");
+      rd_expect(rule_w, word, "rule word after refused writes");
+      rd_expect(A_STEP_LIMIT, 32'h0000_c35a, "STEP_LIMIT after refused writes");
+      rd_expect(A_CTRL, 32'h0, "CTRL after refused writes");
+      rd_image(A_CLASS, "class map word after a refused halfword write");
+      wr(A_STEP_LIMIT, STEP_LIMIT_RESET);
+    endfunction
+
+    // Each hole aliases a mapped word under a decode that drops address bits
+    static function void ahb_map_test();
+      logic [15:0] holes[$];
+      logic [15:0] alias_of[$];
+      holes    = '{16'h0100, 16'h01fc, 16'h0480, 16'h05a4, 16'h07fc, 16'h0c00, 16'h0ffc,
+                   16'h1800, 16'h1ff8, 16'h3000, 16'h3ffc, 16'h8000, 16'h8008, 16'hc400, 16'hfffc};
+      alias_of = '{16'h0000, 16'h00fc, 16'h0400, 16'h0424, 16'h047c, 16'h0800, 16'h0bfc,
+                   16'h1000, 16'h17f8, 16'h2000, 16'h2ffc, 16'h0000, 16'h0008, 16'h4400, 16'h7ffc};
+      foreach (holes[i]) begin
+        rd_error(holes[i], 3'd2, "read outside the map");
+        wr_error(holes[i], 3'd2, 32'h0000_0001 ^ legal(alias_of[i], pattern(holes[i], 7)), "write outside the map");
+      end
+      foreach (alias_of[i]) begin
+        if (alias_of[i] < 16'h0100 && alias_of[i] > A_CONFIG) continue;
+        if (alias_of[i] >= A_WINDOW && alias_of[i] < A_BANK) continue;
+        if (alias_of[i] == A_CTRL) rd_expect(A_CTRL, 32'h0, "CTRL after refused writes outside the map");
+        else if (alias_of[i] == A_STEP_LIMIT) rd_expect(A_STEP_LIMIT, STEP_LIMIT_RESET, "STEP_LIMIT after refused writes outside the map");
+        else rd_image(alias_of[i], "table word aliased by a refused write outside the map");
+      end
+    endfunction
+
+    static function void ahb_register_test();
+      // Access types and unused bits
+      wr(A_CTRL, 32'hffff_fffe);
+      rd_expect(A_CTRL, 32'h0, "CTRL unused bits");
+      wr(A_STEP_LIMIT, 32'hffff_5a3c);
+      rd_expect(A_STEP_LIMIT, 32'h0000_5a3c, "STEP_LIMIT unused bits");
+      wr(A_AGE_LIMIT, 32'hffff_fff9);
+      rd_expect(A_AGE_LIMIT, 32'h0000_0009, "AGE_LIMIT unused bits");
+      wr_error(A_STATUS,     3'd2, 32'hffff_ffff, "write to STATUS");
+      wr_error(A_JOB_COUNT,  3'd2, 32'hffff_ffff, "write to JOB_COUNT");
+      wr_error(A_SCAN_STEPS, 3'd2, 32'hffff_ffff, "write to SCAN_STEPS");
+      wr_error(A_CONFIG,     3'd2, 32'hffff_fff0, "write to CONFIG");
+      rd_expect(A_STATUS,     32'h2, "STATUS after a refused write");
+      rd_expect(A_JOB_COUNT,  32'h0, "JOB_COUNT after a refused write");
+      rd_expect(A_SCAN_STEPS, 32'h0, "SCAN_STEPS after a refused write");
+      rd_expect(A_CONFIG,     32'(lanes), "CONFIG after a refused write");
+
+      // RUN is reported in STATUS
+      set_run(1'b1);
+      rd_expect(A_STATUS, 32'h3, "STATUS with RUN set and no job");
+      set_run(1'b0);
+      rd_expect(A_STATUS, 32'h2, "STATUS stopped");
+      wr(A_STEP_LIMIT, STEP_LIMIT_RESET);
+      wr(A_AGE_LIMIT, AGE_LIMIT_RESET);
+    endfunction
+
+    // Two register reads as an incrementing burst with BUSY between the beats
+    static function void ahb_burst_test();
+      ahb_op_t op;
+      wr(A_STEP_LIMIT, 32'h0000_7e81);
+      wr(A_AGE_LIMIT,  32'h0000_0006);
+      rd_expect(A_STEP_LIMIT, 32'h0000_7e81, "first beat of a burst");
+      op = idle_op();
+      op.kind  = K_SELIDLE;
+      op.sel   = 1'b1;
+      op.trans = 2'b01;
+      op.addr  = A_AGE_LIMIT;
+      op.glued = 1'b1;
+      ahb_q.push_back(op);
+      ahb_q.push_back(op);
+      rd_expect(A_AGE_LIMIT, 32'h0000_0006, "SEQ beat of a burst after BUSY");
+      ahb_q[ahb_q.size() - 1].trans = 2'b11;
+      ahb_q[ahb_q.size() - 1].glued = 1'b1;
+      wr(A_STEP_LIMIT, STEP_LIMIT_RESET);
+      wr(A_AGE_LIMIT, AGE_LIMIT_RESET);
+    endfunction
+
+    static function void ahb_running_test();
+      logic [15:0] words[$];
+      words = '{A_RULE + 16'h0010, A_RULE + 16'h0014, A_CLASS + 16'h0020, A_PROG + 16'h0100,
+                A_TAG + 16'h0040, A_TAG + 16'h0044, A_WINDOW + 16'h0010, A_BANK + 16'h1808};
+      set_run(1'b1);
+      foreach (words[i]) begin
+        rd_error(words[i], 3'd2, "table read while RUN is 1");
+        wr_error(words[i], 3'd2, 32'h0, "table write while RUN is 1");
+      end
+      rd_expect(A_CTRL, 32'h1, "CTRL while running");
+      set_run(1'b0);
+      foreach (words[i])
+        if (words[i] < A_WINDOW || words[i] >= A_BANK) rd_image(words[i], "table word after writes refused while RUN is 1");
+    endfunction
+
+    // Finds the raw bytes of case job j in the window memory
+    static task window_check(int j);
+      int          len;
+      int          start;
+      logic [7:0]  bytes [512];
+      logic [31:0] first_words [16];
+      len = cj_len[j];
+      start = item_start[cj_item[j]];
+      for (int p = 0; p < 512; p++) bytes[p] = 8'h0;
+      for (int p = 0; p < len; p++) bytes[p] = job_mem[start + 1 + p / 8][8 * (p % 8) +: 8];
+      for (int half = 0; half < (len > 256 ? 2 : 1); half++) begin
+        int words;
+        int found;
+        words = ((len - 256 * half) + 15) / 16;
+        if (words > 16) words = 16;
+        found = -1;
+        for (int h = 0; h < 16; h++) begin
+          int ids[$];
+          bit match;
+          for (int w = 0; w < words; w++)
+            for (int k = 0; k < 4; k++)
+              ids.push_back(ahb_push(1'b0, A_WINDOW + 16'(16 * (16 * h + w) + 4 * k), 3'd2, 32'h0, CHK_OKAY, 32'h0, "window read"));
+          foreach (ids[i]) op_mask[ids[i]] = 32'h0;
+          ahb_sync();
+          match = 1'b1;
+          foreach (ids[i]) begin
+            int p;
+            p = 256 * half + 4 * i;
+            if (op_rdata[ids[i]] !== {bytes[p + 3], bytes[p + 2], bytes[p + 1], bytes[p]}) match = 1'b0;
+          end
+          if (match && found < 0) found = h;
+        end
+        if (found < 0) fail($sformatf("window memory holds no copy of bytes %0d up of job %0d", 256 * half, cj_num[j]));
+      end
+    endtask
+
+    static task run_ahb();
+      int          first_jobs;
+      int          split;
+      int          pick;
+      logic [31:0] status;
+
+      load_case("ahb_tables");
+      ahb_noise = 35;
+      power_on();
+      read_lanes();
+      check_reset_values("after power-on");
+
+      ahb_register_test();
+      ahb_burst_test();
+      ahb_tables_test();
+      ahb_size_test();
+      ahb_map_test();
+      wr_error(A_WINDOW, 3'd2, 32'h0, "write to the window");
+      wr_error(A_WINDOW + 16'h0ffc, 3'd2, 32'h0, "write to the window");
+      ahb_staging_test();
+      ahb_running_test();
+
+      // Clear every descriptor, then load the case
+      for (int r = 0; r < 128; r++) wr(A_RULE + 16'(4 * r), 32'h0);
+      ahb_sync();
+      load_tables();
+      write_config();
+
+      // Jobs held in the engine by a stalled result stream
+      set_run(1'b1);
+      ahb_sync();
+      drv_res_ready <= 1'b0;
+      first_jobs = n_case_jobs < 4 ? n_case_jobs : 4;
+      split = first_jobs < n_case_jobs ? cj_item[first_jobs] : n_items;
+      for (int i = 0; i < split; i++) begin
+        if (item_job[i] >= 0) void'(push_job(item_job[i], 1'b0));
+        else push_beats(item_start[i], 1, 0, 1'b0);
+      end
+      while (!(res_valid && send_q.size() == 0) && !failed) @(posedge core_clk);
+      set_run(1'b0);
+      rd_expect(A_STATUS, 32'h0, "STATUS with RUN clear and a record waiting");
+      rd_error(A_RULE + 16'h0004, 3'd2, "rule table read while a job is in the engine");
+      rd_error(A_WINDOW, 3'd2, "window read while a job is in the engine");
+      wr_error(A_CLASS + 16'h0004, 3'd2, 32'h0, "class map write while a job is in the engine");
+      ahb_sync();
+      drv_res_ready <= 1'b1;
+      wait_jobs_done("ahb, first jobs");
+      wait_idle("ahb, first jobs");
+      rd_image(A_CLASS + 16'h0004, "class map word after a write refused with jobs in the engine");
+
+      // The rest of the case
+      set_run(1'b1);
+      for (int i = split; i < n_items; i++) begin
+        if (item_job[i] >= 0) void'(push_job(item_job[i], 1'b0));
+        else push_beats(item_start[i], 1, 0, 1'b0);
+      end
+      end_checks(1'b1, "ahb_tables");
+
+      // Window memory holds the raw bytes of a scanned job
+      pick = -1;
+      for (int j = 0; j < n_case_jobs; j++)
+        if ((cj_status[j] == ST_MATCH || cj_status[j] == ST_NO_MATCH) && (pick < 0 || cj_len[j] > cj_len[pick])) pick = j;
+      if (pick < 0) fail("ahb_tables has no scanned job");
+      void'(push_job(pick, 1'b1));
+      wait_jobs_done("ahb, window job");
+      set_run(1'b0);
+      wait_idle("ahb, window job");
+      window_check(pick);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset run
+    // ------------------------------------------------------------------------
+
+    static function int take_job();
+      int j;
+      if (next_job < n_case_jobs) begin
+        j = next_job;
+        next_job++;
+        return push_job(j, 1'b0);
+      end
+      j = int'(rnd() % n_case_jobs);
+      return push_job(j, 1'b1);
+    endfunction
+
+    static function void take_jobs(int n);
+      for (int k = 0; k < n; k++) void'(take_job());
+    endfunction
+
+    // core_rst_n changes between edges
+    static task core_reset_fall();
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      core_fall_edges = 0;
+    endtask
+
+    static task core_reset_rise();
+      #(core_period * 0.3);
+      core_rst_n = 1'b1;
+      core_rise_edges = 0;
+      sb_reset_epoch();
+      frame_header = 1'b1;
+      if (rec_open) n_cut++;
+      rec_open = 1'b0;
+      n_rec_epoch = 0;
+    endtask
+
+    // Registers and tables after a core reset: rules disabled, the rest kept
+    static function void check_after_core_reset(string what);
+      int seen;
+      check_reset_values(what);
+      for (int r = 0; r < 128; r++) begin
+        logic [15:0] addr;
+        logic [31:0] expected;
+        addr = A_RULE + 16'(4 * r);
+        expected = image.exists(int'(addr)) ? image[int'(addr)] : 32'h0;
+        if (!addr[2]) expected[31] = 1'b0;
+        if (image.exists(int'(addr))) rd_expect(addr, expected, {what, ": rule table"});
+      end
+      for (int w = 0; w < 32; w++)
+        if (image.exists(int'(A_CLASS + 16'(4 * w)))) rd_image(A_CLASS + 16'(4 * w), {what, ": class map"});
+      seen = 0;
+      foreach (image[a]) begin
+        if ((a >= int'(A_PROG) && a < int'(A_WINDOW)) || a >= int'(A_BANK)) begin
+          if (seen % 7 == 0) rd_image(16'(a), {what, ": table memory"});
+          seen++;
+        end
+      end
+    endfunction
+
+    static function void enable_rules();
+      for (int r = 0; r < 128; r++)
+        if (image.exists(int'(A_RULE + 16'(4 * r)))) wr(A_RULE + 16'(4 * r), image[int'(A_RULE + 16'(4 * r))]);
+      write_config();
+      set_run(1'b1);
+    endfunction
+
+    // First access after a core reset, which may still meet the reset
+    static task first_access_after_core_reset();
+      logic [31:0] value;
+      retry_access(1'b0, A_CTRL, 32'h0, value);
+      if (value !== 32'h0) fail($sformatf("CTRL reads %h after a core reset", value));
+    endtask
+
+    static task run_reset_core();
+      int          cut_job;
+      int          num;
+      int          bad;
+      logic [31:0] value;
+
+      start_case("ahb_tables");
+
+      // ---- Mid-payload, job_valid held high
+      cut_job = 0;
+      for (int j = 0; j < n_case_jobs; j++) if (cj_beats[j] > cj_beats[cut_job]) cut_job = j;
+      if (cj_beats[cut_job] < 5) fail("reset_core: ahb_tables has no job of four payload beats");
+      take_jobs(5);
+      num = push_job(cut_job, 1'b1);
+      while (!(sb_state[num] == SB_HEAD && frame_payload >= 2) && !failed) @(posedge core_clk);
+      core_reset_fall();
+      core_cycles(8);
+      core_reset_rise();
+      if (sb_state[num] != SB_DROPPED) fail("reset_core: the cut job was not in flight");
+
+      // Rules stay disabled, so the rest of the cut job is dropped as stray
+      // beats and a job on a loaded rule is refused
+      first_access_after_core_reset();
+      check_after_core_reset("after a mid-payload core reset");
+      write_config();
+      set_run(1'b1);
+      bad = -1;
+      for (int j = 0; j < n_case_jobs; j++)
+        if (cj_len[j] >= 1 && cj_len[j] <= 512 && cj_status[j] != ST_BAD_RULE) bad = j;
+      if (bad < 0) fail("reset_core: no job on a loaded rule");
+      void'(push_bad_rule(bad));
+      ahb_sync();
+      wait_jobs_done("reset_core, rules disabled");
+      if (n_strays == 0) fail("reset_core: the rest of the cut job was not taken as stray beats");
+      set_run(1'b0);
+      wait_idle("reset_core, rules disabled");
+      enable_rules();
+      take_jobs(4);
+      ahb_sync();
+      wait_jobs_done("reset_core, after the mid-payload reset");
+
+      // ---- Mid-record, res_ready held high from the cut on
+      drv_res_ready <= 1'b0;
+      take_jobs(4);
+      while (!(res_valid && !rec_open && send_q.size() == 0) && !failed) @(posedge core_clk);
+      core_reset_fall();
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      drv_res_ready = 1'b1;
+      core_cycles(7);
+      core_reset_rise();
+
+      // A job and an AHB access from the first cycle after the reset
+      take_jobs(1);
+      first_access_after_core_reset();
+      check_after_core_reset("after a mid-record core reset");
+      enable_rules();
+      take_jobs(3);
+      ahb_sync();
+      wait_jobs_done("reset_core, after the mid-record reset");
+
+      // ---- core_clk stopped during the reset
+      take_jobs(3);
+      while (sb_inflight == 0 && send_q.size() > 0 && !failed) @(posedge core_clk);
+      core_reset_fall();
+      core_cycles(5);
+      @(negedge core_clk);
+      core_clk_run = 1'b0;
+      for (int t = 0; t < 20; t++) begin
+        #(1.0);
+        if (job_ready !== 1'b0 || res_valid !== 1'b0) fail("job_ready or res_valid high with core_clk stopped in reset");
+      end
+      rd_error(A_CTRL, 3'd2, "read while the core domain is in reset");
+      wr_error(A_STEP_LIMIT, 3'd2, 32'h0000_7777, "write while the core domain is in reset");
+      ahb_sync();
+      core_clk_run = 1'b1;
+      core_cycles(3);
+      core_reset_rise();
+      first_access_after_core_reset();
+      check_after_core_reset("after a core reset with core_clk stopped");
+      enable_rules();
+      ahb_sync();
+      wait_jobs_done("reset_core, after the stopped clock");
+
+      // ---- Core reset at each core cycle of a write handshake
+      set_run(1'b0);
+      ahb_sync();
+      for (int offset = 0; offset < 24; offset++) begin
+        int          id;
+        logic [31:0] wvalue;
+        wvalue = 32'h0000_5a00 | 32'(offset);
+        id = ahb_push(1'b1, A_STEP_LIMIT, 3'd2, wvalue, CHK_NONE, 32'h0, "write cut by a core reset");
+        while (!op_taken[id] && !failed) @(posedge core_clk);
+        core_cycles(offset);
+        core_reset_fall();
+        core_cycles(6);
+        core_reset_rise();
+        ahb_wait(id);
+        if (op_abort[id]) fail("write aborted by a core reset");
+        retry_access(1'b0, A_STEP_LIMIT, 32'h0, value);
+        if (value === wvalue)
+          fail($sformatf("write at core offset %0d was performed after the core reset (response %s)",
+                         offset, op_err[id] ? "ERROR" : "OKAY"));
+        if (value !== STEP_LIMIT_RESET)
+          fail($sformatf("STEP_LIMIT reads %h after a core reset at offset %0d", value, offset));
+      end
+      check_after_core_reset("after the handshake resets");
+      enable_rules();
+      ahb_sync();
+
+      // ---- The rest of the case
+      while (next_job < n_case_jobs) void'(take_job());
+      end_checks(1'b0, "reset_core");
+      if (n_cut == 0) fail("reset_core: no record was cut by the mid-record reset");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // hclk reset run
+    // ------------------------------------------------------------------------
+
+    // Keeps the engine busy with renumbered copies of the case's jobs
+    static task feed_engine();
+      while (feeding) begin
+        if (send_q.size() < 16) void'(push_job(feed_jobs[rnd() % feed_jobs.size()], 1'b1));
+        @(posedge core_clk);
+      end
+      fed = 1'b1;
+    endtask
+
+    static task run_reset_hclk();
+      logic [31:0] value_a;
+      logic [31:0] value_b;
+
+      start_case("ahb_tables");
+      for (int j = 0; j < n_case_jobs; j++) if (cj_status[j] != ST_STEP_LIMIT) feed_jobs.push_back(j);
+      if (feed_jobs.size() == 0) fail("reset_hclk: no job to keep the engine busy");
+
+      // STEP_LIMIT values no lower than the case's, so no job result moves
+      value_a = cfg_step_limit > 32'hc3a5 ? cfg_step_limit : 32'hc3a5;
+      value_b = value_a ^ 32'h3cff;
+      if (value_b < cfg_step_limit) value_b = 32'hffff;
+
+      feeding = 1'b1;
+      fed = 1'b0;
+      fork
+        feed_engine();
+      join_none
+
+      for (int step = 0; step < 24; step++) begin
+        int          offset;
+        bit          is_read;
+        int          id;
+        int          first_id;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        offset  = step / 2;
+        is_read = (step % 2) == 1;
+        old_value = (offset % 2 == 0) ? value_a : value_b;
+        new_value = (offset % 2 == 0) ? value_b : value_a;
+        wr(A_STEP_LIMIT, old_value);
+        if (is_read) id = ahb_push(1'b0, A_STEP_LIMIT, 3'd2, 32'h0, CHK_NONE, 32'h0, "read cut by an hclk reset");
+        else id = ahb_push(1'b1, A_STEP_LIMIT, 3'd2, new_value, CHK_NONE, 32'h0, "write cut by an hclk reset");
+        while (!op_taken[id] && !failed) @(posedge hclk);
+        hclk_cycles(offset);
+        #(hclk_period * 0.4);
+        hresetn = 1'b0;
+        hclk_cycles(5);
+        #(hclk_period * 0.4);
+        hresetn = 1'b1;
+
+        // The first access after the reset returns its own data
+        if (is_read) first_id = ahb_push(1'b0, A_AGE_LIMIT, 3'd2, 32'h0, CHK_OKAY, cfg_age_limit,
+                                         $sformatf("first read after an hclk reset at offset %0d of a read", offset));
+        else first_id = ahb_push(1'b0, A_CONFIG, 3'd2, 32'h0, CHK_OKAY, 32'(lanes),
+                                 $sformatf("first read after an hclk reset at offset %0d of a write", offset));
+        ahb_wait(first_id);
+
+        // All or nothing of the write, and nothing else
+        hclk_cycles(24);
+        begin
+          logic [31:0] value;
+          reg_read(A_STEP_LIMIT, value);
+          if (!is_read && value !== old_value && value !== new_value)
+            fail($sformatf("STEP_LIMIT reads %h after an hclk reset at offset %0d of a write of %h over %h",
+                           value, offset, new_value, old_value));
+          if (is_read && value !== old_value)
+            fail($sformatf("STEP_LIMIT reads %h after an hclk reset during a read", value));
+        end
+        rd_expect(A_AGE_LIMIT, cfg_age_limit, "AGE_LIMIT after an hclk reset");
+        rd_expect(A_CTRL, 32'h1, "CTRL after an hclk reset");
+        ahb_sync();
+      end
+
+      feeding = 1'b0;
+      while (!fed && !failed) @(posedge core_clk);
+      end_checks(1'b0, "reset_hclk");
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real period_arg;
+    if ($value$plusargs("period_ns=%f", period_arg) && period_arg > 0.0)
+      core_period = period_arg;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk_run || core_clk) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(hclk_phase);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Watchdog and failure report
+  // --------------------------------------------------------------------------
+
+  initial begin
+    forever begin
+      @(posedge hclk);
+      if ($realtime > deadline) bench::fail("watchdog: run exceeded its time limit");
+      if (failed) begin
+        $display("BENCH FAIL %s (at %0t ns, core cycle %0d)", fail_reason, $realtime, cycle);
+        bench::print_counts();
+        $finish;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Job stream driver
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (drv_valid && job_ready) begin
+      bench::take_beat(send_q[0]);
+      void'(send_q.pop_front());
+    end
+    if (!(drv_valid && !job_ready)) begin
+      if (send_q.size() > 0 && send_q[0].gap == 0) begin
+        drv_valid <= 1'b1;
+        drv_first <= send_q[0].first;
+        drv_last  <= send_q[0].last;
+        drv_data  <= send_q[0].data;
+      end else begin
+        if (send_q.size() > 0) send_q[0].gap = send_q[0].gap - 1;
+        drv_valid <= 1'b0;
+        if (idle_junk) begin
+          drv_first <= bench::rnd() % 2 == 0;
+          drv_last  <= bench::rnd() % 2 == 0;
+          drv_data  <= {bench::rnd(), bench::rnd()};
+        end else begin
+          drv_first <= 1'b0;
+          drv_last  <= 1'b0;
+          drv_data  <= 64'h0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result stream collector
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (res_valid && res_ready) begin
+      last_progress = cycle;
+      if ($isunknown({res_data, res_last})) bench::fail("res_data or res_last unknown in a transferred beat");
+      if (!rec_open) begin
+        if (!res_data[63]) bench::fail($sformatf("result beat %h where a record must start (bit 63 clear)", res_data));
+        rec_open = 1'b1;
+        rec_n = 0;
+      end else if (res_data[63]) begin
+        bench::fail($sformatf("result beat %h with bit 63 set inside a record", res_data));
+      end
+      if (rec_n >= 6) bench::fail("record longer than six beats");
+      rec_beat[rec_n] = res_data;
+      rec_n++;
+      if (res_last) begin
+        rec_open = 1'b0;
+        bench::finish_record();
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core domain protocol checks
+  // --------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_fall_edges++;
+    else core_rise_edges++;
+
+    if (judging || bench::core_in_reset_window()) begin
+      if ($isunknown({job_ready, res_valid})) bench::fail("job_ready or res_valid unknown");
+      if (res_valid && $isunknown(res_last)) bench::fail("res_last unknown while res_valid");
+    end
+
+    if (bench::core_in_reset_window()) begin
+      if (job_ready) bench::fail("job_ready high while the core domain is in reset");
+      if (res_valid) bench::fail("res_valid high while the core domain is in reset");
+    end
+
+    if (!core_rst_n || core_rise_edges <= 2) begin
+      stall_prev = 1'b0;
+    end else begin
+      if (stall_prev) begin
+        if (!res_valid) bench::fail("res_valid dropped before its beat was taken");
+        if (res_data !== stall_data || res_last !== stall_last)
+          bench::fail($sformatf("res_data or res_last changed while stalled (%h to %h)", stall_data, res_data));
+      end
+      stall_prev = res_valid && !res_ready;
+      stall_data = res_data;
+      stall_last = res_last;
+    end
+
+    if ((send_q.size() > 0 || sb_open > 0) && cycle - last_progress > STALL_LIMIT)
+      bench::fail($sformatf("no progress for %0d core cycles (%0d jobs open, %0d beats unsent)", STALL_LIMIT, sb_open, send_q.size()));
+  end
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (probe_enable && core_rst_n && bench::rnd() % 4 == 0) begin
+        logic [66:0] saved;
+        #(core_period * 0.2);
+        saved = {job_ready, res_valid, res_last, res_data};
+        probe_first = bench::rnd() % 2 == 0;
+        probe_last  = bench::rnd() % 2 == 0;
+        probe_data  = {bench::rnd(), bench::rnd()};
+        probe_on    = !drv_valid;
+        probe_res   = 1'b1;
+        #(core_period * 0.2);
+        if ({job_ready, res_valid, res_last, res_data} !== saved)
+          bench::fail("a core output changed between clock edges with job_valid, job_data or res_ready");
+        probe_on  = 1'b0;
+        probe_res = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+
+  always @(posedge hclk) begin
+    m_sync1 <= hresetn;
+    m_rst_n <= m_sync1;
+    if (!hresetn) h_fall_edges <= h_fall_edges + 1;
+    else h_fall_edges <= 0;
+  end
+
+  always @(posedge hclk) begin
+    if (!m_rst_n) begin
+      bench::ahb_abort_all();
+      ahb_hsel   <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 1'b0;
+      if (!hresetn && h_fall_edges >= 3 && judging) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          bench::fail("ahb_hreadyout low or ahb_hresp high while the hclk domain is in reset");
+      end
+    end else begin
+      // Slave response checks
+      if (dp_kind == K_XFER || dp_kind == K_SELIDLE) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) bench::fail("ahb_hreadyout or ahb_hresp unknown");
+        if (dp_kind == K_SELIDLE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          bench::fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+        if (dp_kind == K_XFER) begin
+          if (!ahb_hreadyout) begin
+            ahb_wait_cnt++;
+            if (ahb_wait_cnt > AHB_WAIT_MAX)
+              bench::fail($sformatf("AHB transfer to %h waited over %0d hclk cycles", op_addr[dp_id], AHB_WAIT_MAX));
+            if (ahb_err_first) bench::fail("ERROR response longer than two cycles");
+            ahb_err_first = ahb_hresp;
+          end else begin
+            if (ahb_hresp && !ahb_err_first) bench::fail("ERROR response without its first, waited cycle");
+            if (!ahb_hresp && ahb_err_first) bench::fail("ERROR response cut to one cycle");
+            ahb_wait_cnt = 0;
+            ahb_err_first = 1'b0;
+          end
+        end
+      end else begin
+        ahb_wait_cnt = 0;
+        ahb_err_first = 1'b0;
+      end
+
+      if (ahb_hready) begin
+        // Data phase ends
+        if (dp_kind == K_XFER) begin
+          op_rdata[dp_id] = ahb_hrdata;
+          op_err[dp_id]   = ahb_hresp;
+          op_done[dp_id]  = 1'b1;
+          n_ahb++;
+          if (ahb_hresp) n_ahb_err++;
+          last_progress = cycle;
+          bench::check_op(dp_id);
+        end
+
+        // Address phase moves to the data phase
+        dp_kind   = ap.kind;
+        dp_id     = ap.id;
+        other_cnt = (ap.kind == K_OTHER) ? ap.waits : 0;
+        if (ap.kind == K_XFER) op_taken[ap.id] = 1'b1;
+        ahb_hwdata <= (ap.write && (ap.kind == K_XFER || ap.kind == K_OTHER)) ? ap.wdata : bench::rnd();
+
+        // Next address phase
+        if (ap_left > 1) begin
+          ap_left--;
+        end else if (ahb_q.size() > 0) begin
+          if (ahb_noise > 0 && !ahb_q[0].glued && int'(bench::rnd() % 100) < ahb_noise) bench::drive_ap(bench::noise_op());
+          else bench::drive_ap(ahb_q.pop_front());
+        end else begin
+          bench::drive_ap(bench::idle_op());
+        end
+      end else if (dp_kind == K_OTHER && other_cnt > 0) begin
+        other_cnt--;
+      end
+    end
+    bus_kind  <= dp_kind;
+    bus_other <= other_cnt;
+    ahb_hsel   <= ap.sel;
+    ahb_htrans <= ap.trans;
+    ahb_hwrite <= ap.write;
+    ahb_hsize  <= ap.size;
+    ahb_haddr  <= ap.addr;
+  end
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    bench::sb_init();
+    for (int i = 0; i < OPS; i++) begin
+      op_rdata[i] = 32'h0;
+      op_err[i]   = 1'b0;
+      op_done[i]  = 1'b0;
+      op_abort[i] = 1'b0;
+      op_taken[i] = 1'b0;
+      op_write[i] = 1'b0;
+      op_addr[i]  = 16'h0;
+      op_chk[i]   = CHK_NONE;
+      op_exp[i]   = 32'h0;
+      op_mask[i]  = 32'h0;
+    end
+    ap = bench::idle_op();
+    for (int i = 0; i < 8; i++) rec_beat[i] = 64'h0;
+    if ($value$plusargs("seed=%d", seed)) rng = rng ^ (32'(seed) * 32'h9e37_79b9);
+    if (rng == 0) rng = 32'h1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+
+    case (test_name)
+      "workload":     bench::run_rate("workload", "scan_bytes_per_kcycle", 1'b1);
+      "intake":       bench::run_intake();
+      "one_bank":     bench::run_rate("one_bank", "one_bank_bytes_per_kcycle", 1'b0);
+      "long_tagged":  bench::run_rate("long_tagged", "long_tagged_bytes_per_kcycle", 1'b0);
+      "backpressure": bench::run_backpressure();
+      "ahb":          bench::run_ahb();
+      "reset_core":   bench::run_reset_core();
+      "reset_hclk":   bench::run_reset_hclk();
+      "malformed":    bench::run_malformed();
+      "capture":      bench::run_plain("capture");
+      "backtrack":    bench::run_plain("backtrack");
+      "starvation":   bench::run_starvation();
+      default:        bench::fail({"unknown test '", test_name, "'"});
+    endcase
+
+    bench::core_cycles(8);
+    if (!failed) begin
+      $display("FIGURE cycles %0d", cycle);
+      bench::print_counts();
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
