@@ -21,10 +21,10 @@ with one level, ``rex_engine``, placed and signed off flat in ASAP7 at
 
 Jobs enter on the west edge and results leave on the east edge. Intake
 classifies the payload four bytes a cycle and writes raw bytes and byte
-classes into two window memories. Four scan lanes step a forward and a reverse
-DFA against eight transition banks, two capture units run a tagged DFA over
-each matched span, a backtracking unit runs rules with backreferences, and the
-result unit formats the record. An AHB-Lite slave on its own clock loads the
+classes into two window memories. Three scan lanes step a forward and a
+reverse DFA against eight transition banks, two capture units run a tagged
+DFA over each matched span, a backtracking unit runs rules with
+backreferences, and the result unit formats the record. An AHB-Lite slave on its own clock loads the
 tables and the configuration.
 
 1.1 Sizing parameter
@@ -35,7 +35,7 @@ The package ``rex_pkg`` holds one sizing parameter.
 ========== ======= ======= ================================================
 Parameter  Default Range   Effect
 ========== ======= ======= ================================================
-LANES      4       3 to 6  scan lanes; the scan rate follows the lane count
+LANES      3       3 to 6  scan lanes; the scan rate follows the lane count
 ========== ======= ======= ================================================
 
 2. Ports
@@ -679,11 +679,23 @@ per 1,000 cycles, against the required 3,800. One job in 32 of the workload
 goes to backtracking and gives the lanes no steps, so the lanes can scan at
 most about 31/32 of the intake rate plus the reverse passes.
 
-Sixteen half-windows hold eight 512-byte jobs, as many as there are lane
-contexts, or sixteen short ones. A lane count above four adds rate only on
-short windows.
+Sixteen half-windows hold eight 512-byte jobs or sixteen short ones. A lane
+count above four adds rate only on short windows.
 
-13.2 Timing budget
+13.2 Lane count
+---------------
+
+The lane count is the one from 3 to 6 whose first synthesis comes nearest the
+planned 50,000 instances, provided the workload still gives 950 steps per
+lane. The first synthesis with four lanes gave about 78,000 cells, and a lane
+with its share of the crossbar is about 3,300 cells, so three lanes is the
+nearest count. With four lanes the workload gave 850 steps per lane, because
+the lanes then scan faster than intake can load windows once backtracking
+jobs take their share. With three lanes it gives 979. LANES is therefore 3,
+and the planned size is corrected to the measured count of the three-lane
+synthesis.
+
+13.3 Timing budget
 ------------------
 
 At 800 MHz the period is 1,250 ps. The budget below is for the slow corner
@@ -702,7 +714,7 @@ Tag update, one cycle       two chained operations, each a 17:1  450 ps
 Class map read              256:1 mux of 4 bits, four ports      300 ps
 =========================== ==================================== ==========
 
-13.3 Clock tree
+13.4 Clock tree
 ---------------
 
 The core_clk tree must reach every sink, SRAM clock pins included, within
@@ -711,7 +723,7 @@ and the banks and lanes fill the far two thirds, so a single tap in the middle
 of that region would stretch every branch to about 430 um. The trunk to two
 balanced taps keeps each branch near half of that.
 
-13.4 Power grid
+13.5 Power grid
 ---------------
 
 The static IR drop is held to 2 % of the supply on each rail, counting
