@@ -317,7 +317,7 @@ module rex_backtrack
 
         S_FILL: begin
           cache_valid[fill_reference] <= 1'b1;
-          state <= fill_then_compare ? S_COMPARE : S_FETCH;
+          state <= search_state_t'(fill_then_compare ? S_COMPARE : S_FETCH);
         end
 
         S_DONE: begin

@@ -199,7 +199,9 @@ module rex_capture
 
   assign cls_req_addr = {fetch_word[4] ? second : job, fetch_word[3:0]};
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_class_word
+  genvar slot;
+
+  for (slot = 0; slot < 2; slot++) begin : g_class_word
     logic [63:0] word;
 
     rex_clock_gate u_class_clock_gate (
@@ -223,11 +225,11 @@ module rex_capture
     end else if (start) begin
       class_word_valid <= '0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (fetch_return && fetch_slot == slot[0]) begin
-          class_word_valid[slot] <= 1'b1;
-        end else if (class_load && next_position[4] == slot[0] && next_position[3:0] == 4'hF) begin
-          class_word_valid[slot] <= 1'b0;
+      for (int index = 0; index < 2; index++) begin
+        if (fetch_return && fetch_slot == index[0]) begin
+          class_word_valid[index] <= 1'b1;
+        end else if (class_load && next_position[4] == index[0] && next_position[3:0] == 4'hF) begin
+          class_word_valid[index] <= 1'b0;
         end
       end
     end
@@ -255,9 +257,13 @@ module rex_capture
     end
   end
 
+  logic [63:0] load_word;
+
+  assign load_word = class_word[next_position[4]];
+
   always_ff @(posedge clk) begin
     if (class_load) begin
-      byte_class <= class_word[next_position[4]][4*next_position[3:0] +: 4];
+      byte_class <= load_word[4*next_position[3:0] +: 4];
     end
   end
 

@@ -258,7 +258,9 @@ module rex_cfg
 
   // Staging register for the low halves
   always_ff @(posedge clk) begin
-    if (state == S_IDLE && req_valid && !error && staged_half) begin
+    if (rst) begin
+      staging <= 32'd0;
+    end else if (state == S_IDLE && req_valid && !error && staged_half) begin
       staging <= req_wdata;
     end
   end
@@ -294,7 +296,9 @@ module rex_cfg
   // Each descriptor word has its own clock gate. The enable bits are kept
   // apart in a register with a reset, which lets a core reset clear them
   // without a hold mux on every other field.
-  for (genvar rule = 0; rule < 64; rule++) begin : g_rule
+  genvar rule;
+
+  for (rule = 0; rule < 64; rule++) begin : g_rule
     logic        low_clock;
     logic        high_clock;
     logic [30:0] low_word;
@@ -343,9 +347,9 @@ module rex_cfg
   // instead of per index bit, which is both smaller and faster here.
   always_comb begin
     lookup_word = '0;
-    for (int rule = 0; rule < 64; rule++) begin
-      if (lookup_number == 6'(rule)) begin
-        lookup_word = lookup_word | {rule_high[rule], rule_enable[rule], rule_low[rule]};
+    for (int index = 0; index < 64; index++) begin
+      if (lookup_number == 6'(index)) begin
+        lookup_word = lookup_word | {rule_high[index], rule_enable[index], rule_low[index]};
       end
     end
   end
@@ -382,6 +386,10 @@ module rex_cfg
   assign tbl_wdata = {req_wdata, in_program ? req_wdata : staging};
 
   // Read-back of the half or quarter asked for
+  logic [63:0] bank_word;
+
+  assign bank_word = bank_rd[req_addr[13:11]];
+
   always_comb begin
     if (in_program) begin
       table_word = prog_rd;
@@ -390,8 +398,7 @@ module rex_cfg
     end else if (in_tag_table) begin
       table_word = req_addr[2] ? tagop_rd[63:32] : tagop_rd[31:0];
     end else begin
-      table_word = req_addr[2] ? bank_rd[req_addr[13:11]][63:32]
-                               : bank_rd[req_addr[13:11]][31:0];
+      table_word = req_addr[2] ? bank_word[63:32] : bank_word[31:0];
     end
   end
 

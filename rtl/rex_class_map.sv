@@ -22,7 +22,9 @@ module rex_class_map
 
   // Word storage
   // The map has no reset because it is kept over a core reset.
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
+  genvar word;
+
+  for (word = 0; word < WORDS; word++) begin : g_word
     logic [31:0] classes;
 
     rex_clock_gate u_gate (

@@ -152,6 +152,7 @@ module rex_dispatch
   logic [1:0][BANKS-1:0]    first_base;
   logic [BANKS-1:0]         span_mask;
   logic [1:0][BANKS-1:0]    parity_need;
+  logic [BANKS-1:0]         issue_lowest;
   logic [1:0]               unit_free;
   logic [1:0]               parity_ok;
   logic                     issue_parity;
@@ -285,17 +286,21 @@ module rex_dispatch
     end
   end
 
+  // Rows of the packed 2-D arrays are built and read through locals, because
+  // Icarus takes a variable index only in the last dimension.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [SLOTS-1:0] earlier;
       for (int other = 0; other < SLOTS; other++) begin
         if (other < slot) begin
-          older[slot][other] = age[pair_index(other, slot)];
+          earlier[other] = age[pair_index(other, slot)];
         end else if (other > slot) begin
-          older[slot][other] = !age[pair_index(slot, other)];
+          earlier[other] = !age[pair_index(slot, other)];
         end else begin
-          older[slot][other] = 1'b0;
+          earlier[other] = 1'b0;
         end
       end
+      older[slot] = earlier;
     end
   end
 
@@ -306,27 +311,41 @@ module rex_dispatch
   // Free runs of banks per parity, from each base over 1 to 8 banks
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
+      logic [BANKS-1:0]            owned;
+      logic [BANKS-1:0][BANKS-1:0] runs;
+      owned = own_valid[parity];
       for (int base = 0; base < BANKS; base++) begin
-        logic run;
+        logic             run;
+        logic [BANKS-1:0] lengths;
         run = 1'b1;
         for (int length = 0; length < BANKS; length++) begin
-          run = run && !own_valid[parity][(base + length) % BANKS];
-          run_free[parity][base][length] = run;
+          run = run && !owned[(base + length) % BANKS];
+          lengths[length] = run;
         end
+        runs[base] = lengths;
       end
+      run_free[parity] = runs;
     end
   end
 
   // Copies of each waiting job that fit
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [7:0] copies;
+      logic [1:0] fits;
+      copies = slot_copies[slot];
       for (int parity = 0; parity < 2; parity++) begin
-        logic [BANKS-1:0] bases;
+        logic [BANKS-1:0][BANKS-1:0] runs;
+        logic [BANKS-1:0]            bases;
+        runs = run_free[parity];
         for (int base = 0; base < BANKS; base++) begin
-          bases[base] = slot_copies[slot][base] && run_free[parity][base][slot_span[slot]];
+          logic [BANKS-1:0] lengths;
+          lengths = runs[base];
+          bases[base] = copies[base] && lengths[slot_span[slot]];
         end
-        fit[slot][parity] = |bases;
+        fits[parity] = |bases;
       end
+      fit[slot] = fits;
     end
   end
 
@@ -426,9 +445,15 @@ module rex_dispatch
   // selected job still fits in at least one parity.
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
+      logic [BANKS-1:0][BANKS-1:0] runs;
+      logic [BANKS-1:0]            bases;
+      runs = run_free[parity];
       for (int base = 0; base < BANKS; base++) begin
-        issue_bases[parity][base] = issue_copies[base] && run_free[parity][base][issue_span];
+        logic [BANKS-1:0] lengths;
+        lengths = runs[base];
+        bases[base] = issue_copies[base] && lengths[issue_span];
       end
+      issue_bases[parity] = bases;
     end
   end
 
@@ -441,12 +466,16 @@ module rex_dispatch
   // the parity is known to keep the issue path short
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      logic lower;
+      logic             lower;
+      logic [BANKS-1:0] bases;
+      logic [BANKS-1:0] lowest;
       lower = 1'b0;
+      bases = issue_bases[parity];
       for (int base = 0; base < BANKS; base++) begin
-        first_base[parity][base] = issue_bases[parity][base] && !lower;
-        lower = lower || issue_bases[parity][base];
+        lowest[base] = bases[base] && !lower;
+        lower = lower || bases[base];
       end
+      first_base[parity] = lowest;
     end
   end
 
@@ -458,21 +487,26 @@ module rex_dispatch
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
+      logic [BANKS-1:0] lowest;
+      logic [BANKS-1:0] need;
+      lowest = first_base[parity];
       for (int bank = 0; bank < BANKS; bank++) begin
-        parity_need[parity][bank] = 1'b0;
+        need[bank] = 1'b0;
         for (int base = 0; base < BANKS; base++) begin
-          parity_need[parity][bank] |= first_base[parity][base] && span_mask[(bank - base + BANKS) % BANKS];
+          need[bank] |= lowest[base] && span_mask[(bank - base + BANKS) % BANKS];
         end
       end
+      parity_need[parity] = need;
     end
   end
 
-  assign issue_need = parity_need[issue_parity];
+  assign issue_need   = parity_need[issue_parity];
+  assign issue_lowest = first_base[issue_parity];
 
   always_comb begin
     issue_base = '0;
     for (int base = 0; base < BANKS; base++) begin
-      if (first_base[issue_parity][base]) begin
+      if (issue_lowest[base]) begin
         issue_base |= 3'(base);
       end
     end
@@ -550,12 +584,14 @@ module rex_dispatch
 
   // Requesters whose done is up, by parity and requester code
   always_comb begin
-    releasing = '0;
     for (int parity = 0; parity < 2; parity++) begin
+      logic [REQ_CODES-1:0] codes;
+      codes = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        releasing[parity][lane] = lane_done[2*lane + parity] && context_busy[2*lane + parity];
+        codes[lane] = lane_done[2*lane + parity] && context_busy[2*lane + parity];
       end
-      releasing[parity][LANES + parity] = cap_done[parity] && capture_running[parity];
+      codes[LANES + parity] = cap_done[parity] && capture_running[parity];
+      releasing[parity] = codes;
     end
   end
 
@@ -564,24 +600,34 @@ module rex_dispatch
       own_valid <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
+        logic [BANKS-1:0]            valid;
+        logic [BANKS-1:0][REQ_W-1:0] owners;
+        logic [REQ_CODES-1:0]        released;
+        valid = own_valid[parity];
+        owners = own_req[parity];
+        released = releasing[parity];
         for (int bank = 0; bank < BANKS; bank++) begin
           if (issue_bank && issue_parity == parity[0] && issue_need[bank]) begin
-            own_valid[parity][bank] <= 1'b1;
-          end else if (releasing[parity][own_req[parity][bank]]) begin
-            own_valid[parity][bank] <= 1'b0;
+            valid[bank] = 1'b1;
+          end else if (released[owners[bank]]) begin
+            valid[bank] = 1'b0;
           end
         end
+        own_valid[parity] <= valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
+      logic [BANKS-1:0][REQ_W-1:0] owners;
+      owners = own_req[parity];
       for (int bank = 0; bank < BANKS; bank++) begin
         if (issue_bank && issue_parity == parity[0] && issue_need[bank]) begin
-          own_req[parity][bank] <= issue_requester;
+          owners[bank] = issue_requester;
         end
       end
+      own_req[parity] <= owners;
     end
   end
 
@@ -743,7 +789,7 @@ module rex_dispatch
         finish_record.status      = ST_NO_MATCH;
       end
     end else if (capture_acked) begin
-      finish_record.source      = cap_ack[1] ? SRC_CAPTURE1 : SRC_CAPTURE0;
+      finish_record.source      = tag_source_t'(cap_ack[1] ? SRC_CAPTURE1 : SRC_CAPTURE0);
       finish_record.status      = ST_MATCH;
       finish_record.match_start = slot_match_start[finish_slot];
       finish_record.match_end   = slot_match_end[finish_slot];

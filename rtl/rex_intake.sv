@@ -520,13 +520,13 @@ module rex_intake
   // The first group of a word clears the rest of it
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      for (int part = 0; part < 4; part++) begin
-        if (group == 2'(part)) begin
-          pack_byte[4*part +: 4]  <= lane_byte;
-          pack_class[4*part +: 4] <= lane_class;
+      for (int position = 0; position < 16; position++) begin
+        if (group == 2'(position / 4)) begin
+          pack_byte[position]  <= lane_byte[position % 4];
+          pack_class[position] <= lane_class[position % 4];
         end else if (group == 2'd0) begin
-          pack_byte[4*part +: 4]  <= '0;
-          pack_class[4*part +: 4] <= '0;
+          pack_byte[position]  <= 8'd0;
+          pack_class[position] <= 4'd0;
         end
       end
     end

@@ -237,9 +237,17 @@ module rex_result
   always_ff @(posedge clk) begin
     if (take_bad || take_head) begin
       res_data <= first_beat;
-      res_last <= 1'b0;
     end else if (more_beats) begin
       res_data <= next_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_last <= 1'b0;
+    end else if (take_bad || take_head) begin
+      res_last <= 1'b0;
+    end else if (more_beats) begin
       res_last <= beat + 1'b1 == final_beat;
     end
   end

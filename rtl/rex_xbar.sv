@@ -49,12 +49,18 @@ module rex_xbar
   assign owner_valid = own_valid[phase];
   assign owner       = own_req[phase];
 
+  // Rows of the packed 2-D arrays are built and read through locals, because
+  // Icarus takes a variable index only in the last dimension.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      logic [REQUESTERS-1:0] selected;
+      logic [REQUESTERS-1:0] targeted;
       for (int requester = 0; requester < REQUESTERS; requester++) begin
-        owner_select[bank][requester] = owner_valid[bank] && owner[bank] == REQ_W'(requester);
-        addressed[bank][requester]    = req_en[requester] && req_bank[requester] == 3'(bank);
+        selected[requester] = owner_valid[bank] && owner[bank] == REQ_W'(requester);
+        targeted[requester] = req_en[requester] && req_bank[requester] == 3'(bank);
       end
+      owner_select[bank] = selected;
+      addressed[bank]    = targeted;
     end
   end
 
@@ -71,11 +77,13 @@ module rex_xbar
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      logic [REQUESTERS-1:0] selected;
+      selected           = owner_select[bank];
       table_bank[bank]   = table_access && tbl_target == TBL_BANK0 + 4'(bank);
       owner_enable[bank] = |(owner_select[bank] & addressed[bank]);
       owner_addr[bank]   = '0;
       for (int requester = 0; requester < REQUESTERS; requester++) begin
-        owner_addr[bank] |= req_addr[requester] & {8{owner_select[bank][requester]}};
+        owner_addr[bank] |= req_addr[requester] & {8{selected[requester]}};
       end
     end
   end
@@ -133,7 +141,11 @@ module rex_xbar
     for (int requester = 0; requester < REQUESTERS; requester++) begin
       foreign_bank[requester] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (addressed[bank][requester] && !owner_select[bank][requester]) begin
+        logic [REQUESTERS-1:0] targeted;
+        logic [REQUESTERS-1:0] selected;
+        targeted = addressed[bank];
+        selected = owner_select[bank];
+        if (targeted[requester] && !selected[requester]) begin
           foreign_bank[requester] = 1'b1;
         end
       end

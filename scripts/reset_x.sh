@@ -45,7 +45,7 @@ fi
 status=0
 for first in both core hclk; do
   log="$out/run_$first.log"
-  if ! timeout 600 vvp -n "$out/reset_x.vvp" "+first=$first" > "$log" 2>&1; then
+  if ! timeout 60 vvp -n "$out/reset_x.vvp" "+first=$first" > "$log" 2>&1; then
     echo "reset_x: simulation with +first=$first did not finish" >&2
     status=1
   fi

@@ -91,6 +91,30 @@ module reset_x_tb;
     end
   endtask
 
+  // Values held while a domain is in reset. An idle AHB-Lite slave must keep
+  // HREADYOUT high during its reset.
+  task check_core_in_reset(input [8*40-1:0] when);
+    begin
+      checks = checks + 1;
+      if (job_ready !== 1'b0 || res_valid !== 1'b0) begin
+        errors = errors + 1;
+        $display("RESET_X FAIL %0s: job_ready %b res_valid %b in reset at %0t",
+                 when, job_ready, res_valid, $realtime);
+      end
+    end
+  endtask
+
+  task check_hclk_in_reset(input [8*40-1:0] when);
+    begin
+      checks = checks + 1;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        errors = errors + 1;
+        $display("RESET_X FAIL %0s: ahb_hreadyout %b ahb_hresp %b in reset at %0t",
+                 when, ahb_hreadyout, ahb_hresp, $realtime);
+      end
+    end
+  endtask
+
   // Watch both domains for a number of their own cycles
   task watch(input [8*40-1:0] when, input core_side, input hclk_side, input integer cycles);
     integer i;
@@ -114,11 +138,7 @@ module reset_x_tb;
       @(posedge core_clk);
       #0.3 core_rst_n = 1'b0;
       repeat (3) @(posedge core_clk);
-      #0.1;
-      if (job_ready !== 1'b0 || res_valid !== 1'b0) begin
-        errors = errors + 1;
-        $display("RESET_X FAIL core reset: job_ready %b res_valid %b in reset at %0t", job_ready, res_valid, $realtime);
-      end
+      #0.1 check_core_in_reset("core reset");
       repeat (5) @(posedge core_clk);
       #0.3 core_rst_n = 1'b1;
     end
@@ -129,7 +149,8 @@ module reset_x_tb;
       @(posedge hclk);
       #0.4 hresetn = 1'b0;
       repeat (8) @(posedge hclk);
-      #0.4 hresetn = 1'b1;
+      #0.1 check_hclk_in_reset("hclk reset");
+      #0.3 hresetn = 1'b1;
     end
   endtask
 
@@ -140,7 +161,10 @@ module reset_x_tb;
       hresetn = 1'b0;
       core_rst_n = 1'b0;
       repeat (16) @(posedge core_clk);
-      #0.3 hresetn = 1'b1;
+      #0.1;
+      check_core_in_reset("both resets");
+      check_hclk_in_reset("both resets");
+      #0.2 hresetn = 1'b1;
       repeat (3) @(posedge core_clk);
       #0.2 core_rst_n = 1'b1;
     end
@@ -155,6 +179,10 @@ module reset_x_tb;
 
   initial begin
     if (!$value$plusargs("first=%s", first)) first = "both";
+    if (first != "both" && first != "core" && first != "hclk") begin
+      $display("RESET_X FAIL unknown +first=%0s", first);
+      $finish;
+    end
     #5;
 
     if (first == "core") begin

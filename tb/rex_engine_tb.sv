@@ -1312,8 +1312,13 @@ module rex_engine_tb;
       rd_expect(bank_a,     32'h0123_0456, "bank low half before its high half");
       rd_expect(bank_a + 4, 32'h0789_0abc, "bank high half before its high half");
 
-      // Reads leave the staging register alone, and it is shared by regions
+      // Reads and writes to other regions leave the staging register alone,
+      // and it is shared by the 64-bit regions
       rd_image(bank_b, "bank word read between the halves");
+      wr(A_CLASS + 16'h0010, image[int'(A_CLASS + 16'h0010)]);
+      wr(A_RULE + 16'h0044, image[int'(A_RULE + 16'h0044)]);
+      wr(A_PROG + 16'h0020, image[int'(A_PROG + 16'h0020)]);
+      wr(A_AGE_LIMIT, AGE_LIMIT_RESET);
       wr(tag_a + 4, 32'h4321_8760);
       rd_expect(tag_a,     32'h0fed_0cba, "tag low half from the shared staging register");
       rd_expect(tag_a + 4, 32'h4321_8760, "tag high half");
@@ -1595,6 +1600,7 @@ module rex_engine_tb;
       core_rise_edges = 0;
       sb_reset_epoch();
       frame_header = 1'b1;
+      image_stage = 32'h0;
       if (rec_open) n_cut++;
       rec_open = 1'b0;
       n_rec_epoch = 0;
@@ -1642,10 +1648,13 @@ module rex_engine_tb;
       int          num;
       int          bad;
       logic [31:0] value;
+      logic [15:0] stage_word;
+      bit          stage_used;
+      logic [63:0] stage_saved;
 
       start_case("ahb_tables");
 
-      // ---- Mid-payload, job_valid held high
+      // Mid-payload reset, job_valid held high
       cut_job = 0;
       for (int j = 0; j < n_case_jobs; j++) if (cj_beats[j] > cj_beats[cut_job]) cut_job = j;
       if (cj_beats[cut_job] < 5) fail("reset_core: ahb_tables has no job of four payload beats");
@@ -1678,7 +1687,7 @@ module rex_engine_tb;
       ahb_sync();
       wait_jobs_done("reset_core, after the mid-payload reset");
 
-      // ---- Mid-record, res_ready held high from the cut on
+      // Mid-record reset, res_ready held high from the cut on
       drv_res_ready <= 1'b0;
       take_jobs(4);
       while (!(res_valid && !rec_open && send_q.size() == 0) && !failed) @(posedge core_clk);
@@ -1698,7 +1707,7 @@ module rex_engine_tb;
       ahb_sync();
       wait_jobs_done("reset_core, after the mid-record reset");
 
-      // ---- core_clk stopped during the reset
+      // Reset with core_clk stopped for part of it
       take_jobs(3);
       while (sb_inflight == 0 && send_q.size() > 0 && !failed) @(posedge core_clk);
       core_reset_fall();
@@ -1721,8 +1730,14 @@ module rex_engine_tb;
       ahb_sync();
       wait_jobs_done("reset_core, after the stopped clock");
 
-      // ---- Core reset at each core cycle of a write handshake
+      // Core reset at each core cycle of a write handshake
       set_run(1'b0);
+      wait_idle("reset_core, before the handshake resets");
+      stage_word = A_TAG + 16'h07f8;
+      for (int w = 0; w < 256 && image.exists(int'(stage_word)); w++) stage_word = A_TAG + 16'(8 * w);
+      stage_used = image.exists(int'(stage_word));
+      if (stage_used) stage_saved = {image[int'(stage_word) + 4], image[int'(stage_word)]};
+      wr(stage_word, 32'ha5a5_a5a0);
       ahb_sync();
       for (int offset = 0; offset < 24; offset++) begin
         int          id;
@@ -1744,10 +1759,19 @@ module rex_engine_tb;
           fail($sformatf("STEP_LIMIT reads %h after a core reset at offset %0d", value, offset));
       end
       check_after_core_reset("after the handshake resets");
+
+      // The core resets cleared the staging register
+      wr(stage_word + 4, 32'h1111_2220);
+      rd_image(stage_word, "low half written from the staging register after a core reset");
+      rd_image(stage_word + 4, "high half written after a core reset");
+      if (stage_used) begin
+        wr(stage_word,     stage_saved[31:0]);
+        wr(stage_word + 4, stage_saved[63:32]);
+      end
       enable_rules();
       ahb_sync();
 
-      // ---- The rest of the case
+      // The rest of the case
       while (next_job < n_case_jobs) void'(take_job());
       end_checks(1'b0, "reset_core");
       if (n_cut == 0) fail("reset_core: no record was cut by the mid-record reset");
