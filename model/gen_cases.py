@@ -249,23 +249,33 @@ class Case:
                 return window
         raise build.BuildError(f"no clean window for rule {number}")
 
-    def matching_window(self, number, length, low, high):
-        """Window whose leftmost-longest match is a planted string of low to high bytes."""
+    def matching_window(self, number, length, low, high, tail=None, late=False):
+        """Window whose leftmost-longest match is a planted string of low to high
+        bytes, in the last quarter of the window when late. A tail, (pool, low,
+        high), follows the match with bytes that keep the forward pass going
+        without a longer match."""
         entry = self.tableset.rules[number]
         for _ in range(200):
             if entry.kind == "backtrack":
                 text = backtrack_match(self.rng, entry.pattern, low, min(high, length))
             else:
                 text = sample_match(self.rng, entry.image.automaton, low, min(high, length))
-            if len(text) > length:
+            after = b""
+            if tail is not None:
+                pool, tail_low, tail_high = tail
+                after = bytes(self.rng.choice(pool)
+                              for _ in range(self.rng.randint(tail_low, tail_high)))
+            if len(text) + len(after) > length:
                 continue
             window = self.clean_window(number, length)
-            at = self.rng.randint(0, length - len(text))
+            room = length - len(text) - len(after)
+            at = self.rng.randint(room * 3 // 4 if late else 0, room)
             window[at:at + len(text)] = text
+            window[at + len(text):at + len(text) + len(after)] = after
             if at > 0:
                 window[at - 1] = self.rng.choice(FILLER)
-            if at + len(text) < length:
-                window[at + len(text)] = self.rng.choice(FILLER)
+            if at + len(text) + len(after) < length:
+                window[at + len(text) + len(after)] = self.rng.choice(FILLER)
             result = self.scan(number, window)
             if (result.status, result.start, result.end) == (model.MATCH, at, at + len(text)):
                 return window
@@ -327,6 +337,28 @@ def spread_image(rng, image, offsets, local_states):
     used = {number >> 6 for number in image.numbers.values()}
     if used != set(offsets):
         raise build.BuildError(f"{image.name} does not reach every bank of its span")
+
+
+def spread_copies(rng, tableset, image, span, bases):
+    """State numbers over span banks, every bank offset used, such that no
+    copy lands on a word that another rule or copy holds."""
+    if image.size < span:
+        raise build.BuildError(f"{image.name} has too few states for {span} banks")
+    taken = {(bank, address >> 2) for bank in range(model.BANKS)
+             for address in tableset.bank_words[bank]}
+    offsets = list(range(span)) + [rng.randrange(span) for _ in range(image.size - span)]
+    rng.shuffle(offsets)
+    slots = []
+    for offset in offsets:
+        banks = [(base + offset) % model.BANKS for base in bases]
+        free = [local for local in range(64)
+                if all((bank, local) not in taken for bank in banks)]
+        if not free:
+            raise build.BuildError(f"no room for {image.name} at bases {bases}")
+        local = rng.choice(free)
+        taken.update((bank, local) for bank in banks)
+        slots.append(offset * 64 + local)
+    image.assign(slots)
 
 
 WORKLOAD_DFA_RULES = [
@@ -514,6 +546,77 @@ def starvation_tables(rng):
         image.assign(slots)
         tableset.add_dfa_rule(number, image, bases, pattern=pattern)
     return tableset
+
+
+LETTERS = bytes(range(ord("e"), ord("z") + 1))
+DIGITS = b"0123456789"
+
+BANKS_RULES = [
+    # number, pattern, banks spanned, bank bases, tail bytes, share of jobs, lengths
+    (10, r"ab+c", 1, [0], None, 12, (200, 480)),
+    (15, r"@[a-z]+:", 1, [6], None, 20, (200, 480)),
+    (22, r"cad|bad", 1, [3, 7], None, 6, (48, 320)),
+    (27, r"c[a-z]*d", 2, [7, 1, 3, 5], LETTERS, 8, (48, 320)),
+    (34, r"=[0-9.]*:", 3, [6, 2, 4], DIGITS + b".", 8, (48, 320)),
+    (39, r"d[a-z]*_[0-9]+", 4, [4, 0, 5], None, 8, (48, 320)),
+    (45, r"-[e-z]+_[0-9 ]*@", 5, [3, 6], DIGITS + b" ", 8, (48, 320)),
+    (52, r"[0-9]+:[0-9]+:[0-9]+", 6, [1, 5], None, 6, (48, 320)),
+    (57, r"/[a-z]+/[a-z]+\.[a-z]+", 7, [6, 7], None, 18, (48, 320)),
+    (61, r"[A-Z]+-[0-9]+\.[0-9]+ [a-d]+:", 8, [0, 3], None, 6, (48, 320)),
+]
+
+# A rule with a copy in every bank, and one rule of a single copy per bank
+BANKS_FILLER = (41, r"ab+c")
+BANKS_HOLDERS = [(1 + bank, r"_[a-d]+_", bank) for bank in range(8)]
+
+
+def banks_tables(rng):
+    tableset = build.TableSet(standard_class_map())
+    number, pattern = BANKS_FILLER
+    image = build.regex_image(f"rule {number}", pattern, tableset.members)
+    spread_copies(rng, tableset, image, 1, list(range(model.BANKS)))
+    tableset.add_dfa_rule(number, image, list(range(model.BANKS)), pattern=pattern)
+    for number, pattern, span, bases, *_ in BANKS_RULES:
+        image = build.regex_image(f"rule {number}", pattern, tableset.members)
+        spread_copies(rng, tableset, image, span, bases)
+        tableset.add_dfa_rule(number, image, bases, pattern=pattern)
+    for number, pattern, bank in BANKS_HOLDERS:
+        image = build.regex_image(f"rule {number}", pattern, tableset.members)
+        spread_copies(rng, tableset, image, 1, [bank])
+        tableset.add_dfa_rule(number, image, [bank], pattern=pattern)
+    return tableset
+
+
+def held_copies(span, bases, bank):
+    """Copies of a rule whose banks include the given bank."""
+    return [base for base in bases if (bank - base) % model.BANKS < span]
+
+
+def bank_groups():
+    """(rule entry, holder bank, parity) for every distinct set of held copies
+    of a multi-bank rule that leaves only higher copies free, in both
+    parities, and for holding every copy in parity 1. A holder of every copy
+    sits as far into the copies as it can, so shorter runs from the bases
+    stay free."""
+    groups = []
+    for entry in BANKS_RULES:
+        _, _, span, bases, *_ = entry
+        if span == 1 or len(bases) < 2:
+            continue
+        seen = set()
+        for bank in range(model.BANKS):
+            held = held_copies(span, bases, bank)
+            free = [base for base in bases if base not in held]
+            if free and held and min(held) < min(free) and tuple(held) not in seen:
+                seen.add(tuple(held))
+                groups += [(entry, bank, 0), (entry, bank, 1)]
+        every = [bank for bank in range(model.BANKS)
+                 if len(held_copies(span, bases, bank)) == len(bases)]
+        if every:
+            bank = max(every, key=lambda item: min((item - base) % model.BANKS
+                                                   for base in bases))
+            groups.append((entry, bank, 1))
+    return groups
 
 
 def random_class_map(rng):
@@ -832,6 +935,62 @@ def build_starvation():
     return case
 
 
+def build_banks():
+    tableset = banks_tables(random.Random(f"{SEED}:banks tables"))
+    case = Case("banks", "Rules of one to eight banks with copies that share banks "
+                "and wrap past bank 7. Groups of jobs, each ended by a stray beat, start "
+                "a rule while a one-bank job holds some or all of its copies in either "
+                "parity, and then keep bank 7 held in both parities while jobs of the "
+                "eight-bank rule wait in slots 2 to 15. Mixed traffic follows, most jobs "
+                "matching, some with a tail that the forward pass runs over.", tableset)
+    rng = case.rng
+
+    # Held copies. For parity 1, three filler jobs first take the even
+    # contexts. Filler and holder lengths vary, so the rule's job lands in
+    # several slots.
+    filler = BANKS_FILLER[0]
+    for index, (entry, bank, parity) in enumerate(bank_groups()):
+        number, _, _, _, pool, *_ = entry
+        for count in range(3 * parity):
+            length = 512 if count < index % 4 else 256
+            case.add_job(filler, length, case.clean_window(filler, length), model.NO_MATCH)
+        holder = BANKS_HOLDERS[bank][0]
+        length = 480 if index // 4 % 2 == 0 else 240
+        window = case.matching_window(holder, length, 3, 12, late=True)
+        case.add_job(holder, length, window, model.MATCH)
+        length = rng.randint(96, 256)
+        tail = None if pool is None else (pool, 16, 48)
+        window = case.matching_window(number, length, 3, 40, tail=tail, late=True)
+        case.add_job(number, length, window, model.MATCH)
+        case.add_stray_beat()
+
+    # A job of the eight-bank rule waiting in each of slots 2 to 15, while one
+    # holder in each parity keeps bank 7
+    holder = BANKS_HOLDERS[7][0]
+    for _ in range(2):
+        case.add_job(holder, 240, case.matching_window(holder, 240, 3, 12, late=True),
+                     model.MATCH)
+    widest = BANKS_RULES[-1][0]
+    for _ in range(14):
+        length = rng.randint(24, 64)
+        case.add_job(widest, length, case.matching_window(widest, length, 8, 20, late=True),
+                     model.MATCH)
+    case.add_stray_beat()
+
+    # Mixed traffic
+    shares = [share for *_, share, _ in BANKS_RULES]
+    for index in range(128):
+        number, _, _, _, pool, _, lengths = rng.choices(BANKS_RULES, shares)[0]
+        length = rng.randint(*lengths)
+        if index % 8 == 7:
+            case.add_job(number, length, case.clean_window(number, length), model.NO_MATCH)
+        else:
+            tail = None if pool is None else (pool, 16, 48)
+            window = case.matching_window(number, length, 3, 40, tail=tail, late=True)
+            case.add_job(number, length, window, model.MATCH)
+    return case
+
+
 def build_ahb_tables():
     tableset = ahb_tables_set(random.Random(f"{SEED}:ahb_tables tables"))
     case = Case("ahb_tables", "Small table set over every table region and 40 short "
@@ -1116,7 +1275,7 @@ def summary(case, outcomes):
 # -----------------------------------------------------------------------------
 
 CASE_NAMES = ["workload", "intake", "one_bank", "long_tagged", "backpressure", "capture",
-              "backtrack", "malformed", "starvation", "ahb_tables"]
+              "backtrack", "malformed", "starvation", "banks", "ahb_tables"]
 
 
 def build_cases(names):
@@ -1133,6 +1292,7 @@ def build_cases(names):
         "backtrack": build_backtrack,
         "malformed": build_malformed,
         "starvation": build_starvation,
+        "banks": build_banks,
         "ahb_tables": build_ahb_tables,
     }
     return [builders[name]() for name in names]

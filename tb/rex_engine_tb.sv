@@ -32,6 +32,10 @@ module rex_engine_tb;
   localparam logic [31:0] STEP_LIMIT_RESET = 32'h0000_1000;
   localparam logic [31:0] AGE_LIMIT_RESET  = 32'h0000_0004;
 
+  // Required rates, per 1,000 core cycles
+  localparam int SCAN_STEPS_PER_LANE = 950;
+  localparam int INTAKE_BYTES        = 3800;
+
   localparam int ST_NO_MATCH       = 0;
   localparam int ST_MATCH          = 1;
   localparam int ST_BAD_LENGTH     = 2;
@@ -1051,7 +1055,7 @@ module rex_engine_tb;
     // Rate figures
     // ------------------------------------------------------------------------
 
-    static task measure_scan(string figure);
+    static task measure_scan(string figure, int per_lane_min);
       int          n20;
       int          n80;
       logic [31:0] steps_a;
@@ -1075,6 +1079,12 @@ module rex_engine_tb;
       rate = longint'(steps_b - steps_a) * 1000 / longint'(cycle_b - cycle_a);
       $display("RATE steps %0d cycles %0d from record %0d to %0d", steps_b - steps_a, cycle_b - cycle_a, n20, n80);
       $display("FIGURE %s %0d", figure, rate);
+      if (per_lane_min > 0) begin
+        $display("RATE required %0d steps per 1000 cycles, %0d per lane with %0d lanes",
+                 per_lane_min * lanes, per_lane_min, lanes);
+        if (rate < longint'(per_lane_min * lanes))
+          fail($sformatf("%s: %0d DFA steps per 1000 cycles, below the required %0d", figure, rate, per_lane_min * lanes));
+      end
       measured = 1'b1;
     endtask
 
@@ -1082,12 +1092,12 @@ module rex_engine_tb;
     // Runs on one case
     // ------------------------------------------------------------------------
 
-    static task run_rate(string name, string figure, bit print_lanes);
+    static task run_rate(string name, string figure, bit print_lanes, int per_lane_min);
       start_case(name);
       push_case();
       measured = 1'b0;
       fork
-        measure_scan(figure);
+        measure_scan(figure, per_lane_min);
       join_none
       end_checks(1'b1, name);
       while (!measured && !failed) @(posedge core_clk);
@@ -1104,6 +1114,9 @@ module rex_engine_tb;
       rate = payload_bytes * 1000 / longint'(cycles);
       $display("RATE payload bytes %0d cycles %0d", payload_bytes, cycles);
       $display("FIGURE intake_bytes_per_kcycle %0d", rate);
+      $display("RATE required %0d payload bytes per 1000 cycles", INTAKE_BYTES);
+      if (rate < INTAKE_BYTES)
+        fail($sformatf("intake: %0d payload bytes per 1000 cycles, below the required %0d", rate, INTAKE_BYTES));
     endtask
 
     static task run_plain(string name);
@@ -1191,7 +1204,7 @@ module rex_engine_tb;
     // cycles of its header. The bound is loose, so one-bank traffic goes on
     // after the case until every case job is done, and a starved job then
     // overruns it.
-    static task run_starvation();
+    static task run_starvation(string name);
       int     hold_max;
       longint bound;
       longint worst;
@@ -1199,7 +1212,7 @@ module rex_engine_tb;
       longint latency;
       int     cap;
 
-      start_case("starvation");
+      start_case(name);
       push_case();
       hold_max = 0;
       for (int j = 0; j < n_case_jobs; j++) if (6 * cj_len[j] + 32 > hold_max) hold_max = 6 * cj_len[j] + 32;
@@ -1212,7 +1225,7 @@ module rex_engine_tb;
         rule_low = A_RULE + 16'(8 * cj_rule[j]);
         if (image.exists(int'(rule_low)) && image[int'(rule_low)][29:27] == 3'd0) feed_jobs.push_back(j);
       end
-      if (feed_jobs.size() == 0) fail("starvation: the case has no one-bank job");
+      if (feed_jobs.size() == 0) fail({name, ": the case has no one-bank job"});
       feeding = 1'b1;
       fed = 1'b0;
       fork
@@ -1221,7 +1234,7 @@ module rex_engine_tb;
       while (n_case_done < n_case_jobs && cycle < cap && !failed) @(posedge core_clk);
       feeding = 1'b0;
       while (!fed && !failed) @(posedge core_clk);
-      end_checks(1'b0, "starvation");
+      end_checks(1'b0, name);
 
       worst = 0;
       worst_job = 0;
@@ -1231,14 +1244,46 @@ module rex_engine_tb;
         latency = longint'(sb_t_done[num] - sb_t_head[num]);
         bound = longint'(sb_ahead[num] + 1) * longint'(cfg_age_limit + 1) * longint'(hold_max) + longint'(6 * cj_len[j] + 64);
         if (latency > bound)
-          fail($sformatf("starvation: job %0d took %0d cycles from its header to its record, bound %0d", num, latency, bound));
+          fail($sformatf("%s: job %0d took %0d cycles from its header to its record, bound %0d", name, num, latency, bound));
         if (latency > worst) begin
           worst = latency;
           worst_job = num;
         end
       end
-      $display("STARVATION worst job %0d took %0d cycles, hold_max %0d, age_limit %0d, jobs after the case %0d",
-               worst_job, worst, hold_max, cfg_age_limit, n_headers - n_case_jobs);
+      $display("STARVATION case %s worst job %0d took %0d cycles, hold_max %0d, age_limit %0d, jobs after the case %0d",
+               name, worst_job, worst, hold_max, cfg_age_limit, n_headers - n_case_jobs);
+    endtask
+
+    // Bank sharing. A stray beat of the case ends a group of jobs, and the
+    // next group is sent only once every record of the last one is in, so
+    // each group meets the bank reservations it was built for.
+    static task run_banks();
+      start_case("banks");
+      for (int i = 0; i < n_items; i++) begin
+        if (item_job[i] >= 0) begin
+          void'(push_job(item_job[i], 1'b0));
+        end else begin
+          push_beats(item_start[i], 1, 0, 1'b0);
+          wait_jobs_done("banks, group");
+        end
+      end
+      end_checks(1'b1, "banks");
+    endtask
+
+    // Bench state back to power-on, for a second case in one run
+    static task next_case();
+      sb_init();
+      sb_open       = 0;
+      sb_inflight   = 0;
+      n_case_done   = 0;
+      n_headers     = 0;
+      n_beats_in    = 0;
+      n_strays      = 0;
+      n_records     = 0;
+      n_rec_epoch   = 0;
+      next_free_num = JOBS - 1;
+      image_stage   = 32'h0;
+      feed_jobs.delete();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1261,10 +1306,10 @@ module rex_engine_tb;
       return value;
     endfunction
 
-    static function void table_round(logic [15:0] addrs[$], int salt, string what);
+    static function void table_round(logic [15:0] addrs[$], int salt, bit invert, string what);
       for (int i = 0; i < addrs.size(); i++) begin
-        wr(addrs[i], legal(addrs[i], pattern(addrs[i], salt)));
-        if (is_wide(addrs[i])) wr(addrs[i] + 4, legal(addrs[i] + 4, pattern(addrs[i] + 4, salt)));
+        wr(addrs[i], legal(addrs[i], pattern(addrs[i], salt) ^ {32{invert}}));
+        if (is_wide(addrs[i])) wr(addrs[i] + 4, legal(addrs[i] + 4, pattern(addrs[i] + 4, salt) ^ {32{invert}}));
       end
       for (int i = 0; i < addrs.size(); i++) begin
         rd_image(addrs[i], what);
@@ -1276,10 +1321,11 @@ module rex_engine_tb;
       logic [15:0] addrs[$];
       int          words[$];
 
-      // Rule table and class map in full
+      // Rule table and class map in full, each bit written both ways
       for (int r = 0; r < 128; r++) addrs.push_back(A_RULE + 16'(4 * r));
       for (int w = 0; w < 32; w++) addrs.push_back(A_CLASS + 16'(4 * w));
-      table_round(addrs, 1, "rule table and class map read back");
+      table_round(addrs, 1, 1'b0, "rule table and class map read back");
+      table_round(addrs, 1, 1'b1, "rule table and class map read back inverted");
 
       // Program, tag table and banks on words that toggle every address bit
       words.push_back(0);
@@ -1291,7 +1337,7 @@ module rex_engine_tb;
       foreach (words[i]) addrs.push_back(A_TAG + 16'(8 * words[i]));
       for (int b = 0; b < 8; b++)
         foreach (words[i]) addrs.push_back(A_BANK + 16'(16'h800 * b) + 16'(8 * words[i]));
-      table_round(addrs, 2, "program, tag table and banks read back");
+      table_round(addrs, 2, 1'b0, "program, tag table and banks read back");
     endfunction
 
     static function void ahb_staging_test();
@@ -2127,10 +2173,10 @@ module rex_engine_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
 
     case (test_name)
-      "workload":     bench::run_rate("workload", "scan_bytes_per_kcycle", 1'b1);
+      "workload":     bench::run_rate("workload", "scan_bytes_per_kcycle", 1'b1, SCAN_STEPS_PER_LANE);
       "intake":       bench::run_intake();
-      "one_bank":     bench::run_rate("one_bank", "one_bank_bytes_per_kcycle", 1'b0);
-      "long_tagged":  bench::run_rate("long_tagged", "long_tagged_bytes_per_kcycle", 1'b0);
+      "one_bank":     bench::run_rate("one_bank", "one_bank_bytes_per_kcycle", 1'b0, 0);
+      "long_tagged":  bench::run_rate("long_tagged", "long_tagged_bytes_per_kcycle", 1'b0, 0);
       "backpressure": bench::run_backpressure();
       "ahb":          bench::run_ahb();
       "reset_core":   bench::run_reset_core();
@@ -2138,7 +2184,11 @@ module rex_engine_tb;
       "malformed":    bench::run_malformed();
       "capture":      bench::run_plain("capture");
       "backtrack":    bench::run_plain("backtrack");
-      "starvation":   bench::run_starvation();
+      "starvation":   begin
+        bench::run_starvation("starvation");
+        bench::next_case();
+        bench::run_banks();
+      end
       default:        bench::fail({"unknown test '", test_name, "'"});
     endcase
 
