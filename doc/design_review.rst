@@ -177,6 +177,36 @@ review R15 to R19.
 3. Status of the coverage
 =========================
 
-No bench run, script or layout run has been recorded against these findings
-yet. This section is filled in as the runs land, each with the run that made
-its figure.
+The bench runs below were made at commit 654e6dd with LANES 3, by
+``signoff run --only lock,design,bench`` and by the twelve runs of
+``make bench``. Each passed.
+
+======================= ===================== =================================
+Finding                 Run                   Result
+======================= ===================== =================================
+R1                      +test=workload        2,936 steps per 1,000 cycles,
+                                              979 per lane; crossbar assertion
+                                              silent in all runs
+R1                      +test=one_bank        989 steps per 1,000 cycles
+R1, R2                  +test=starvation      every job within the bench's
+                                              bound; banks case of 220 jobs on
+                                              rules of one to eight banks
+R3                      +test=long_tagged     1,970 steps per 1,000 cycles
+R4                      +test=intake          3,974 bytes per 1,000 cycles
+R5                      +test=backpressure    pass
+R6, R8, R15, R19        +test=reset_core      pass
+R7                      +test=reset_hclk      pass
+R9, R15, R18            +test=malformed       pass
+R10                     run record R01        LANES 3; 979 steps per lane
+R14                     +test=ahb             pass
+R16                     model self-test       abcd|bc on "abcd" gives 0 to 4
+R16, R17                +test=capture         pass
+======================= ===================== =================================
+
+R19 is covered in the bench only as far as a two-state simulation shows it:
+job_ready and res_valid are checked low from the third core_clk edge after
+core_rst_n falls. That the outputs change only on clock edges follows from
+the reset synchronizer's structure, which the sign-off crossings check judges
+on the final netlist. R11, R12 and R13 need the clock tree, the floorplan
+check and the placed bank nets, and are reported in the run records once
+those runs land.
