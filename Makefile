@@ -1,0 +1,185 @@
+# ==============================================================================
+# Makefile : rex_engine physical flow
+# ==============================================================================
+#
+# make setup | synth | floorplan | place | check | synth-modules | clean
+#
+# Each stage is rerun when the content of what it reads changes: its stamp
+# under build/flow/stamps holds their checksums and is rewritten only when one
+# of them differs.
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON  ?= design.json
+NUM_CORES    := 8
+
+SETUP_DIR    := build/setup
+WORK_DIR     := build/flow
+STAMP_DIR    := $(WORK_DIR)/stamps
+RESULTS_DIR  := $(WORK_DIR)/results/asap7/rex_engine/base
+REPORTS_DIR  := $(WORK_DIR)/reports/asap7/rex_engine/base
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+
+VERILOG_FILES := $(shell python3 -c 'import json, os, sys; path = sys.argv[1]; \
+    print(" ".join(os.path.normpath(os.path.join(os.path.dirname(path), name)) for name in json.load(open(path))["files"]))' \
+    $(DESIGN_JSON) 2>/dev/null)
+
+ifneq ($(MAKECMDGOALS),clean)
+-include $(SETUP_DIR)/platform.mk
+endif
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_DIR) \
+    NUM_CORES=$(NUM_CORES) SETUP_DIR=$(SETUP_DIR) VERILOG_FILES="$(VERILOG_FILES)"
+
+.PHONY: all setup synth synth-modules floorplan place check clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(1) stage, $(2) files it reads
+define content_stamp
+$(STAMP_DIR)/$(1): $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(1) stage, $(2) database it leaves, $(3) ORFS targets and settings.
+# A later stage (cts, route, final) is one more call with its inputs.
+define flow_stage
+$(eval $(call content_stamp,$(1),$($(shell echo $(1) | tr a-z A-Z)_INPUTS)))
+$(1): $(RESULTS_DIR)/$(2)
+$(RESULTS_DIR)/$(2): $(STAMP_DIR)/$(1)
+	$$(ORFS) $(3)
+endef
+
+ORFS_SCRIPTS = $(addprefix $(FLOW_HOME)/scripts/,$(1))
+
+# ------------------------------------------------------------------------------
+# Set-up
+# ------------------------------------------------------------------------------
+
+SETUP_INPUTS = flow/setup.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+    $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
+
+$(eval $(call content_stamp,setup,$(SETUP_INPUTS)))
+
+setup: $(SETUP_DIR)/platform.mk
+
+$(SETUP_DIR)/platform.mk: $(STAMP_DIR)/setup
+	tclsh flow/setup.tcl $(PLATFORM_DIR) $(SETUP_DIR)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(SETUP_DIR)/platform.mk flow/config.mk flow/synth.mk $(wildcard constraints/*.sdc) \
+    $(VERILOG_FILES) $(DESIGN_JSON) $(call ORFS_SCRIPTS,synth.tcl synth_canonicalize.tcl synth_preamble.tcl synth_odb.tcl)
+
+$(eval $(call flow_stage,synth,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+
+# Cell count and area by module, from a hierarchical run beside the flow's
+synth-modules: $(STAMP_DIR)/synth
+	$(ORFS) FLOW_VARIANT=modules SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	    do-yosys-canonicalize do-yosys
+	@echo "Report: $(WORK_DIR)/reports/asap7/rex_engine/modules/synth_stat.txt"
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.sdc $(wildcard constraints/*.sdc) \
+    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/floorplan.mk \
+    flow/floorplan.tcl flow/pins.tcl flow/scan_twins.tcl flow/scan_replace.tcl flow/macros.tcl \
+    flow/tapcell.tcl flow/pdn.tcl \
+    $(call ORFS_SCRIPTS,floorplan.tcl macro_place.tcl macro_place_util.tcl tapcell.tcl pdn.tcl)
+
+$(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.sdc: $(RESULTS_DIR)/1_synth.odb
+
+$(eval $(call flow_stage,floorplan,2_floorplan.odb,SETUP_SLACK_MARGIN=$(SETUP_MARGIN_FLOORPLAN) do-floorplan))
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
+    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/place_report.tcl \
+    $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl resize.tcl detail_place.tcl)
+
+$(RESULTS_DIR)/2_floorplan.sdc: $(RESULTS_DIR)/2_floorplan.odb
+
+$(eval $(call flow_stage,place,3_place.odb,do-place))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check: $(RESULTS_DIR)/3_place.odb
+	FLOORPLAN_DB=$(RESULTS_DIR)/2_floorplan.odb PLACE_DB=$(RESULTS_DIR)/3_place.odb \
+	FLOW_CONFIG=flow/config.mk SETUP_CONFIG=$(SETUP_DIR)/platform.mk \
+	timeout 900 openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	    2>&1 | tee $(REPORTS_DIR)/check_floorplan.log
+
+clean:
+	rm -rf $(WORK_DIR) $(SETUP_DIR)
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/rex_engine.toml
+SIGNOFF_OUT    := build/signoff
+BENCH_DIR      := build/bench
+BENCH_RUNS     := $(shell python3 -c 'import json; \
+    print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+.PHONY: ci bench cases model-test reset-x signoff-function signoff-mutants signoff-coverage signoff-early
+
+ci:
+	bash scripts/ci.sh
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-test:
+	python3 model/test_model.py
+	python3 model/rex_model.py tests/cases/*
+
+reset-x:
+	bash scripts/reset_x.sh
+
+$(BENCH_DIR)/Vtb: $(VERILOG_FILES) tb/rex_engine_tb.sv scripts/sim_models.sh
+	bash scripts/sim_models.sh
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rex_engine_tb \
+	    -Mdir $(BENCH_DIR) build/sim_models/*.v $(VERILOG_FILES) tb/rex_engine_tb.sv -o Vtb > $(BENCH_DIR).log 2>&1
+
+bench: $(BENCH_DIR)/Vtb
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(BENCH_DIR)/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	    result=$$(tail -n 1 $(BENCH_DIR)/$$run.log | grep -c '^BENCH PASS'); \
+	    printf '%-14s %s %s\n' $$run $$( [ $$result = 1 ] && echo PASS || echo FAIL ) \
+	        "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v cycles | tr '\n' ' ')"; \
+	    [ $$result = 1 ] || status=1; \
+	done; exit $$status
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j 4
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
+
+signoff-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j 4
+
+signoff-early: $(RESULTS_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early -j 4
