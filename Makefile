@@ -166,7 +166,8 @@ bench: $(BENCH_DIR)/Vtb
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	    $(BENCH_DIR)/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
-	    result=$$(tail -n 1 $(BENCH_DIR)/$$run.log | grep -c '^BENCH PASS'); \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -c '^BENCH PASS'); \
+	    grep -q '^BENCH FAIL' $(BENCH_DIR)/$$run.log && result=0; \
 	    printf '%-14s %s %s\n' $$run $$( [ $$result = 1 ] && echo PASS || echo FAIL ) \
 	        "$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | grep -v cycles | tr '\n' ' ')"; \
 	    [ $$result = 1 ] || status=1; \
