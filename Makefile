@@ -184,3 +184,22 @@ signoff-coverage:
 
 signoff-early: $(RESULTS_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early -j 4
+
+# ------------------------------------------------------------------------------
+# Pictures and report excerpts
+# ------------------------------------------------------------------------------
+
+LAYOUT_DB  ?= $(RESULTS_DIR)/3_place.odb
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# Small picture of the latest layout for the README, flops coloured by unit
+layout-image: $(LAYOUT_DB)
+	ODB=$(LAYOUT_DB) BOXES=$(REPORTS_DIR)/layout_boxes.txt \
+	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS_DIR)/layout_boxes.txt runs/layout.png
+
+# Bank net lengths and the worst paths through the banks
+bank-paths: $(LAYOUT_DB)
+	ODB=$(LAYOUT_DB) SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+	RC_TCL=$(SETUP_DIR)/layer_rc.tcl openroad -no_init -no_splash -threads 2 -exit scripts/bank_paths.tcl \
+	    | tee $(REPORTS_DIR)/bank_paths.log

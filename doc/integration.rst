@@ -13,9 +13,10 @@ rex_engine integration notes
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat, for sixteen placements on the coprocessor. The hand-off views
 are the GDS, the LEF abstract, a Liberty view for each corner, the final
-netlist, the SPEF of each corner and the SDC of each mode. ``make handoff``
-writes them under ``build/handoff``. Views that rest on the SRAM models are
-estimates, because the kit's SRAM Liberty is typical only.
+netlist, the SPEF of each corner and the SDC of each mode. They are written
+from the routed database, which does not exist yet, so none has been made.
+Views that rest on the SRAM models are estimates, because the kit's SRAM
+Liberty is typical only.
 
 2. Placement in the chip
 ========================
@@ -72,8 +73,9 @@ res\_         core_clk      625 ps                   flow manager, across the
 ahb\_         hclk          1,250 ps                 fabric
 ============= ============= ======================== ==========================
 
-Every port is registered at the block edge, so no path passes through the
-block.
+Every output is driven from a register, and no combinational path runs from
+an input to an output. res_ready and job_valid reach their registers through
+a few gates of the stream control, inside the budgets above.
 
 6. Power
 ========

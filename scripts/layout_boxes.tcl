@@ -1,0 +1,51 @@
+# ===========================================================================
+# layout_boxes.tcl
+# Instance outlines by unit, for the layout picture
+# ===========================================================================
+# Environment: ODB (database), BOXES (output text file).
+
+foreach name {ODB BOXES} {
+  if {![info exists ::env($name)]} {
+    puts "layout_boxes: set $name"
+    exit 1
+  }
+}
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(BOXES) w]
+
+# Die
+set die [$block getDieArea]
+puts $out [format "die die %.3f %.3f %.3f %.3f" \
+  [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# Instances, grouped by the unit that owns them
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set group macro
+  } elseif {[string match "*TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
+    continue
+  } else {
+    set group [lindex [split [$inst getName] "."] 0]
+    if {![string match "u_*" $group] && ![string match "g_*" $group]} {
+      set group other
+    }
+  }
+  set box [$inst getBBox]
+  puts $out [format "%s %s %.3f %.3f %.3f %.3f" $group [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  incr count
+}
+close $out
+
+if {$count == 0} {
+  puts "layout_boxes: no instance in $::env(ODB)"
+  exit 1
+}
+puts "layout_boxes: $count instances written to $::env(BOXES)"

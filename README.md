@@ -12,8 +12,14 @@ through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The block has not yet been routed. Open items
-stand in `signoff/pending`.
+The picture (`make layout-image`) shows the placement of run R02: SRAM macros
+in dark grey, the flops of each unit in its own colour (configuration in
+purple, class map in cyan, intake in blue, dispatch in orange, lanes in green,
+capture in red, result in olive) and the other cells in light grey.
+
+**Status: not signed off.** The block is placed but not yet routed, so no
+whole sign-off run exists. The RTL, testbench, mutants, coverage and the
+placed constraints pass their checks. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,18 +27,20 @@ Each figure names the run that made it. Records of the runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | bench `+test=workload`, commit 5842e2a |
-| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | bench `+test=intake`, commit 5842e2a |
+| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | bench `+test=workload`, commit 654e6dd |
+| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | bench `+test=intake`, commit 654e6dd |
 | Lane count | 3 to 6, nearest 50,000 instances | 3 | R01 |
-| Cell count at first synthesis | planned 50,000 | 78,217 with 4 lanes | R01 |
-| core_clk setup slack, func, SS | 0 ps at 1.25 ns | not yet measured | |
-| core_clk hold slack, func, FF | 0 ps | not yet measured | |
-| hclk slack, func and shift | 0 ps | not yet measured | |
-| Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | constrained, not yet timed | |
+| Cell count at synthesis | planned 50,000 | 69,223 (corrected planned size) | R02 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 654e6dd |
+| RTL coverage, lines and branches | 90 % | 99.5 %, 99.2 % | `signoff --only coverage`, commit 654e6dd |
+| core_clk setup slack, func, SS | 0 ps at 1.25 ns | +72.5 ps placed, ideal clocks | R02 |
+| core_clk hold slack, func, FF | 0 ps | not yet measured (no clock tree) | |
+| hclk slack, func and shift | 0 ps | not yet measured (no clock tree) | |
+| Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | constrained; `signoff --early` passes | R02 |
 | core_clk skew / insertion | 80 ps / 350 ps | not yet measured | |
-| SLVT share of instances | at most 32 % | not yet measured | |
-| Outline | 1.3:1, 52 % utilization | not yet measured | |
-| Routing layers | signals M1 to M7, power M8 and M9 | not yet routed | |
+| SLVT share of instances | at most 32 % | 10.5 % placed | R02 |
+| Outline | 1.3:1, 52 % utilization | 1.307:1, 52.01 % | R02 |
+| Routing layers | signals M1 to M7, power M8 and M9 | set; not yet routed | R02 |
 | Static IR drop per rail | at most 2 % | not yet measured | |
 | Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | not yet measured | |
 | CTS-to-route slack drop, 500 worst endpoints | within the CTS margin | not yet measured | |
@@ -66,10 +74,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/rex_engine.toml --only lock,design,bench`, the
-mutants, the model's self-test, the four-state reset simulation, the flow
-through global placement with its floorplan and scan checks, and
-`signoff run --early` on the placed database.
+It runs the model's self-test and case check, the four-state reset
+simulation, `signoff run signoff/rex_engine.toml --only lock,design,bench`,
+the mutants, the flow through placement with its floorplan and scan checks,
+and `signoff run --early` on the placed database, and ends with a line of
+passed and failed steps.
 
 Other targets:
 
@@ -78,4 +87,5 @@ Other targets:
 | `make bench` | the twelve testbench runs in Verilator |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | flow stages under `build/flow` |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's scripts |
+| `make check` | floorplan, pin, macro, layer and scan checks on the placed database |
+| `make layout-image`, `make bank-paths` | the README picture and the bank path report |
