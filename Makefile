@@ -203,3 +203,8 @@ bank-paths: $(LAYOUT_DB)
 	ODB=$(LAYOUT_DB) SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
 	RC_TCL=$(SETUP_DIR)/layer_rc.tcl openroad -no_init -no_splash -threads 2 -exit scripts/bank_paths.tcl \
 	    | tee $(REPORTS_DIR)/bank_paths.log
+
+# No reset pin reaches an output between clock edges in mission mode
+reset-paths: $(RESULTS_DIR)/3_place.odb
+	ODB=$(RESULTS_DIR)/3_place.odb SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -exit scripts/reset_paths.tcl

@@ -195,6 +195,8 @@ R3                      +test=long_tagged     1,970 steps per 1,000 cycles
 R4                      +test=intake          3,974 bytes per 1,000 cycles
 R5                      +test=backpressure    pass
 R6, R8, R15, R19        +test=reset_core      pass
+R19                     make reset-paths      no path from a reset pin to an
+                                              output in func
 R7                      +test=reset_hclk      pass
 R9, R15, R18            +test=malformed       pass
 R10                     run record R01        LANES 3; 979 steps per lane
@@ -203,10 +205,12 @@ R16                     model self-test       abcd|bc on "abcd" gives 0 to 4
 R16, R17                +test=capture         pass
 ======================= ===================== =================================
 
-R19 is covered in the bench only as far as a two-state simulation shows it:
+R19 is covered in the bench as far as a two-state simulation shows it:
 job_ready and res_valid are checked low from the third core_clk edge after
-core_rst_n falls. That the outputs change only on clock edges follows from
-the reset synchronizer's structure, which the sign-off crossings check judges
-on the final netlist. R11, R12 and R13 need the clock tree, the floorplan
+core_rst_n falls. That the outputs change only on clock edges is checked by
+``make reset-paths`` (scripts/reset_paths.tcl) on the placed database of run
+R02: in func no timing path runs from core_rst_n or hresetn to an output
+port. In shift, where test_mode bypasses the synchronizers, the same script
+finds the two paths to job_ready and res_valid and fails, as it should. R11, R12 and R13 need the clock tree, the floorplan
 check and the placed bank nets, and are reported in the run records once
 those runs land.

@@ -44,6 +44,7 @@ if wait "$flow_pid"; then
   echo "PASS  place  $((SECONDS - started)) s after the other steps"
   step floorplan_check make check
   step signoff_early   make signoff-early
+  step reset_paths     make reset-paths
 else
   failed=$((failed + 1))
   failures+=("place")

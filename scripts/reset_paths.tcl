@@ -1,0 +1,46 @@
+# ===========================================================================
+# reset_paths.tcl
+# No reset pin reaches a stream handshake output between edges
+# ===========================================================================
+# Environment: ODB, SDC, PLATFORM_DIR; REX_MODE selects the mode (func).
+
+foreach name {ODB SDC PLATFORM_DIR REX_MODE} {
+  if {![info exists ::env($name)]} {
+    puts "reset_paths: FAIL: set $name"
+    exit 1
+  }
+}
+
+read_db $::env(ODB)
+
+# Slow corner views, standard cells first so the SDC takes their units
+foreach tag {L R SL} {
+  foreach lib [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${tag}VT_SS_nldm_*.lib*]] {
+    if {![string match *FAKE* $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+read_sdc $::env(SDC)
+
+# Each reset reaches the domain only through its synchronizer's flops, so no
+# timing path may run from a reset pin straight to an output port.
+set resets  [get_ports {core_rst_n hresetn}]
+set outputs [get_ports {job_ready res_valid res_data* res_last ahb_hreadyout ahb_hresp ahb_hrdata*}]
+if {[llength $resets] != 2 || [llength $outputs] == 0} {
+  puts "reset_paths: FAIL: ports not found"
+  exit 1
+}
+set paths [find_timing_paths -from $resets -to $outputs -unconstrained -group_path_count 10]
+foreach path $paths {
+  puts "reset_paths: path [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+}
+puts "FIGURE reset_to_output_paths [llength $paths]"
+if {[llength $paths] > 0} {
+  puts "reset_paths: FAIL in mode $::env(REX_MODE)"
+  exit 1
+}
+puts "reset_paths: PASS in mode $::env(REX_MODE)"
