@@ -52,6 +52,35 @@ result unit's stream control to ``u_result.record_begin[0]``:
            1186.74   data required time
              72.51   slack (MET)
 
+The global placer's routability estimate stayed below its target:
+
+.. code-block:: text
+
+    [INFO GPL-0045] Average top 2.0% routing congestion: 0.9249
+    [INFO GPL-0046] Average top 5.0% routing congestion: 0.8947
+    [INFO GPL-1005] Routability final weighted congestion: 0.9645
+    [INFO GPL-1012] Total routability artificial inflation: 0.00 (+0.00%)
+
+A hierarchical synthesis beside the flow's (``make synth-modules``) split the
+cells by module as below; it counts 75,440 cells, since the hierarchy blocks
+some of the flat run's optimization.
+
+============== ========= ====== ====== ===========
+Module         Instances Cells  Flops  Area (um2)
+============== ========= ====== ====== ===========
+rex_lane       3         12,972 1,395  1,524
+rex_cfg        1         11,056 4,066  1,928
+rex_dispatch   1         10,598 1,571  1,331
+rex_class_map  1         10,317 1,024  1,166
+rex_intake     1         8,218  1,781  1,042
+rex_xbar       1         6,325  15     547
+rex_capture    2         5,934  846    742
+rex_result     1         5,892  679    678
+rex_backtrack  1         2,810  532    367
+rex_ahb_slave  1         704    180    98
+others                   583    17     87
+============== ========= ====== ====== ===========
+
 3. Bank nets (R13)
 ==================
 
