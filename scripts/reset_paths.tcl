@@ -13,17 +13,8 @@ foreach name {ODB SDC PLATFORM_DIR REX_MODE} {
 
 read_db $::env(ODB)
 
-# Slow corner views, standard cells first so the SDC takes their units
-foreach tag {L R SL} {
-  foreach lib [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${tag}VT_SS_nldm_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
-    }
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] slow_views.tcl]
+read_slow_views $::env(PLATFORM_DIR)
 read_sdc $::env(SDC)
 
 # Each reset reaches the domain only through its synchronizer's flops, so no
