@@ -18,4 +18,6 @@ R01   e33ee69   synthesis    --         --        --        --         --    18,
                                                                              (LANES 4)
 R02   b31fae1   placement    +72.5      0         --        --         --    17,988 um2
                                                                              synthesized
+R04   trial     clock tree   +29.4      0         -77.8 SS  --         --    four-lane
+                                                  -52.8 FF                   placement
 ===== ========= ============ ========== ========= ========= ========== ===== =============

@@ -1,0 +1,153 @@
+# ==============================================================================
+# eco.tcl : timing ECO on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+load_design $input.odb $input.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Parasitics by corner
+# ------------------------------------------------------------------------------
+
+# ECO_SPEF names one file for every corner, or holds %s for the corner's name
+# (sign-off's parasitics/%s.spef); the flow's own extraction is the default.
+set pattern [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+foreach corner $::env(CORNERS) {
+    set spef [string map [list %s $corner] $pattern]
+    if {![file readable $spef]} {
+        utl::error FLW 990 "No parasitics for the $corner corner in $spef."
+    }
+    read_spef -corner $corner $spef
+}
+
+proc slack_lines {} {
+    set lines {}
+    foreach corner $::env(CORNERS) {
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%-6s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
+                [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+        }
+    }
+    return $lines
+}
+set before [slack_lines]
+
+# ------------------------------------------------------------------------------
+# Cells as routed
+# ------------------------------------------------------------------------------
+
+proc pin_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set placed {}
+set pin_nets {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set pin_nets [pin_key $iterm] [[$iterm getNet] getName] }
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set margins {}
+if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""} {
+    lappend margins -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+if {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne ""} {
+    lappend margins -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+repair_timing -setup {*}$margins -verbose
+repair_timing -hold {*}$margins -verbose
+repair_design -verbose
+
+# ------------------------------------------------------------------------------
+# Placement of new and resized cells
+# ------------------------------------------------------------------------------
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move; the router then has to redo only their nets.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Wires of touched nets
+# ------------------------------------------------------------------------------
+
+# A net is rerouted when one of its cells is new, moved or resized, or when
+# one of its pins came from another net (a removed buffer joins two nets).
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set key [pin_key $iterm]
+        if {$moved || ![dict exists $pin_nets $key] || [dict get $pin_nets $key] ne [$net getName]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 992 "[dict size $touched] nets rerouted."
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route, fill and supplies
+# ------------------------------------------------------------------------------
+
+if {[dict size $touched]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+set after [slack_lines]
+set report [open $::env(REPORTS_DIR)/${output}.rpt w]
+puts $report "Before the ECO, from [file tail $pattern]"
+foreach line $before { puts $report "  $line" }
+puts $report "After, with the same parasitics on untouched nets"
+foreach line $after { puts $report "  $line" }
+puts $report [format "%-28s %6d" "Nets rerouted" [dict size $touched]]
+close $report
+
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc

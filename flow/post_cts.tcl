@@ -1,0 +1,257 @@
+# ==============================================================================
+# post_cts.tcl : SRAM clocks, branch balance and timing repair
+# ==============================================================================
+
+# ORFS sources this inside a procedure; what the procedures share is global.
+global sram_clock_pins clock_taps entries dbu
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc input_net {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}
+}
+
+proc location_of {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Each SRAM gets a driver of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer, so it arrives with the registers there.
+set leaf_buffers {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+}
+
+set sram_cell [[ord::get_db] findMaster $::env(CTS_SRAM_CELL)]
+foreach entry $sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set clock_pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [location_of $clock_pin] pin_x pin_y
+
+    set nearest ""
+    set best 1e30
+    dict for {name leaf} $leaf_buffers {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    # The feed is the net ahead of the leaf's own driver, so the SRAM starts
+    # early and the balance below brings it level with the registers.
+    set feed [input_net $nearest]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [input_net [$parent getInst]] ne ""} {
+        set feed [input_net [$parent getInst]]
+    }
+
+    set name [string map {. _ / _ \\ ""} "clk_sram_${inst_name}"]
+    set driver [odb::dbInst_create $block $sram_cell $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $feed }
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    $clock_pin connect $net
+    $driver setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+    $driver setPlacementStatus PLACED
+    utl::info FLW 966 [format "%s clock from %s, %.0f um away." $inst_name [$nearest getName] $best]
+}
+
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# The tree builder balances each net it was given, but not the nets against
+# each other. Every clock gate, every SRAM driver and each tap's own register
+# tree is a branch; a branch whose mean arrival is short of the latest one's
+# gets delay cells at its entry until the two lie within half a cell.
+
+# Latest rising arrival (ps) at a clock pin at the slow corner
+proc arrival_of {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        return ""
+    }
+    expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}
+}
+
+# The pin at which a sink's branch leaves its tap or its clock gate
+proc branch_entry {pin} {
+    global clock_taps entries
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $entries $net]} {
+        return [dict get $entries $net]
+    }
+    set entry $pin
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $entry] -filter "direction == output"]
+        if {$driver eq ""} break
+        set inst [$driver instance]
+        if {[get_full_name $inst] in $clock_taps} break
+        set inputs [get_pins -of_objects $inst -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            foreach input $inputs {
+                if {[sta::is_clock $input]} { set entry $input }
+            }
+            break
+        }
+        set entry $inputs
+    }
+    dict set entries $net $entry
+    return $entry
+}
+
+# Entry pin, SRAM flag and mean arrival of every branch
+proc measure_branches {} {
+    global entries
+    estimate_parasitics -placement
+    sta::find_timing
+    set entries {}
+    set times {}
+    set branches {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        set arrival [arrival_of $pin]
+        if {$arrival eq ""} continue
+        set sram [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        if {$sram} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set entry [get_pins -of_objects [$driver instance] -filter "direction == input"]
+        } else {
+            set entry [branch_entry $pin]
+        }
+        set name [get_full_name $entry]
+        dict lappend times $name $arrival
+        dict set branches $name [list $entry $sram]
+    }
+    dict for {name values} $times {
+        dict lappend branches $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $branches
+}
+
+# The target is the latest register branch as built, and stays fixed: a cell
+# can overshoot by half a step, and a moving target would ratchet up. The
+# SRAMs hang inside the register trees, so they follow once those have
+# settled, and never set the target.
+set delay_cell $::env(CTS_DELAY_CELL)
+set step       $::env(CTS_DELAY_STEP)
+set added      0
+set target     ""
+foreach phase {0 1} {
+    for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+        set branches [measure_branches]
+        if {$target eq ""} {
+            set target 0.0
+            dict for {name branch} $branches {
+                lassign $branch entry sram mean
+                if {!$sram} { set target [expr {max($target, $mean)}] }
+            }
+        }
+        set early {}
+        dict for {name branch} $branches {
+            lassign $branch entry sram mean
+            if {$sram == $phase && $target - $mean > $step / 2.0} { lappend early $entry }
+        }
+        utl::info FLW 967 [format "Balance of %s, round %d: target %.1f ps, %d branches early." \
+            [expr {$phase ? "SRAMs" : "registers"}] $round $target [llength $early]]
+        if {![llength $early]} break
+
+        foreach entry $early {
+            insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name clk_delay -net_name clk_delay
+            incr added
+        }
+    }
+}
+utl::info FLW 968 "$added delay cells in the branches."
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(REX_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+proc count_hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} { incr count }
+    }
+    return $count
+}
+
+proc slack_summary {} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%-6s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
+                [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+        }
+    }
+    return $lines
+}
+
+set before [slack_summary]
+set hold_before [count_hold_buffers]
+repair_timing_helper -setup
+
+# Every SRAM input needs about 50 ps of hold. The kit's delay cells, barred
+# for routing in general, are freed for hold repair alone.
+set hold_cells [get_lib_cells -quiet $::env(CTS_HOLD_CELLS)]
+if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+}
+repair_timing_helper -hold
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+}
+set hold_added [expr {[count_hold_buffers] - $hold_before}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set after [slack_summary]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/4_cts_repair.rpt w]
+puts $report "Before repair"
+foreach line $before { puts $report "  $line" }
+puts $report "After repair and legalisation"
+foreach line $after { puts $report "  $line" }
+puts $report ""
+puts $report [format "%-28s %6d" "Delay cells in branches" $added]
+puts $report [format "%-28s %6d" "Hold buffers" $hold_added]
+close $report
+foreach line $after { utl::info FLW 969 $line }
+utl::info FLW 969 "$hold_added hold buffers."
