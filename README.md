@@ -18,7 +18,8 @@ purple, class map in cyan, intake in blue, dispatch in orange, lanes in green,
 capture in red, result in olive) and the other cells in light grey.
 
 **Status: not signed off.** The block is placed but not yet routed, so no
-whole sign-off run exists. The RTL, testbench, mutants, coverage and the
+whole sign-off run exists. The clock tree stage has run only as a trial
+(R04), and the routing and ECO stages are written but not yet run. The RTL, testbench, mutants, coverage and the
 placed constraints pass their checks. Open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -34,10 +35,10 @@ Each figure names the run that made it. Records of the runs are in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 654e6dd |
 | RTL coverage, lines and branches | 90 % | 99.5 %, 99.2 % | `signoff --only coverage`, commit 654e6dd |
 | core_clk setup slack, func, SS | 0 ps at 1.25 ns | +72.5 ps placed, ideal clocks | R02 |
-| core_clk hold slack, func, FF | 0 ps | not yet measured (no clock tree) | |
+| core_clk hold slack, func, FF | 0 ps | -52.8 ps after the tree, before a working hold repair (trial) | R04 |
 | hclk slack, func and shift | 0 ps | not yet measured (no clock tree) | |
 | Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | constrained; `signoff --early` passes | R02 |
-| core_clk skew / insertion | 80 ps / 350 ps | not yet measured | |
+| core_clk skew / insertion | 80 ps / 350 ps | SRAM clock pins at 349 to 361 ps in a trial on a four-lane placement; not measured on the current placement | R04 |
 | SLVT share of instances | at most 32 % | 10.5 % placed | R02 |
 | Outline | 1.3:1, 52 % utilization | 1.307:1, 52.01 % | R02 |
 | Routing layers | signals M1 to M7, power M8 and M9 | set; not yet routed | R02 |
