@@ -2,7 +2,8 @@
 # Makefile : rex_engine physical flow
 # ==============================================================================
 #
-# make setup | synth | floorplan | place | check | synth-modules | clean
+# make setup | synth | floorplan | place | cts | grt | route | final | check |
+#      synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
 # under build/flow/stamps holds their checksums and is rewritten only when one
@@ -119,6 +120,73 @@ $(RESULTS_DIR)/2_floorplan.sdc: $(RESULTS_DIR)/2_floorplan.odb
 $(eval $(call flow_stage,place,3_place.odb,do-place))
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.sdc $(wildcard constraints/*.sdc) \
+    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/cts.mk \
+    flow/cts_trunk.tcl flow/post_cts.tcl $(call ORFS_SCRIPTS,cts.tcl)
+
+$(RESULTS_DIR)/3_place.sdc: $(RESULTS_DIR)/3_place.odb
+
+$(eval $(call flow_stage,cts,4_cts.odb,SETUP_SLACK_MARGIN=$(SETUP_MARGIN_CTS) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_CTS) do-cts))
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+GRT_INPUTS = $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(SETUP_DIR)/platform.mk \
+    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/route.mk flow/route_global.tcl flow/route_report.tcl \
+    $(call ORFS_SCRIPTS,global_route.tcl)
+
+$(RESULTS_DIR)/4_cts.sdc: $(RESULTS_DIR)/4_cts.odb
+
+$(eval $(call flow_stage,grt,5_1_grt.odb,SETUP_SLACK_MARGIN=$(SETUP_MARGIN_GRT) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_GRT) do-5_1_grt))
+
+ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc flow/config.mk flow/route.mk \
+    $(call ORFS_SCRIPTS,detail_route.tcl fillcell.tcl)
+
+$(RESULTS_DIR)/5_1_grt.sdc: $(RESULTS_DIR)/5_1_grt.odb
+
+$(eval $(call flow_stage,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+# ------------------------------------------------------------------------------
+# Fill, extraction, final report and GDS
+# ------------------------------------------------------------------------------
+
+FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc flow/config.mk flow/final.mk \
+    flow/final_layers.tcl flow/final_timing.tcl $(call ORFS_SCRIPTS,density_fill.tcl final_report.tcl)
+
+$(RESULTS_DIR)/5_route.sdc: $(RESULTS_DIR)/5_route.odb
+
+$(eval $(call flow_stage,final,6_final.gds,do-finish do-gds))
+
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sdc: $(RESULTS_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# The ECO writes the eco variant's 6_1_fill, from which the stock final report
+# and GDS steps run again. Its margins are what sign-off's extraction and
+# derates took from the flow's own figures on earlier runs.
+ECO_DIR    := $(WORK_DIR)/results/asap7/rex_engine/eco
+ECO_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
+    flow/config.mk flow/eco.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+
+eco: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
+	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=../base/6_final SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 \
+	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: cts grt route final eco
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -130,6 +198,15 @@ check: $(RESULTS_DIR)/3_place.odb
 
 clean:
 	rm -rf $(WORK_DIR) $(SETUP_DIR)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off run and the own checks on the ECO's layout
+.PHONY: signoff
+signoff: $(ECO_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO_DIR)
 
 # ------------------------------------------------------------------------------
 # Verification

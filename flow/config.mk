@@ -46,3 +46,4 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 
 include $(FLOW_DIR)/synth.mk $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/final.mk

@@ -9,23 +9,30 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The stock metrics report takes minutes a stage here; the hooks write their
+# own slack reports instead.
+export SKIP_REPORT_METRICS    = 1
+
 # ------------------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------------------
 
-export CTS_TRUNK_CELL         = BUFx24_ASAP7_75t_L
-export CTS_TAP_CELL           = BUFx24_ASAP7_75t_L
+# The tree is built of SLVT buffers: with LVT the latest register reached
+# 361 ps at SS, over the 350 ps insertion limit, and with SLVT 313 ps.
+
+export CTS_TRUNK_CELL         = BUFx24_ASAP7_75t_SL
+export CTS_TAP_CELL           = BUFx24_ASAP7_75t_SL
 export CTS_DIRECT_GATES       = 16
-export CTS_TRUNK_SPACING      = 120
+export CTS_TRUNK_SPACING      = 60
 export CTS_TRUNK_LAYERS       = $(MIN_CLK_ROUTING_LAYER):$(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
 # Tree below the taps
 # ------------------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_EXTRA_ARGS         = -sink_clustering_size 20 -sink_clustering_max_diameter 50
-export CTS_SRAM_CELL          = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_EXTRA_ARGS         = -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export CTS_SRAM_CELL          = BUFx16f_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # Branch balance
@@ -40,4 +47,6 @@ export CTS_BALANCE_ROUNDS     = 6
 # Timing repair
 # ------------------------------------------------------------------------------
 
-export CTS_HOLD_CELLS         = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Mission mode holds these by case analysis, so no repair before the tree has
+# buffered them; post_cts.tcl does, for shift mode.
+export CTS_HELD_PORTS         = scan_en test_mode

@@ -4,8 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
-set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+# The routed database comes from the base variant; the result is this
+# variant's 6_1_fill, from which the stock final report and GDS steps go on.
+set input  $::env(ECO_INPUT)
+set output 6_1_fill
 load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -18,7 +20,7 @@ set block [ord::get_db_block]
 
 # ECO_SPEF names one file for every corner, or holds %s for the corner's name
 # (sign-off's parasitics/%s.spef); the flow's own extraction is the default.
-set pattern [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+set pattern [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/$input.spef"}]
 foreach corner $::env(CORNERS) {
     set spef [string map [list %s $corner] $pattern]
     if {![file readable $spef]} {
@@ -57,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -131,7 +134,7 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 
 if {[dict size $touched]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -140,14 +143,24 @@ global_connect
 # Results
 # ------------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+file copy -force $::env(RESULTS_DIR)/$output.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/$output.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$output.spef
+}
 set after [slack_lines]
-set report [open $::env(REPORTS_DIR)/${output}.rpt w]
+
+set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 puts $report "Before the ECO, from [file tail $pattern]"
 foreach line $before { puts $report "  $line" }
-puts $report "After, with the same parasitics on untouched nets"
+puts $report "After, extracted again"
 foreach line $after { puts $report "  $line" }
 puts $report [format "%-28s %6d" "Nets rerouted" [dict size $touched]]
 close $report
-
-write_db $::env(RESULTS_DIR)/$output.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+foreach line $after { utl::info FLW 993 $line }

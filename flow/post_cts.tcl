@@ -32,14 +32,39 @@ proc location_of {iterm} {
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a driver of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so it arrives with the registers there.
+# Each SRAM gets a driver of its own beside its clock pin, fed from the tree
+# near the closest leaf buffer.
+# A leaf behind a clock gate would stop the SRAM's clock with the gate, so
+# only leaves that reach a tap through buffers alone are taken.
+proc ungated {inst} {
+    global clock_taps
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[$inst getName] in $clock_taps} {
+            return 1
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [input_net $inst]
+        if {$net eq "" || [$net getFirstOutput] eq "NULL"} {
+            return 0
+        }
+        set inst [[$net getFirstOutput] getInst]
+    }
+    return 0
+}
+
 set leaf_buffers {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-        dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![dict exists $leaf_buffers [$leaf getName]] && [ungated $leaf]} {
+        dict set leaf_buffers [$leaf getName] $leaf
     }
+}
+if {![dict size $leaf_buffers]} {
+    utl::error FLW 971 "No ungated leaf buffer on core_clk."
 }
 
 set sram_cell [[ord::get_db] findMaster $::env(CTS_SRAM_CELL)]
@@ -58,6 +83,7 @@ foreach entry $sram_clock_pins {
             set nearest $leaf
         }
     }
+
     # The feed is the net ahead of the leaf's own driver, so the SRAM starts
     # early and the balance below brings it level with the registers.
     set feed [input_net $nearest]
@@ -87,7 +113,7 @@ foreach entry $sram_clock_pins {
 # The tree builder balances each net it was given, but not the nets against
 # each other. Every clock gate, every SRAM driver and each tap's own register
 # tree is a branch; a branch whose mean arrival is short of the latest one's
-# gets delay cells at its entry until the two lie within half a cell.
+# gets delay cells at its entry.
 
 # Latest rising arrival (ps) at a clock pin at the slow corner
 proc arrival_of {pin} {
@@ -152,10 +178,11 @@ proc measure_branches {} {
     return $branches
 }
 
-# The target is the latest register branch as built, and stays fixed: a cell
-# can overshoot by half a step, and a moving target would ratchet up. The
-# SRAMs hang inside the register trees, so they follow once those have
-# settled, and never set the target.
+# The target is the latest register branch as built, and stays fixed, since
+# a moving target would ratchet up. A branch takes a cell only when the cell
+# nearly fits below the target: the skew limit has room for the shortfall,
+# the insertion limit has none. The SRAMs hang inside the register trees, so
+# they follow once those have settled, and never set the target.
 set delay_cell $::env(CTS_DELAY_CELL)
 set step       $::env(CTS_DELAY_STEP)
 set added      0
@@ -173,7 +200,7 @@ foreach phase {0 1} {
         set early {}
         dict for {name branch} $branches {
             lassign $branch entry sram mean
-            if {$sram == $phase && $target - $mean > $step / 2.0} { lappend early $entry }
+            if {$sram == $phase && $target - $mean > 0.8 * $step} { lappend early $entry }
         }
         utl::info FLW 967 [format "Balance of %s, round %d: target %.1f ps, %d branches early." \
             [expr {$phase ? "SRAMs" : "registers"}] $round $target [llength $early]]
@@ -186,6 +213,23 @@ foreach phase {0 1} {
     }
 }
 utl::info FLW 968 "$added delay cells in the branches."
+
+# ------------------------------------------------------------------------------
+# Ports held by case analysis
+# ------------------------------------------------------------------------------
+
+# Mission mode holds the scan enable and test mode constant, so no repair has
+# buffered them yet, while shift mode needs them at every flop: scan_en alone
+# reached 12,700 pins, which stalled the antenna check. Their case analysis is
+# lifted for one repair_design; the SDC read below restores it.
+set held_ports [get_ports $::env(CTS_HELD_PORTS)]
+unset_case_analysis $held_ports
+estimate_parasitics -placement
+repair_design
+foreach port $held_ports {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    utl::info FLW 970 "[get_full_name $port] drives [llength [$net getITerms]] pins."
+}
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
@@ -221,18 +265,7 @@ proc slack_summary {} {
 
 set before [slack_summary]
 set hold_before [count_hold_buffers]
-repair_timing_helper -setup
-
-# Every SRAM input needs about 50 ps of hold. The kit's delay cells, barred
-# for routing in general, are freed for hold repair alone.
-set hold_cells [get_lib_cells -quiet $::env(CTS_HOLD_CELLS)]
-if {[llength $hold_cells]} {
-    unset_dont_use $hold_cells
-}
-repair_timing_helper -hold
-if {[llength $hold_cells]} {
-    set_dont_use $hold_cells
-}
+repair_timing_helper
 set hold_added [expr {[count_hold_buffers] - $hold_before}]
 
 detailed_placement

@@ -9,7 +9,7 @@ foreach corner $::env(CORNERS) {
         set line [format "%-6s %-5s WNS %8.1f ps  TNS %10.1f ps" $corner $check \
             [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
         puts $report $line
-        utl::info FLW 970 $line
+        utl::info FLW 975 $line
     }
 }
 close $report

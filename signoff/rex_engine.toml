@@ -7,10 +7,14 @@ include = "signoff/rex_engine.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout is the ECO's; -D variant=base judges the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/rex_engine/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rex_engine/base/6_final.odb"
-gds   = "build/flow/results/asap7/rex_engine/base/6_final.gds"
+odb   = "build/flow/results/asap7/rex_engine/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/rex_engine/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -91,6 +95,28 @@ scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# AHB request handshake between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_ahb_slave.acknowledge"]
+reason = "four-phase request and acknowledge levels, two flops on each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.sync_n"]
+to     = ["u_ahb_slave.u_core_reset_sync.meta"]
+reason = "core reset state read by the hclk side as a level, so bus accesses are refused while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.held_write", "u_ahb_slave.held_addr", "u_ahb_slave.held_size", "u_ahb_slave.held_wdata"]
+reason = "access held by hclk from the request's rise until its acknowledge; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.response_error", "u_ahb_slave.response_rdata"]
+reason = "response held by the core while its acknowledge is high; hclk takes it on the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
 # Scan
