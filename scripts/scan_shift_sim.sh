@@ -2,9 +2,6 @@
 # ==============================================================================
 # scan_shift_sim.sh : scan shift simulation through every chain
 # ==============================================================================
-#
-# scripts/scan_shift_sim.sh NETLIST [CHAIN_FILE], from the project's root. The
-# chain file is the one the scan stitching writes (scan_chains.txt).
 
 set -euo pipefail
 
@@ -17,21 +14,23 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${1:-}
 chain_file=${2:-}
 top=${TOP:-rex_engine}
-chains=${CHAINS:-0 1 2 3 4 5 6 7}
-hclk_chains=${HCLK_CHAINS:-7}
 build_dir=${BUILD_DIR:-build/scan_shift}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 extra_cycles=${EXTRA_CYCLES:-64}
+build_limit=${BUILD_LIMIT:-1200}
+run_limit=${RUN_LIMIT:-300}
 
-[[ -n $netlist && -r $netlist ]] || fail "missing netlist '$netlist'"
-[[ -z $chain_file || -r $chain_file ]] || fail "missing chain file '$chain_file'"
+[[ $# -eq 2 ]] || fail "usage: scripts/scan_shift_sim.sh NETLIST CHAIN_FILE"
+[[ -r $netlist ]] || fail "missing netlist '$netlist'"
+[[ -r $chain_file ]] || fail "missing chain file '$chain_file'"
 [[ -d $platform_dir/lib/NLDM ]] || fail "missing platform '$platform_dir'"
-for tool in python3 yosys verilator; do
+for tool in python3 yosys verilator timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
 mkdir -p "$build_dir"
 build_dir=$(cd "$build_dir" && pwd)
+rm -f "$build_dir/chains.txt" "$build_dir/sim.log" "$build_dir/obj_dir/Vscan_shift_tb"
 
 # ------------------------------------------------------------------------------
 # Chains traced in the netlist
@@ -39,32 +38,66 @@ build_dir=$(cd "$build_dir" && pwd)
 
 # Writes chains.txt for the testbench, the Liberty lists for the cell models,
 # and by hand the clock gates (yosys cannot read a statetable) and empty
-# modules for the physical-only cells.
-python3 - "$netlist" "$top" "$chains" "$hclk_chains" "$platform_dir" \
-    "$build_dir" "$chain_file" <<'PYTHON' || exit 1
+# modules for the physical-only cells. A stop exits with status 2, so any
+# other status is a crash.
+trace_status=0
+python3 - "$netlist" "$top" "$chain_file" "$platform_dir" "$build_dir" <<'PYTHON' || trace_status=$?
 import gzip
 import re
 import sys
 from pathlib import Path
 
-netlist_path, top, chain_list, hclk_list, platform_dir, build_dir, chain_file = sys.argv[1:]
-chains = [int(c) for c in chain_list.split()]
-hclk_chains = {int(c) for c in hclk_list.split()}
+netlist_path, top, chain_file, platform_dir, build_dir = sys.argv[1:]
 library_dir = Path(platform_dir) / "lib" / "NLDM"
 build = Path(build_dir)
+clock_ports = {"core_clk": 0, "hclk": 1}
 
 
 def stop(message):
     print(f"FAIL scan_shift_sim: {message}")
-    sys.exit(1)
+    sys.exit(2)
 
+
+# Chain file
+
+# The stitching writes "chain INDEX CLOCK LENGTH" and then one indented line
+# for each flop in shift order.
+stated, order = {}, {}
+current = None
+for number, line in enumerate(Path(chain_file).read_text().splitlines(), 1):
+    fields = line.split()
+    if not fields:
+        continue
+    if fields[0] == "chain" and len(fields) == 4 and fields[1].isdigit() and fields[3].isdigit():
+        current = int(fields[1])
+        if current in stated:
+            stop(f"chain {current} is listed twice in {chain_file}")
+        if fields[2] not in clock_ports:
+            stop(f"chain {current} is on {fields[2]} in {chain_file}, not on {' or '.join(clock_ports)}")
+        stated[current] = (fields[2], int(fields[3]))
+        order[current] = []
+    elif line[:1].isspace() and len(fields) == 1 and current is not None:
+        order[current].append(fields[0].replace("\\", ""))
+    else:
+        stop(f"unparsed line {number} in {chain_file}: {line.strip()}")
+chains = sorted(stated)
+if chains != list(range(len(chains))) or not chains:
+    stop(f"{chain_file} lists chains {chains}, not 0 to N-1")
+for chain in chains:
+    if stated[chain][1] != len(order[chain]):
+        stop(f"chain {chain}: {chain_file} states {stated[chain][1]} flops and lists {len(order[chain])}")
 
 # Netlist
 
+# Anything the token pattern leaves over is syntax this reader does not know.
 text = Path(netlist_path).read_text()
 text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)", " ", text, flags=re.S)
 text = re.sub(r"//[^\n]*", " ", text)
-tokens = re.findall(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][\w]+|\d+|[()\[\]{}.,;:=#]", text)
+token_pattern = r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][\w]+|\d+|[()\[\]{}.,;:=#]"
+tokens = re.findall(token_pattern, text)
+leftover = re.sub(token_pattern, " ", text).split()
+if leftover:
+    stop(f"unparsed text in {netlist_path}: {leftover[0]}")
 
 modules = {}
 position = 0
@@ -153,12 +186,14 @@ for statement in statements:
     elif keyword == "assign":
         equal = statement.index("=")
         aliases.append((statement[1:equal], statement[equal + 1:-1]))
-    elif statement[0] in ("(", ")") or len(statement) < 3:
+    elif statement is statements[0] and keyword == "(":
         continue
     else:
         cell, name = statement[0], statement[1]
         if name == "#":
             stop(f"parameterised instance of {cell} is not supported")
+        if len(statement) < 5 or statement[2] != "(" or statement[-2:] != [")", ";"]:
+            stop(f"unparsed statement: {' '.join(statement[:8])}")
         pins = {}
         index = 3
         while index < len(statement) - 2:
@@ -166,6 +201,8 @@ for statement in statements:
                 pin = statement[index + 1]
                 depth, close = 0, index + 2
                 while True:
+                    if close == len(statement) - 1:
+                        stop(f"unparsed connection of {name}: .{pin}")
                     if statement[close] == "(":
                         depth += 1
                     elif statement[close] == ")":
@@ -175,8 +212,10 @@ for statement in statements:
                     close += 1
                 pins[pin] = statement[index + 3:close]
                 index = close + 1
-            else:
+            elif statement[index] == ",":
                 index += 1
+            else:
+                stop(f"unparsed connection of {name}: {statement[index]}")
         instances.append((cell, name, pins))
 
 parent = {}
@@ -365,16 +404,17 @@ for cell, name, pins in instances:
             drivers[(name, pin)] = net
 
 
-def port_net(port, index):
-    if ranges.get(port) is None:
-        stop(f"port {port} is not an 8-bit bus in {top}")
-    return find(f"{port}[{index}]")
+for port in ("scan_in", "scan_out"):
+    span = ranges.get(port)
+    if span is None or abs(span[0] - span[1]) + 1 != len(chains):
+        stop(f"{top} has no {port}[{len(chains) - 1}:0] for the {len(chains)} chains of {chain_file}")
 
-
+# Each chain is followed from its scan_in through buffers and inverters and
+# compared with the chain file flop by flop, so a fault shows where it is.
+outputs_at = {find(f"scan_out[{chain}]"): chain for chain in chains}
 traced, traced_flops = {}, {}
 for chain in chains:
-    net, parity = port_net("scan_in", chain), 0
-    end = port_net("scan_out", chain)
+    net, parity = find(f"scan_in[{chain}]"), 0
     flops, visited, after = [], set(), f"scan_in[{chain}]"
     while True:
         found, stack, seen = [], [(net, parity)], set()
@@ -383,8 +423,8 @@ for chain in chains:
             if here in seen:
                 continue
             seen.add(here)
-            if here == end:
-                found.append(("port", None, None, here_parity))
+            if here in outputs_at:
+                found.append(("port", None, outputs_at[here], here_parity))
             for cell, name, pin in loads.get(here, []):
                 kind = kinds.get(cell)
                 if kind and kind[0] == "scan" and pin == "SI":
@@ -394,16 +434,22 @@ for chain in chains:
                     if (name, output) in drivers:
                         stack.append((drivers[(name, output)], here_parity ^ kind[1]))
         if not found:
-            stop(f"chain {chain} is broken after {after}: no scan input or scan_out[{chain}] follows")
+            stop(f"chain {chain} is broken after {after}: no scan input or scan_out follows")
         if len(found) > 1:
-            targets = ", ".join(f"{item[2]}/SI" if item[0] == "flop" else f"scan_out[{chain}]"
+            targets = ", ".join(f"{item[2]}/SI" if item[0] == "flop" else f"scan_out[{item[2]}]"
                                 for item in found)
             stop(f"chain {chain} forks after {after}: {targets}")
         kind, cell, name, parity = found[0]
+        if kind == "port" and name != chain:
+            stop(f"chain {chain} ends at scan_out[{name}] after {after}")
         if kind == "port":
             break
         if name in visited:
             stop(f"chain {chain} loops at {name}")
+        position = len(flops)
+        listed = order[chain][position] if position < len(order[chain]) else "no flop"
+        if listed != name.replace("\\", ""):
+            stop(f"chain {chain}, flop {position}: {name} in the netlist, {listed} in {chain_file}")
         visited.add(name)
         flops.append(name)
         polarity = kinds[cell][1]
@@ -416,44 +462,29 @@ for chain in chains:
     traced[chain] = (len(flops), parity)
     traced_flops[chain] = flops
 
-# The stitching writes "chain INDEX CLOCK LENGTH" and then one indented line
-# for each flop in shift order.
-if chain_file:
-    stated, order = {}, {}
-    current = None
-    for line in Path(chain_file).read_text().splitlines():
-        fields = line.split()
-        if not fields:
-            continue
-        if fields[0] == "chain" and len(fields) == 4 and fields[1].isdigit() and fields[3].isdigit():
-            current = int(fields[1])
-            stated[current] = (fields[2], int(fields[3]))
-            order[current] = []
-        elif line[:1].isspace() and len(fields) == 1 and current is not None:
-            order[current].append(fields[0].replace("\\", ""))
-        else:
-            stop(f"unparsed line in {chain_file}: {line}")
-    for chain in chains:
-        if chain not in stated:
-            stop(f"chain {chain} is missing from {chain_file}")
-        clock, length = stated[chain]
-        expected_clock = "hclk" if chain in hclk_chains else "core_clk"
-        if clock != expected_clock:
-            stop(f"chain {chain} is on {clock} in {chain_file}, expected {expected_clock}")
-        if length != len(traced_flops[chain]) or length != len(order[chain]):
-            stop(f"chain {chain}: {len(traced_flops[chain])} flops in the netlist, "
-                 f"{length} in {chain_file}")
-        for position, (listed, found) in enumerate(zip(order[chain], traced_flops[chain])):
-            if listed != found.replace("\\", ""):
-                stop(f"chain {chain}, flop {position}: {found} in the netlist, {listed} in {chain_file}")
+# Against the chain file
+
+for chain in chains:
+    clock, length = stated[chain]
+    if length != len(traced_flops[chain]):
+        stop(f"chain {chain}: {len(traced_flops[chain])} flops in the netlist, {length} in {chain_file}")
+
+scan_flops = {name for cell, name, _ in instances if kinds.get(cell, ("",))[0] == "scan"}
+chained = [name for chain in chains for name in traced_flops[chain]]
+if len(set(chained)) != len(chained):
+    stop("a scan flop lies on two chains")
+unchained = sorted(scan_flops - set(chained))
+if unchained:
+    stop(f"{len(unchained)} scan flops on no chain, the first {unchained[0]}")
 
 with open(build / "chains.txt", "w") as output:
     for chain in chains:
         length, parity = traced[chain]
-        clock = 1 if chain in hclk_chains else 0
-        output.write(f"{chain} {clock} {length} {parity}\n")
-        print(f"chain {chain}: {length} flops on {'hclk' if clock else 'core_clk'}, "
-              f"{'inverting' if parity else 'non-inverting'}")
+        clock = stated[chain][0]
+        output.write(f"{chain} {clock_ports[clock]} {length} {parity}\n")
+        print(f"chain {chain}: {length} flops on {clock}, "
+              f"{'inverting' if parity else 'non-inverting'}, as in the chain file")
+print(f"{len(chained)} of {len(scan_flops)} scan flops on chains")
 
 (build / "standard.list").write_text("".join(f"{path}\n" for path in sorted(standard_libs)))
 (build / "macro.list").write_text("".join(f"{path}\n" for path in sorted(macro_libs)))
@@ -481,6 +512,8 @@ with open(build / "hand_models.v", "w") as output:
             f"  assign {roles['out']} = {roles['clock']} & enabled;\n"
             f"endmodule\n\n")
 PYTHON
+[[ $trace_status -ne 2 ]] || exit 1
+[[ $trace_status -eq 0 ]] || fail "chain trace crashed with status $trace_status"
 
 # ------------------------------------------------------------------------------
 # Cell models
@@ -504,15 +537,15 @@ yosys -q -l "$build_dir/models.log" -p "$read_commands" > /dev/null \
 # Simulation
 # ------------------------------------------------------------------------------
 
-verilator --binary --timing -j 2 --top-module scan_shift_tb \
+timeout "$build_limit" verilator --binary --timing -j 4 --top-module scan_shift_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
   +define+DUT="$top" -Mdir "$build_dir/obj_dir" \
   "$root/tb/scan_shift_tb.sv" "$netlist" "$build_dir/cell_models.v" \
   "$build_dir/macro_models.v" "$build_dir/hand_models.v" \
-  > "$build_dir/verilator.log" 2>&1 || fail "Verilator build (see $build_dir/verilator.log)"
+  > "$build_dir/verilator.log" 2>&1 || fail "Verilator build failed or passed ${build_limit} s (see $build_dir/verilator.log)"
 
 set +e
-"$build_dir/obj_dir/Vscan_shift_tb" +chains="$build_dir/chains.txt" \
+timeout "$run_limit" "$build_dir/obj_dir/Vscan_shift_tb" +chains="$build_dir/chains.txt" \
   +extra="$extra_cycles" | tee "$build_dir/sim.log"
 status=${PIPESTATUS[0]}
 set -e
