@@ -226,7 +226,11 @@ second with ahb_hreadyout high) in these cases:
   stopped (CTRL.RUN is 1 or STATUS.IDLE is 0);
 - any access while the core domain is in reset.
 
-An access that gets ERROR changes no state.
+An access that gets ERROR changes no state, with one exception. An access
+that meets a core reset can have been performed by the core just before the
+reset reached the hclk side, and is then answered ERROR all the same. A write
+to the class map or to a table that meets a core reset must therefore be
+repeated after the reset.
 
 5.2 Map
 -------

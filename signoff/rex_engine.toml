@@ -3,7 +3,7 @@
 # Sign-off configuration of the rex_engine block
 # ===========================================================================
 
-include = "signoff/rex_engine.limits.toml"
+include = ["signoff/rex_engine.limits.toml", "signoff/coverage_exclusions.toml"]
 design  = "design.json"
 patience = 4
 

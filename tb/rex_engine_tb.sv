@@ -353,6 +353,7 @@ module rex_engine_tb;
   bit stall_stopped = 1'b0;
   int next_job      = 0;
   bit feeding       = 1'b0;
+  bit test_reset_go = 1'b0;
   bit fed           = 1'b0;
   int feed_jobs[$];
 
@@ -1697,6 +1698,8 @@ module rex_engine_tb;
       logic [15:0] stage_word;
       bit          stage_used;
       logic [63:0] stage_saved;
+      logic [15:0] class_word;
+      logic [31:0] class_old;
 
       start_case("ahb_tables");
 
@@ -1776,6 +1779,20 @@ module rex_engine_tb;
       ahb_sync();
       wait_jobs_done("reset_core, after the stopped clock");
 
+      // Test mode reset with a record waiting
+      drv_res_ready <= 1'b0;
+      take_jobs(2);
+      while (!(res_valid && job_ready && send_q.size() == 0) && !failed) @(posedge core_clk);
+      test_reset_go = 1'b1;
+      while (test_reset_go) #(core_period * 0.05);
+      drv_res_ready = 1'b1;
+      core_reset_rise();
+      first_access_after_core_reset();
+      check_after_core_reset("after a core reset in test mode");
+      enable_rules();
+      ahb_sync();
+      wait_jobs_done("reset_core, after the test mode reset");
+
       // Core reset at each core cycle of a write handshake
       set_run(1'b0);
       wait_idle("reset_core, before the handshake resets");
@@ -1803,6 +1820,34 @@ module rex_engine_tb;
                          offset, op_err[id] ? "ERROR" : "OKAY"));
         if (value !== STEP_LIMIT_RESET)
           fail($sformatf("STEP_LIMIT reads %h after a core reset at offset %0d", value, offset));
+      end
+
+      // Core reset across two back-to-back accesses. Some offsets meet the
+      // second one in its data phase, still waiting for the acknowledge of
+      // the first to fall.
+      class_word = A_CLASS + 16'h0044;
+      class_old  = image.exists(int'(class_word)) ? image[int'(class_word)] : 32'h0;
+      for (int offset = 0; offset < 24; offset++) begin
+        int          lead_id;
+        int          id;
+        logic [31:0] wvalue;
+        wvalue  = class_old ^ pattern(class_word, offset);
+        lead_id = ahb_push(1'b0, A_CONFIG, 3'd2, 32'h0, CHK_NONE, 32'h0, "read cut by a core reset");
+        id      = ahb_push(1'b1, class_word, 3'd2, wvalue, CHK_NONE, 32'h0, "class map write cut by a core reset");
+        while (!op_taken[lead_id] && !failed) @(posedge core_clk);
+        core_cycles(offset);
+        core_reset_fall();
+        core_cycles(40);
+        if (!op_done[lead_id] || !op_done[id])
+          fail($sformatf("access cut by a core reset at core offset %0d still open as the reset ends", offset));
+        core_reset_rise();
+        if (!op_err[lead_id] && op_rdata[lead_id] !== 32'(lanes))
+          fail($sformatf("CONFIG reads %h, answered OKAY with a core reset at core offset %0d", op_rdata[lead_id], offset));
+        retry_access(1'b0, class_word, 32'h0, value);
+        if (!op_err[id] && value !== wvalue)
+          fail($sformatf("class map write answered OKAY at core offset %0d reads %h, expected %h", offset, value, wvalue));
+        wr(class_word, class_old);
+        ahb_sync();
       end
       check_after_core_reset("after the handshake resets");
 
@@ -2057,6 +2102,31 @@ module rex_engine_tb;
         probe_on  = 1'b0;
         probe_res = 1'b0;
       end
+    end
+  end
+
+  // Reset in test mode. Verilator does not settle the combinational path
+  // from test_mode to the outputs after a write from a class task, so a
+  // process of the module drives the pins.
+  initial begin
+    forever begin
+      while (!test_reset_go) @(posedge core_clk);
+      #(core_period * 0.2);
+      test_mode = 1'b1;
+      #(core_period * 0.1);
+      if (job_ready !== 1'b1 || res_valid !== 1'b1) bench::fail("job_ready or res_valid changed when test_mode rose");
+      core_rst_n = 1'b0;
+      core_fall_edges = 0;
+      #(core_period * 0.1);
+      if (job_ready !== 1'b0 || res_valid !== 1'b0)
+        bench::fail("job_ready or res_valid still high after core_rst_n fell in test mode");
+
+      // test_mode falls while the synchronizer still holds the reset, so the
+      // release goes through the synchronizer as in the other resets.
+      repeat (5) @(posedge core_clk);
+      #(core_period * 0.2);
+      test_mode = 1'b0;
+      test_reset_go = 1'b0;
     end
   end
 
