@@ -37,6 +37,7 @@ step model_cases      python3 model/rex_model.py tests/cases/*
 step reset_x          bash scripts/reset_x.sh
 step signoff_function signoff run signoff/rex_engine.toml --only lock,design,bench --out build/signoff/ci_function -j 4
 step signoff_mutants  signoff run signoff/rex_engine.toml --only mutants --out build/signoff/ci_mutants -j 4
+step signoff_coverage signoff run signoff/rex_engine.toml --only coverage --out build/signoff/ci_coverage -j 4
 
 started=$SECONDS
 if wait "$flow_pid"; then
