@@ -2,8 +2,8 @@
 # Makefile : rex_engine physical flow
 # ==============================================================================
 #
-# make setup | synth | floorplan | place | cts | grt | route | final | check |
-#      synth-modules | clean
+# make setup | synth | floorplan | place | cts | grt | route | final | eco |
+#      signoff | handoff | check | synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
 # under build/flow/stamps holds their checksums and is rewritten only when one
@@ -198,6 +198,28 @@ check: $(RESULTS_DIR)/3_place.odb
 
 clean:
 	rm -rf $(WORK_DIR) $(SETUP_DIR)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := slow fast
+
+.PHONY: handoff
+handoff: $(ECO_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(ORFS) FLOW_VARIANT=eco HANDOFF_CORNER=$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	        HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=8_handoff_$$corner run \
+	        || exit 1; \
+	done
+	cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	cp $(ECO_DIR)/6_final.v $(HANDOFF_DIR)/rex_engine.v
+	cp $(ECO_DIR)/6_final.spef $(HANDOFF_DIR)/rex_engine.spef
+	cp constraints/rex_engine.sdc $(HANDOFF_DIR)/rex_engine.sdc
+	cp $(ECO_DIR)/6_final.sdc $(HANDOFF_DIR)/rex_engine_func.sdc
+	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -50,3 +50,4 @@ export CTS_BALANCE_ROUNDS     = 6
 # Mission mode holds these by case analysis, so no repair before the tree has
 # buffered them; post_cts.tcl does, for shift mode.
 export CTS_HELD_PORTS         = scan_en test_mode
+export CTS_PORT_BUFFER_CELL   = BUFx2_ASAP7_75t_R

@@ -231,6 +231,19 @@ foreach port $held_ports {
     utl::info FLW 970 "[get_full_name $port] drives [llength [$net getITerms]] pins."
 }
 
+# The chains were stitched to the scan inputs after the port buffers went in,
+# and hold repair leaves alone a net that a port drives, so each scan input
+# gets its buffer here, inside the core next to its pin.
+set core [$block getCoreArea]
+foreach port [get_ports scan_in*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
+    set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
+    insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER_CELL) -net [[$bterm getNet] getName] \
+        -location [list $x $y] -buffer_name scan_input -net_name scan_input
+}
+
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
