@@ -105,7 +105,9 @@ nothing.
 =======
 
 Scan flops replace every functional flop after synthesis. Eight chains are
-stitched by location: chains 0 to 6 on core_clk and chain 7 on hclk. In shift
+stitched by location: chains 0 to 6 on core_clk and chain 7 on hclk. The
+flops behind one clock gate follow each other in their chain, so that
+neighbours share their clock path down to the gate. In shift
 mode scan_en and test_mode are 1, and test_mode bypasses both reset
 synchronizers. The SDFH scan flop has only an inverted output, so each stage
 inverts the shifted value. The chain lengths are written by the flow to

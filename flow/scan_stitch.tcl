@@ -127,15 +127,59 @@ proc columns_of {units count} {
     return $columns
 }
 
-# North through the west half, south through the east half
+# The clock net of a flop behind a clock gate, empty for the others
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    if {![string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$net getName]
+}
+
+# North through the west half, south through the east half. The flops behind
+# one clock gate travel as one item at their mean place and stay together, so
+# that neighbours in the chain share their clock path down to the gate. Mixed
+# in by place alone, the rule table's flops needed a hold buffer on nearly
+# every scan input after the tree.
 proc chain_of {column} {
-    set by_x [lsort -integer -index 1 $column]
+    set items {}
+    set groups {}
+    foreach entry $column {
+        set gate [gate_of [lindex $entry 0 0]]
+        if {$gate eq ""} {
+            lappend items [list [list $entry] {*}[lrange $entry 1 2]]
+        } else {
+            dict lappend groups $gate $entry
+        }
+    }
+    dict for {gate entries} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $entries {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set count [llength $entries]
+        lappend items [list $entries [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+
+    set by_x [lsort -integer -index 1 $items]
     set half [expr {[llength $by_x] / 2}]
     set west [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
     set chain {}
-    foreach entry [concat $west $east] {
-        lappend chain {*}[lindex $entry 0]
+    foreach item $west {
+        foreach entry [lsort -integer -increasing -index 2 [lindex $item 0]] {
+            lappend chain {*}[lindex $entry 0]
+        }
+    }
+    foreach item $east {
+        foreach entry [lsort -integer -decreasing -index 2 [lindex $item 0]] {
+            lappend chain {*}[lindex $entry 0]
+        }
     }
     return $chain
 }
