@@ -571,7 +571,9 @@ synchronizers are bypassed by the reset pins.
 
 job_ready and res_valid are their registers ANDed with the inverted core reset
 of the synchronizer, so they are low from the first edge at which the core
-domain is in reset until the first edge after it leaves reset.
+domain is in reset until the first edge after it leaves reset. The core domain
+enters reset at the second core_clk edge after core_rst_n falls. At power-up
+the two outputs are undefined until then, and the neighbours must ignore them.
 
 A core reset alone drops every job in flight, frees every half-window, cuts
 any record in progress, disables every rule and restores the registers of

@@ -115,7 +115,7 @@ foreach side $sides {
         set pins [dict get $sinks $side $kind]
         if {![llength $pins]} continue
         dict lappend taps $side [insert_buffer -buffer_cell $tap_cell -net core_clk -load_pins $pins \
-            -location [list $x $y] -buffer_name clk_tap_${side}_$kind -net_name clk_tap_${side}_$kind]
+            -location [list $x $y] -buffer_name clk_tap_${side}_$kind -net_name clk_tap_${side}_${kind}_net]
     }
     utl::info FLW 963 [format "Tap %s at %.1f %.1f um, %d registers and %d clock gates for %d clock pins." \
         $side $x $y [llength [dict get $sinks $side registers]] [llength [dict get $sinks $side gates]] $count]
@@ -131,7 +131,7 @@ lassign [$clock_port getFirstPinLocation] found port_x port_y
 set root_x [expr {max([$core xMin], min([$core xMax], $port_x)) / double($dbu)}]
 set root_y [expr {max([$core yMin], min([$core yMax], $port_y)) / double($dbu)}]
 set trunk_root [insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $root_x $root_y] \
-    -buffer_name clk_trunk_root -net_name clk_trunk]
+    -buffer_name clk_trunk_root -net_name clk_trunk_net]
 set trunk_drivers [list $trunk_root]
 
 # Repeaters evenly along each branch, added from the tap back to the root
@@ -148,7 +148,7 @@ foreach side $sides {
         set x [expr {$root_x + ($tap_x - $root_x) * $index / $segments}]
         set y [expr {$root_y + ($tap_y - $root_y) * $index / $segments}]
         set repeater [insert_buffer -buffer_cell $trunk_cell -load_pins $load -location [list $x $y] \
-            -buffer_name clk_trunk_${side} -net_name clk_trunk_${side}]
+            -buffer_name clk_trunk_${side} -net_name clk_trunk_${side}_net]
         lappend trunk_drivers $repeater
         set load [get_pins -of_objects $repeater -filter "direction == input"]
     }

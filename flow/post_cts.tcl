@@ -94,7 +94,7 @@ foreach entry $sram_clock_pins {
 
     set name [string map {. _ / _ \\ ""} "clk_sram_${inst_name}"]
     set driver [odb::dbInst_create $block $sram_cell $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} { $iterm connect $feed }
@@ -207,7 +207,7 @@ foreach phase {0 1} {
         if {![llength $early]} break
 
         foreach entry $early {
-            insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name clk_delay -net_name clk_delay
+            insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name clk_delay -net_name clk_delay_net
             incr added
         }
     }
@@ -241,7 +241,7 @@ foreach port [get_ports scan_in*] {
     set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
     set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
     insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER_CELL) -net [[$bterm getNet] getName] \
-        -location [list $x $y] -buffer_name scan_input -net_name scan_input
+        -location [list $x $y] -buffer_name scan_input -net_name scan_input_net
 }
 
 # ------------------------------------------------------------------------------

@@ -2028,8 +2028,10 @@ module rex_engine_tb;
   // Result stream collector
   // --------------------------------------------------------------------------
 
+  // At power-up the outputs are undefined until the reset synchronizer has
+  // seen core_rst_n low, so beats count only once the power-on reset is done.
   always @(posedge core_clk) begin
-    if (res_valid && res_ready) begin
+    if (judging && res_valid && res_ready) begin
       last_progress = cycle;
       if ($isunknown({res_data, res_last})) bench::fail("res_data or res_last unknown in a transferred beat");
       if (!rec_open) begin
