@@ -31,7 +31,12 @@ export CTS_TRUNK_LAYERS       = $(MIN_CLK_ROUTING_LAYER):$(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------------------
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CTS_EXTRA_ARGS         = -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+# No non-default rule on the tree's root nets: with the builder's default
+# (double spacing at each gate's root net) the global router overflowed the
+# south-west of the core, where the rule table's 128 gated roots meet, in
+# runs R05 and R06.
+export CTS_EXTRA_ARGS         = -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
 export CTS_SRAM_CELL          = BUFx16f_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------

@@ -84,9 +84,19 @@ the next flop's scan input, where neighbours in a chain hang on different
 branches and the 5 % derate and the 15 ps hold margin of the stage add up to
 about 40 ps. The hold buffers added 3.6 % to the cell area.
 
-4. Open
-=======
+4. Global route and the fix that followed
+=========================================
 
-The hold buffer count is high. A chain order that follows the clock
-branches, or a smaller hold margin at this stage, would reduce it; neither
-was tried.
+Global routing of this database did not converge. After 50 extra
+iterations it started a second round with the clock roots' non-default rules
+dropped (GRT-0273), and the last congestion report of that round still held
+36 gcells over capacity, all in the south-west of the core. The run was
+stopped after about 60 minutes. In that corner the rule table's flops sat
+with up to 670 hold buffers in a 20 by 20 um bin, where the rest of the core
+had under 100.
+
+The hold buffers came from the chain order. The rule table's 128 word groups
+each have their own clock gate, and the chains, ordered by place alone,
+passed from one group to the next at nearly every flop. scan_stitch.tcl now
+keeps the flops of one clock gate together (run R06), which took the hold
+buffers after the tree from 9,610 to 2,138.
