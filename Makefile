@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # make setup | synth | floorplan | place | cts | grt | route | final | eco |
-#      signoff | handoff | check | synth-modules | clean
+#      signoff | own-checks-bad | handoff | check | synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
 # under build/flow/stamps holds their checksums and is rewritten only when one
@@ -229,6 +229,11 @@ handoff: $(ECO_DIR)/6_final.gds
 .PHONY: signoff
 signoff: $(ECO_DIR)/6_final.gds
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO_DIR)
+
+# Each own layout check once on a faulty copy of the ECO's layout
+.PHONY: own-checks-bad
+own-checks-bad: $(ECO_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO_DIR)
 
 # ------------------------------------------------------------------------------
 # Verification

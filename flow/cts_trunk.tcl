@@ -159,9 +159,11 @@ foreach side $sides {
 # Trunk routing rule
 # ------------------------------------------------------------------------------
 
-# Double width and spacing on the clock layers
-create_ndr -name clock_trunk -width [list $::env(CTS_TRUNK_LAYERS) *2] \
-    -spacing [list $::env(CTS_TRUNK_LAYERS) *2]
+# Double spacing on the clock layers. Double width as well left 27 markers of
+# the layers' rectangles-only rule at the trunk's bends in run R06, which the
+# detailed router could not clear; the trunk's repeaters stand 60 um apart,
+# so single width adds only a few ps.
+create_ndr -name clock_trunk -spacing [list $::env(CTS_TRUNK_LAYERS) *2]
 
 foreach pin [get_pins -of_objects $trunk_drivers -filter "direction == output"] {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]

@@ -133,9 +133,21 @@ global_route -end_incremental
 # Detailed route, fill and supplies
 # ------------------------------------------------------------------------------
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 if {[dict size $touched]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+    detailed_route {*}$route_args
+
+    # Rerouted long nets can break the antenna rules again: diodes and another
+    # detailed route, as many rounds as the flow's own detailed route allows.
+    set round 0
+    while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr round
+    }
+    utl::info FLW 994 "$round antenna repair rounds after the ECO's route."
 }
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 

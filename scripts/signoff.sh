@@ -18,6 +18,8 @@ threads=${NUM_CORES:-8}
 export PLATFORM_DIR=$platform_dir
 export RC_TCL=build/setup/layer_rc.tcl
 export SDC=constraints/rex_engine.sdc
+# The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
+export REX_MODE=func
 export SPEF=$results/6_final.spef
 export ODB=$results/6_final.odb
 

@@ -1,0 +1,155 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# own_checks_bad.sh : each own layout check run once on a faulty input
+# ==============================================================================
+#
+# scripts/own_checks_bad.sh [RESULTS_DIR], from the project's root, once the
+# final layout is built. Each check must fail on its faulty input; the script
+# exits 0 only when every one did, and writes its lines to
+# build/own_checks_bad/summary.txt.
+
+set -uo pipefail
+
+results=${1:-build/flow/results/asap7/rex_engine/eco}
+base=build/flow/results/asap7/rex_engine/base
+out=${OWN_CHECKS_BAD_DIR:-build/own_checks_bad}
+platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+threads=${NUM_CORES:-8}
+
+export PLATFORM_DIR=$platform_dir
+export RC_TCL=build/setup/layer_rc.tcl
+export SDC=constraints/rex_engine.sdc
+# The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
+export REX_MODE=func
+
+for file in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" \
+    "$base/4_cts.odb" "$base/2_floorplan.odb" "$base/scan_chains.txt"; do
+  if [[ ! -r $file ]]; then
+    echo "FAIL own_checks_bad: missing $file"
+    exit 1
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+caught=0
+missed=0
+summary=()
+
+# $1 name, $2 fault, $3 the failure line expected, then the command. The
+# check must exit non-zero with that line; a time-out, a crash or a failure
+# for another reason (a missing file, say) is a miss.
+expect_fail() {
+  local name=$1 fault=$2 pattern=$3
+  shift 3
+  local log=$out/$name.log
+  timeout 3600 "$@" > "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -E "$pattern" "$log" | head -n 1)
+  if [[ $status -ne 0 && $status -ne 124 && -n $line ]]; then
+    caught=$((caught + 1))
+    summary+=("$(printf 'CAUGHT %-17s %s: %s' "$name" "$fault" "$line")")
+  else
+    missed=$((missed + 1))
+    summary+=("$(printf 'MISSED %-17s %s: exit %s %s' "$name" "$fault" "$status" "$line")")
+  fi
+}
+
+openroad_run() {
+  openroad -no_init -no_splash -threads "$threads" -exit "$@"
+}
+
+# Faulty databases, each written by scripts/bad_inputs.tcl
+make_fault() {
+  local fault=$1
+  if ! ODB=$results/6_final.odb FAULT=$fault OUT=$out/${fault}_bad.odb \
+      openroad_run scripts/bad_inputs.tcl > "$out/bad_inputs_$fault.log" 2>&1; then
+    echo "FAIL own_checks_bad: could not write the $fault fault"
+    tail -n 5 "$out/bad_inputs_$fault.log"
+    exit 1
+  fi
+}
+
+# A SPEF copy with one kind of value scaled: $1 section (RES or CAP), $2 factor
+scale_spef() {
+  awk -v section="*$1" -v factor="$2" '
+    /^\*(CONN|CAP|RES|END)/ { current = $1 }
+    current == section && NF >= 3 && $1 ~ /^[0-9]+$/ { $NF = $NF * factor }
+    { print }' "$results/6_final.spef"
+}
+
+make_fault clock
+make_fault vt
+make_fault outline
+scale_spef RES 2 > "$out/res_x2.spef"
+scale_spef CAP 3 > "$out/cap_x3.spef"
+
+# The netlist with the scan input of one chain's second flop tied low
+python3 - "$results/6_final.v" "$base/scan_chains.txt" "$out/scan_cut.v" <<'PYTHON' || exit 1
+import re
+import sys
+
+netlist, chains, output = sys.argv[1:]
+flops = []
+for line in open(chains):
+    fields = line.split()
+    if not fields or fields[0].startswith("#"):
+        continue
+    if fields[0] == "chain":
+        if flops:
+            break
+        continue
+    flops.append(fields[0].replace("\\", ""))
+if len(flops) < 2:
+    print(f"FAIL own_checks_bad: no second flop in the first chain of {chains}")
+    sys.exit(1)
+name = flops[1]
+text = open(netlist).read()
+instance = re.search(r"\\" + re.escape(name) + r"\s*\(", text) or re.search(r"\s" + re.escape(name) + r"\s*\(", text)
+if instance is None:
+    print(f"FAIL own_checks_bad: {name} not found in {netlist}")
+    sys.exit(1)
+end = text.index(";", instance.end())
+pin = re.compile(r"\.SI\(([^()]*)\)").search(text, instance.end(), end)
+if pin is None:
+    print(f"FAIL own_checks_bad: {name} has no SI connection in {netlist}")
+    sys.exit(1)
+open(output, "w").write(text[: pin.start(1)] + "1'b0" + text[pin.end(1) :])
+print(f"scan input of {name} tied low, was {pin.group(1).strip()}")
+PYTHON
+
+# ------------------------------------------------------------------------------
+# Checks on faulty inputs
+# ------------------------------------------------------------------------------
+
+SPEF=$results/6_final.spef ODB=$out/clock_bad.odb \
+  expect_fail clock_tree_check "SRAM clock pin ahead of the trunk" \
+  '^FAIL clock_tree_check: .*skew' openroad_run scripts/clock_tree_check.tcl
+
+ODB=$out/vt_bad.odb \
+  expect_fail vt_share "two cells in five in SLVT" '^FAIL vt_share: SLVT share' openroad_run scripts/vt_share.tcl
+
+FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/outline_bad.odb FLOW_CONFIG=flow/config.mk \
+  SETUP_CONFIG=build/setup/platform.mk \
+  expect_fail check_floorplan "die a fifth wider" '^FAIL (outline|pins)' openroad_run scripts/check_floorplan.tcl
+
+ODB=$results/6_final.odb SPEF=$out/res_x2.spef \
+  expect_fail wire_correlation "extracted resistance doubled" \
+  '^FAIL wire_correlation: .* of nets within' openroad_run scripts/wire_correlation.tcl
+
+CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef \
+  expect_fail cts_route_slack "extracted capacitance tripled" \
+  '^FAIL cts_route_slack: slack drops' openroad_run scripts/cts_route_slack.tcl
+
+ODB=$base/3_place.odb REX_MODE=shift \
+  expect_fail reset_paths "shift mode, where test_mode bypasses the synchronizers" \
+  '^reset_paths: FAIL in mode shift' openroad_run scripts/reset_paths.tcl
+
+BUILD_DIR=$out/scan_shift \
+  expect_fail scan_shift_sim "one scan input tied low" \
+  '^FAIL scan_shift_sim: (chain|chains) ' bash scripts/scan_shift_sim.sh "$out/scan_cut.v" "$base/scan_chains.txt"
+
+printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
+echo "$caught caught, $missed missed" | tee -a "$out/summary.txt"
+[[ $missed -eq 0 ]]
