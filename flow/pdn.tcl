@@ -26,7 +26,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.000
+# The M8 straps of the two nets stand one M6 pitch apart (spacing 3.8 um), each
+# between the M6 straps, so that the via stacks from M5 pass M6 where no strap
+# of the other net lies. With a spacing of 1.6 um every VDD stack met an M6 VSS
+# strap, and pdngen left VDD's lower grid unjoined to the mesh (run R06).
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 21.6 -offset 3.400
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}

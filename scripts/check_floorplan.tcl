@@ -712,5 +712,29 @@ set slvt_pct [expr {100.0 * $slvt / max($total, 1)}]
 report [expr {$slvt_pct <= $slvt_max_pct}] "cells:slvt" \
     [format "%.1f%% of %d cells in SLVT, at most %.0f%%" $slvt_pct $total $slvt_max_pct]
 
+# ------------------------------------------------------------------------------
+# Supply grid
+# ------------------------------------------------------------------------------
+
+# Every rail, strap, via stack and cell supply pin of each net reaches its M9
+# pins. pdngen drops a via stack that would cross a strap of the other net
+# with a warning only, which once left VDD's lower grid unjoined.
+foreach net {VDD VSS} {
+    set error_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+        grid_[pid]_$net.rpt]
+    file delete $error_file
+    set connected [expr {![catch {check_power_grid -net $net -error_file $error_file} message]}]
+    set unjoined 0
+    if {[file readable $error_file]} {
+        set channel [open $error_file]
+        set unjoined [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        file delete $error_file
+    }
+    report [expr {$connected && $unjoined == 0}] "grid:$net" \
+        [expr {$connected ? "every shape and supply pin joined to the pins" : \
+            "$unjoined shapes or instances not joined to the pins, as far as the report lists them"}]
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
