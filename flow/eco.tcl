@@ -73,9 +73,12 @@ if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""}
 if {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne ""} {
     lappend margins -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+# Timing stays on the parasitics read above until a net changes. The router
+# keeps no global route of a net that has wires, and repair_design builds
+# every net's tree from one (RSZ-0074 on this database), so slew, capacitance
+# and fanout are left to the repair at global route and judged by sign-off.
 repair_timing -setup {*}$margins -verbose
 repair_timing -hold {*}$margins -verbose
-repair_design -verbose
 
 # ------------------------------------------------------------------------------
 # Placement of new and resized cells

@@ -119,6 +119,20 @@ from   = ["u_ahb_slave.response_error", "u_ahb_slave.response_rdata"]
 reason = "response held by the core while its acknowledge is high; hclk takes it on the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]"]
+reason = "bits 62:58 are zero in every beat of a result record (rex_engine regex verification engine, section 4.1); bit 63 marks the first beat"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave tells a transfer from IDLE and BUSY by htrans[1] alone, and treats NONSEQ and SEQ alike (rex_engine interface, section 5.1)"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
