@@ -119,10 +119,21 @@ set_input_delay {*}[at_mean_arrival hclk]     0 [get_ports hresetn]
 
 # Each reset pin is sampled by a two-flop synchronizer in its own domain, so
 # only the wire from the pin is bounded, by one core_clk cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] \
+    -comment "reset pins reach two-flop synchronizers; the wire is bounded by one core_clk cycle"
+
+# In shift, test_mode bypasses the synchronizers, and the tester holds both
+# resets inactive while the chains shift. Left free, the pin would reach
+# job_ready and res_valid through the reset gating within the cycle bound
+# above (in run R06 the path to res_valid missed it, less the 625 ps output
+# budget, by 73 ps).
+if {$rex_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {core_rst_n hresetn}]
+}
 
 # The synchronizer, not this path, sets the reset's hold margin.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n hresetn}] \
+    -comment "the synchronizer sets the reset's hold margin"
 
 # ------------------------------------------------------------------------------
 # Clock crossings
@@ -132,14 +143,18 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 # address, size, write flag and data they carry are held while they cross.
 # Every path between the clocks is one of these, so each gets a skew-free
 # bound of one core_clk cycle in place of a setup check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] \
+    -comment "AHB request through a two-flop synchronizer, access held while it crosses"
 
 # Held data is stable when the synchronized request samples it, so the
 # crossing has no hold check.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk] \
+    -comment "held access is stable when the synchronized request samples it"
 
 # The read data, the error flag and the core reset cross back the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] \
+    -comment "acknowledge and core reset through synchronizers, response held while it crosses"
 
 # Held read data and error are stable when the acknowledge samples them.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk] \
+    -comment "held response is stable when the synchronized acknowledge samples it"

@@ -210,7 +210,28 @@ job_ready and res_valid are checked low from the third core_clk edge after
 core_rst_n falls. That the outputs change only on clock edges is checked by
 ``make reset-paths`` (scripts/reset_paths.tcl) on the placed database of run
 R02: in func no timing path runs from core_rst_n or hresetn to an output
-port. In shift, where test_mode bypasses the synchronizers, the same script
-finds the two paths to job_ready and res_valid and fails, as it should. R11, R12 and R13 need the clock tree, the floorplan
-check and the placed bank nets, and are reported in the run records once
-those runs land.
+port. In shift, where test_mode bypasses the synchronizers, the SDC holds
+both resets inactive, as the tester does while the chains shift, and the
+script passes; with the resets left free it finds the two paths to job_ready
+and res_valid and fails (scripts/own_checks_bad.sh).
+
+R11, R12 and R13 were checked on the layout of run R06:
+
+======= ========================================= ==============================
+Finding Run                                       Result
+======= ========================================= ==============================
+R11     R06, scripts/clock_tree_check.tcl on      core_clk insertion 321.6 ps,
+        4_cts.odb, placement parasitics           skew 30.7 ps
+R11     R06, the same on 6_final.odb with its     insertion 359.2 ps, skew
+        extracted SPEF                            66.4 ps: over the 350 ps
+                                                  insertion limit
+R12     R06, ``make check``                       core 218.86 x 167.40 um,
+                                                  1.307:1, 52.01 % utilization
+R13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
+        placement                                 rd_out up to 94.8 um; worst
+                                                  path out of a bank +266.5 ps
+                                                  at SS, ideal clocks
+======= ========================================= ==============================
+
+The clock tree uses SLVT buffers, not the LVT of R11's fix: with LVT the
+latest register was reached at 361 ps at SS on the placement of run R05.

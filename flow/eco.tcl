@@ -63,7 +63,94 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# Repair
+# Output port buffers
+# ------------------------------------------------------------------------------
+
+# The scan stitch joins each chain's last flop straight to its scan_out port,
+# after the flow has buffered the ports. Every output port that a cell other
+# than a buffer drives gets a buffer of its own, next to its pin.
+set core [$block getCoreArea]
+set dbu  [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getMaster] }
+    }
+    if {[llength $drivers] == 1 && [string match BUF* [[lindex $drivers 0] getName]] && \
+            [llength [$net getITerms]] == 1} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
+    set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
+    insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER_CELL) -net [$net getName] \
+        -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+        -buffer_name output_port -net_name output_port_net
+    lappend port_buffers [$bterm getName]
+}
+utl::info FLW 997 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# The next stronger cell of the same function and VT, or "" if none.
+proc stronger_master {master} {
+    if {![regexp {^(.*)x(p?)([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> stem point drive fast vt]} {
+        return ""
+    }
+    set strength [expr {$point eq "p" ? "0.$drive" : $drive}]
+    set best ""
+    set best_strength 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp "^[string map {. \\.} $stem]x(p?)(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> p d f]} continue
+            set value [expr {$p eq "p" ? "0.$d" : $d}]
+            set banned 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} { set banned 1 }
+            }
+            if {$banned || $value <= $strength} continue
+            if {$best eq "" || $value < $best_strength} {
+                set best $candidate
+                set best_strength $value
+            }
+        }
+    }
+    return $best
+}
+
+# Repair_design cannot run here (see below), so each driver of a pin over its
+# slew limit at either corner takes the next stronger cell.
+set report [file join $::env(REPORTS_DIR) 7_eco_slew.rpt]
+report_check_types -max_slew -violators > $report
+set channel [open $report]
+set slew_pins [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $channel]]
+close $channel
+set upsized {}
+foreach {line pin_name} $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[dict exists $upsized [$inst getName]]} continue
+        set master [stronger_master [$inst getMaster]]
+        if {$master eq ""} {
+            utl::warn FLW 998 "No stronger cell for [$inst getName] ([[$inst getMaster] getName])."
+            continue
+        }
+        dict set upsized [$inst getName] "[[$inst getMaster] getName] to [$master getName]"
+        replace_cell [$inst getName] [$master getName]
+    }
+}
+dict for {name change} $upsized {
+    utl::info FLW 999 "Slew: $name from $change."
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
 # ------------------------------------------------------------------------------
 
 set margins {}

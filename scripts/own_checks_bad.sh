@@ -142,8 +142,15 @@ CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef \
   expect_fail cts_route_slack "extracted capacitance tripled" \
   '^FAIL cts_route_slack: slack drops' openroad_run scripts/cts_route_slack.tcl
 
-ODB=$base/3_place.odb REX_MODE=shift \
-  expect_fail reset_paths "shift mode, where test_mode bypasses the synchronizers" \
+# Shift mode with the resets left free, so that test_mode's bypass of the
+# synchronizers opens a path from each reset pin to job_ready and res_valid
+grep -v 'set_case_analysis 1 \[get_ports {core_rst_n hresetn}\]' constraints/rex_engine.sdc > "$out/free_resets.sdc"
+if cmp -s constraints/rex_engine.sdc "$out/free_resets.sdc"; then
+  echo "FAIL own_checks_bad: the SDC holds no reset in shift mode to free"
+  exit 1
+fi
+ODB=$base/3_place.odb SDC=$out/free_resets.sdc REX_MODE=shift \
+  expect_fail reset_paths "shift mode with the resets free, where test_mode bypasses the synchronizers" \
   '^reset_paths: FAIL in mode shift' openroad_run scripts/reset_paths.tcl
 
 BUILD_DIR=$out/scan_shift \

@@ -81,6 +81,7 @@ FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/config.mk \
   openroad_check floorplan_check 900 scripts/check_floorplan.tcl
 
 REX_MODE=func openroad_check reset_paths 900 scripts/reset_paths.tcl
+REX_MODE=shift openroad_check reset_paths_shift 900 scripts/reset_paths.tcl
 
 own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$base/scan_chains.txt"
 
