@@ -56,15 +56,14 @@ expect_fail() {
   fi
 }
 
-openroad_run() {
-  openroad -no_init -no_splash -threads "$threads" -exit "$@"
-}
+# The OpenROAD command line; an array, since timeout runs no shell function
+openroad_run=(openroad -no_init -no_splash -threads "$threads" -exit)
 
 # Faulty databases, each written by scripts/bad_inputs.tcl
 make_fault() {
   local fault=$1
   if ! ODB=$results/6_final.odb FAULT=$fault OUT=$out/${fault}_bad.odb \
-      openroad_run scripts/bad_inputs.tcl > "$out/bad_inputs_$fault.log" 2>&1; then
+      "${openroad_run[@]}" scripts/bad_inputs.tcl > "$out/bad_inputs_$fault.log" 2>&1; then
     echo "FAIL own_checks_bad: could not write the $fault fault"
     tail -n 5 "$out/bad_inputs_$fault.log"
     exit 1
@@ -125,22 +124,22 @@ PYTHON
 
 SPEF=$results/6_final.spef ODB=$out/clock_bad.odb \
   expect_fail clock_tree_check "SRAM clock pin ahead of the trunk" \
-  '^FAIL clock_tree_check: .*skew' openroad_run scripts/clock_tree_check.tcl
+  '^FAIL clock_tree_check: .*skew' "${openroad_run[@]}" scripts/clock_tree_check.tcl
 
 ODB=$out/vt_bad.odb \
-  expect_fail vt_share "two cells in five in SLVT" '^FAIL vt_share: SLVT share' openroad_run scripts/vt_share.tcl
+  expect_fail vt_share "two cells in five in SLVT" '^FAIL vt_share: SLVT share' "${openroad_run[@]}" scripts/vt_share.tcl
 
 FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/outline_bad.odb FLOW_CONFIG=flow/config.mk \
   SETUP_CONFIG=build/setup/platform.mk \
-  expect_fail check_floorplan "die a fifth wider" '^FAIL (outline|pins)' openroad_run scripts/check_floorplan.tcl
+  expect_fail check_floorplan "die a fifth wider" '^FAIL (outline|pins)' "${openroad_run[@]}" scripts/check_floorplan.tcl
 
 ODB=$results/6_final.odb SPEF=$out/res_x2.spef \
   expect_fail wire_correlation "extracted resistance doubled" \
-  '^FAIL wire_correlation: .* of nets within' openroad_run scripts/wire_correlation.tcl
+  '^FAIL wire_correlation: .* of nets within' "${openroad_run[@]}" scripts/wire_correlation.tcl
 
 CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef \
   expect_fail cts_route_slack "extracted capacitance tripled" \
-  '^FAIL cts_route_slack: slack drops' openroad_run scripts/cts_route_slack.tcl
+  '^FAIL cts_route_slack: slack drops' "${openroad_run[@]}" scripts/cts_route_slack.tcl
 
 # Shift mode with the resets left free, so that test_mode's bypass of the
 # synchronizers opens a path from each reset pin to job_ready and res_valid
@@ -151,7 +150,7 @@ if cmp -s constraints/rex_engine.sdc "$out/free_resets.sdc"; then
 fi
 ODB=$base/3_place.odb SDC=$out/free_resets.sdc REX_MODE=shift \
   expect_fail reset_paths "shift mode with the resets free, where test_mode bypasses the synchronizers" \
-  '^reset_paths: FAIL in mode shift' openroad_run scripts/reset_paths.tcl
+  '^reset_paths: FAIL in mode shift' "${openroad_run[@]}" scripts/reset_paths.tcl
 
 BUILD_DIR=$out/scan_shift \
   expect_fail scan_shift_sim "one scan input tied low" \
