@@ -13,10 +13,13 @@ rex_engine integration notes
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat, for sixteen placements on the coprocessor. The hand-off views
 are the GDS, the LEF abstract, a Liberty view for each corner, the final
-netlist, the SPEF of each corner and the SDC of each mode. They are written
-from the routed database, which does not exist yet, so none has been made.
-Views that rest on the SRAM models are estimates, because the kit's SRAM
-Liberty is typical only.
+netlist, the SPEF of each corner and the SDC of each mode. ``make handoff``
+writes them from the ECO's routed database, in one session a corner for the
+Liberty views, so that the fast view carries only fast delays. Its steps ran
+once on the layout of run R07 and wrote the LEF and the slow and fast
+Liberty views; that layout is not signed off (DRC is open), so no view has
+been delivered. Views that rest on the SRAM models are estimates, because
+the kit's SRAM Liberty is typical only.
 
 2. Placement in the chip
 ========================

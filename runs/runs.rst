@@ -8,8 +8,9 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise. A dash marks a stage the run did not
-reach.
+in func unless a column says otherwise; R07's are sign-off's. A dash marks a
+stage the run did not reach. The DRC column counts router violations, and for
+R07 the markers of sign-off's DRC deck (the router left none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 Run   Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Cell area
@@ -20,4 +21,12 @@ R02   b31fae1   placement    +72.5      0         --        --         --    17,
                                                                              synthesized
 R04   trial     clock tree   +29.4      0         -77.8 SS  --         --    four-lane
                                                   -52.8 FF                   placement
+R05   ce42eaa   clock tree   +46.1      0         +24.2 SS  36 gcells  --    9,610 hold
+                                                  +13.5 FF  (stopped)        buffers
+R06   e32d2d6   route        +23.7 at   0         +24.3 SS  0          0     2,138 hold
+                (final       global                         buffers at
+                stopped)     route                +10.0 FF                   the tree
+R07   47fdc68   sign-off     +26.6      0         +20.9 SS  0          181   10,580 um2
+                (ECO at      after the            +5.0 FF                    placed cells
+                415efae)     ECO
 ===== ========= ============ ========== ========= ========= ========== ===== =============
