@@ -2,8 +2,8 @@
 # Makefile : rex_engine physical flow
 # ==============================================================================
 #
-# make setup | synth | floorplan | place | cts | grt | route | final | eco |
-#      signoff | own-checks-bad | handoff | check | synth-modules | clean
+# make setup | synth | floorplan | place-gp | place | cts | grt | route | final |
+#      eco | signoff | own-checks-bad | handoff | check | synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
 # under build/flow/stamps holds their checksums and is rewritten only when one
@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_DIR) \
     NUM_CORES=$(NUM_CORES) SETUP_DIR=$(SETUP_DIR) VERILOG_FILES="$(VERILOG_FILES)"
 
-.PHONY: all setup synth synth-modules floorplan place check clean FORCE
+.PHONY: all setup synth synth-modules floorplan place-gp place check clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -119,6 +119,19 @@ $(RESULTS_DIR)/2_floorplan.sdc: $(RESULTS_DIR)/2_floorplan.odb
 
 $(eval $(call flow_stage,place,3_place.odb,do-place))
 
+# Global placement with the scan chains stitched, without resizing or detailed
+# placement: the database that CI checks.
+PLACE_GP_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
+    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl \
+    $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl)
+
+$(eval $(call content_stamp,place-gp,$(PLACE_GP_INPUTS)))
+
+place-gp: $(RESULTS_DIR)/3_3_place_gp.odb
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/place-gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -190,8 +203,11 @@ $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
 # Checks
 # ------------------------------------------------------------------------------
 
-check: $(RESULTS_DIR)/3_place.odb
-	FLOORPLAN_DB=$(RESULTS_DIR)/2_floorplan.odb PLACE_DB=$(RESULTS_DIR)/3_place.odb \
+# Placed database of check, signoff-early and reset-paths
+PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
+
+check: $(PLACED_DB)
+	FLOORPLAN_DB=$(RESULTS_DIR)/2_floorplan.odb PLACE_DB=$(PLACED_DB) \
 	FLOW_CONFIG=flow/config.mk SETUP_CONFIG=$(SETUP_DIR)/platform.mk \
 	timeout 900 openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS_DIR)/check_floorplan.log
@@ -241,6 +257,7 @@ own-checks-bad: $(ECO_DIR)/6_final.gds
 
 SIGNOFF_CONFIG := signoff/rex_engine.toml
 SIGNOFF_OUT    := build/signoff
+SIGNOFF_JOBS   ?= 4
 BENCH_DIR      := build/bench
 BENCH_RUNS     := $(shell python3 -c 'import json; \
     print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -278,16 +295,16 @@ bench: $(BENCH_DIR)/Vtb
 	done; exit $$status
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 
 signoff-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_JOBS)
 
 signoff-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j 4
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(SIGNOFF_JOBS)
 
-signoff-early: $(RESULTS_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early -j 4
+signoff-early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------
 # Pictures and report excerpts
@@ -309,6 +326,6 @@ bank-paths: $(LAYOUT_DB)
 	    | tee $(REPORTS_DIR)/bank_paths.log
 
 # No reset pin reaches an output between clock edges in mission mode
-reset-paths: $(RESULTS_DIR)/3_place.odb
-	ODB=$(RESULTS_DIR)/3_place.odb SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+reset-paths: $(PLACED_DB)
+	ODB=$(PLACED_DB) SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -no_splash -exit scripts/reset_paths.tcl
