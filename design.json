@@ -49,7 +49,7 @@
       "+test=reset_hclk",
       "+test=malformed",
       "+test=capture",
-      "+test=backtrack",
+      "+test=latency",
       "+test=starvation"
     ]
   },

@@ -91,6 +91,90 @@ Header with job_last high and a legal length        SHORT record
 job_first high on a payload beat                    ignored, beat is payload
 =================================================== =========================
 
+3.4 Latency
+-----------
+
+The latency of a job is the number of core_clk edges from the edge that takes
+its header beat to the edge at which res_valid rises with the first beat of
+its record. With res_ready high that beat is taken at the next edge. The
+latency is exact for a job of a DFA rule with a tag count of zero and a legal
+length when the engine is idle as its header is taken (CTRL.RUN and
+STATUS.IDLE are 1), job_valid stays high from the header until the beat with
+job_last is taken, and res_ready stays high until the record has been taken.
+It is then
+
+    N = max(S + 2(F + R + m), ceil(L/4) + 4)
+
+with the terms below.
+
+===== ========================================================================
+Term  Value
+===== ========================================================================
+L     window length in bytes, from the header
+F     bytes stepped by the forward pass, p + 1 for the first byte p whose
+      entry has stop set, else L
+R     bytes stepped by the reverse pass, end - p for the first byte p,
+      counting down from end - 1, whose entry has stop set, else end, and 0
+      when there is no match
+m     1 for a MATCH record, 0 for NO_MATCH
+S     start term of the table below, plus one when edge H + S is odd, where
+      H is the header edge
+===== ========================================================================
+
+The first term is the scan. A DFA step takes two cycles, so every byte of
+either pass adds two edges, and the turn from the forward to the reverse pass
+takes one step. The second term is intake, which classifies four bytes a
+cycle, because a record is sent only after the last class word of its job has
+been written. With tables built to the specification's table contract, F lies
+between end and L, and R between end - start and end.
+
+The start term depends on the window length as given below.
+
+=============== ===============
+Window length   Start term S
+=============== ===============
+1 to 8          12
+9 to 12         13
+13 to 20        14
+21 to 24        15
+25 to 512       14
+=============== ===============
+
+A job is started on a lane five edges after its header. A window of one beat
+has its only class word written by then. A longer window waits for its first
+class word, which is written once the second beat has been classified, and
+one cycle earlier when that beat carries four bytes or fewer. In a window of 21
+to 24 bytes the lane's first class fetch yields one cycle to intake's write
+of the second class word.
+
+Edges are even or odd by the cycle parity register, which is cleared while
+the core domain is in reset. In the functional mode the domain leaves reset at
+the second core_clk edge after core_rst_n rises. That edge is even, and even
+and odd edges alternate from there. A job is started in parity 0 whenever a
+copy of its rule and a lane context are free there, on the lowest-numbered
+free lane, so every job of this section runs on context 0 of its lane. LANES
+does not enter the latency.
+
+The latency is the same on lanes 1 and 2. A job whose header directly follows
+one or two jobs of four bytes or fewer, on rules whose copies lie in other
+banks, is started on lane 1 or lane 2 while they still scan. The formula holds
+for it, provided their records have been sent before its own is ready.
+
+Three examples are given below.
+
+========================================= ===== ===== ===== === ===== =====
+Job                                       L     F     R     m   H     N
+========================================= ===== ===== ===== === ===== =====
+No match                                  64    64    0     0   even  142
+No match                                  64    64    0     0   odd   143
+Match at 0 to 3, stop after byte 3        512   4     3     1   even  132
+========================================= ===== ===== ===== === ===== =====
+
+Jobs of rules with tags pass a capture unit after the lane, and backtracking
+jobs, malformed headers and SHORT and LONG jobs take other paths, so their
+latency is not specified. Neither is that of a job that meets other jobs in
+the class memory, the bank reservations or the result stream.
+
 4. Result stream
 ================
 

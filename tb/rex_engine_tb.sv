@@ -207,6 +207,7 @@ module rex_engine_tb;
   int  sb_epoch  [JOBS];
   int  sb_t_head [JOBS];
   int  sb_t_done [JOBS];
+  int  sb_t_first [JOBS];
   int  sb_ahead  [JOBS];
   bit  sb_case   [JOBS];
   int  sb_open   = 0;
@@ -262,6 +263,21 @@ module rex_engine_tb;
   logic [63:0] rec_beat [8];
   int          rec_n       = 0;
   bit          rec_open    = 1'b0;
+  int          rec_first_cycle = 0;
+
+  // Lone job under test
+  logic [7:0]  lone_bytes [512];
+  bit          lone_hit     = 1'b0;
+  int          lone_start   = 0;
+  int          lone_end     = 0;
+  int          lone_forward = 0;
+  int          lone_reverse = 0;
+  longint      lone_steps   = 0;
+  int          ahead_job    = 0;
+  int          lone_scan_bound   = 0;
+  int          lone_intake_bound = 0;
+  bit          lone_parity_seen [2] = '{1'b0, 1'b0};
+  bit          lone_end_seen [3]    = '{1'b0, 1'b0, 1'b0};
 
   // ==========================================================================
   // Core domain protocol checks
@@ -272,6 +288,7 @@ module rex_engine_tb;
   // and up to the second edge after the rise.
   int          core_fall_edges = 99;
   int          core_rise_edges = 99;
+  int          core_release_cycle = 0;
   bit          stall_prev      = 1'b0;
   logic [63:0] stall_data      = 64'h0;
   logic        stall_last      = 1'b0;
@@ -599,6 +616,7 @@ module rex_engine_tb;
         sb_t_head[i] = 0;
         sb_case[i]   = 1'b0;
         sb_t_done[i] = 0;
+        sb_t_first[i] = 0;
         sb_ahead[i]  = 0;
       end
     endfunction
@@ -772,6 +790,7 @@ module rex_engine_tb;
       end
       sb_state[num]  = SB_DONE;
       sb_t_done[num] = cycle;
+      sb_t_first[num] = rec_first_cycle;
       if (sb_case[num]) n_case_done++;
       sb_open--;
       sb_inflight--;
@@ -1269,6 +1288,256 @@ module rex_engine_tb;
         end
       end
       end_checks(1'b1, "banks");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lone job latency
+    // ------------------------------------------------------------------------
+
+    static function logic [31:0] image_word(int addr);
+      return image.exists(addr) ? image[addr] : 32'h0;
+    endfunction
+
+    static function logic [3:0] class_of(logic [7:0] value);
+      logic [31:0] word;
+      word = image_word(int'(A_CLASS) + 4 * (int'(value) / 8));
+      return word[4 * (int'(value) % 8) +: 4];
+    endfunction
+
+    // Entry of a state and a byte class, by the bank base rule
+    static function logic [15:0] dfa_entry(int base, logic [8:0] state, logic [3:0] byte_class);
+      int          bank;
+      int          addr;
+      logic [63:0] word;
+      bank = (base + int'(state[8:6])) % 8;
+      addr = int'(A_BANK) + 'h800 * bank + 8 * int'({state[5:0], byte_class[3:2]});
+      word = {image_word(addr + 4), image_word(addr)};
+      return word[16 * int'(byte_class[1:0]) +: 16];
+    endfunction
+
+    // Forward and reverse pass of a DFA rule over lone_bytes
+    static function void dfa_passes(int rule, int len);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [8:0]  state;
+      logic [15:0] entry;
+      int          base;
+      low  = image_word(int'(A_RULE) + 8 * rule);
+      high = image_word(int'(A_RULE) + 8 * rule + 4);
+
+      // Every copy holds the same image
+      base = 0;
+      while (base < 7 && !high[base]) base++;
+
+      lone_hit = 1'b0;
+      lone_start = 0;
+      lone_end = 0;
+      lone_forward = 0;
+      lone_reverse = 0;
+      state = low[8:0];
+      for (int p = 0; p < len; p++) begin
+        entry = dfa_entry(base, state, class_of(lone_bytes[p]));
+        state = entry[8:0];
+        lone_forward++;
+        if (entry[9]) begin
+          lone_hit = 1'b1;
+          lone_end = p + 1;
+        end
+        if (entry[10]) break;
+      end
+      if (!lone_hit) return;
+
+      state = low[17:9];
+      lone_start = lone_end;
+      for (int p = lone_end - 1; p >= 0; p--) begin
+        entry = dfa_entry(base, state, class_of(lone_bytes[p]));
+        state = entry[8:0];
+        lone_reverse++;
+        if (entry[9]) lone_start = p;
+        if (entry[10]) break;
+      end
+    endfunction
+
+    // Header edge to the edge that presents the first record beat
+    static function int lone_latency(int len, int forward, int reverse, bit hit, int parity);
+      int start;
+      int scan;
+      int intake;
+      if (len <= 8) start = 12;
+      else if (len <= 12) start = 13;
+      else if (len >= 21 && len <= 24) start = 15;
+      else start = 14;
+
+      // The first step waits for an even edge
+      if ((parity + start) % 2 != 0) start++;
+
+      scan   = start + 2 * (forward + reverse + int'(hit));
+      intake = (len + 3) / 4 + 4;
+      return scan > intake ? scan : intake;
+    endfunction
+
+    // Payload of case job j from byte shift on, repeated or cut to len bytes
+    static function void window_of(int j, int shift, int len);
+      int line;
+      line = item_start[cj_item[j]];
+      for (int p = 0; p < 512; p++) lone_bytes[p] = 8'h0;
+      for (int p = 0; p < len; p++) begin
+        int q;
+        q = (p + shift) % cj_len[j];
+        lone_bytes[p] = job_mem[line + 1 + q / 8][8 * (q % 8) +: 8];
+      end
+    endfunction
+
+    // A job on the rule of case job j over lone_bytes, with the record the
+    // passes give
+    static function int push_window(int j, int len, int gap);
+      int          num;
+      logic [63:0] head;
+      beat_t       bt;
+
+      dfa_passes(cj_rule[j], len);
+      lone_steps += lone_forward + lone_reverse;
+      num = alloc_num();
+      head = job_mem[item_start[cj_item[j]]][63:0];
+      head[63:48] = 16'(num);
+      head[15:6]  = 10'(len);
+      exp_mem[exp_top]     = {3'b000, 1'b0, 1'b1, 5'b0, 4'(lone_hit ? ST_MATCH : ST_NO_MATCH), head[5:0], head[47:16], 16'(num)};
+      exp_mem[exp_top + 1] = {3'b000, 1'b1, 38'd0, 10'(lone_end), 6'd0, 10'(lone_start)};
+      sb_expect(num, exp_top, 2);
+      exp_top += 2;
+      for (int b = 0; b <= (len + 7) / 8; b++) begin
+        bt.first = b == 0;
+        bt.last  = b == (len + 7) / 8;
+        bt.data  = head;
+        bt.gap   = b == 0 ? gap : 0;
+        if (b > 0) for (int k = 0; k < 8; k++) bt.data[8 * k +: 8] = lone_bytes[8 * (b - 1) + k];
+        send_q.push_back(bt);
+      end
+      return num;
+    endfunction
+
+    // Case job j's window sent on an idle engine with its header on an edge
+    // of the given parity. Each of the ahead jobs before it is a short job
+    // on a rule of other banks, still scanning when it starts.
+    static task send_lone(int j, int shift, int len, int parity, int ahead);
+      int    num;
+      int    ahead_num;
+      int    gap;
+      int    header_parity;
+      int    measured;
+      int    expected;
+      string outcome;
+      string header_edge;
+
+      wait_jobs_done("latency, before a lone job");
+      core_cycles(8);
+      #(core_period * 0.25);
+      gap = ((cycle + 1 - core_release_cycle) % 2 == parity) ? 0 : 1;
+      ahead_num = -1;
+      for (int k = 0; k < ahead; k++) begin
+        window_of(ahead_job, 0, 4);
+        ahead_num = push_window(ahead_job, 4, k == 0 ? gap : 0);
+      end
+      window_of(j, shift, len);
+      num = push_window(j, len, ahead == 0 ? gap : 0);
+      wait_jobs_done("latency, lone job");
+
+      // res_ready is high, so the first beat is taken one edge after it is
+      // presented. A record held behind one of the jobs ahead would be
+      // presented on the edge that takes the last beat of that one.
+      header_parity = (sb_t_head[num] - core_release_cycle) % 2;
+      measured = sb_t_first[num] - 1 - sb_t_head[num];
+      if (ahead_num >= 0 && sb_t_done[ahead_num] >= sb_t_first[num] - 1)
+        fail($sformatf("latency: the record of job %0d may have waited for the record of job %0d", num, ahead_num));
+      expected = lone_latency(len, lone_forward, lone_reverse, lone_hit, header_parity);
+      if (expected == (len + 3) / 4 + 4) lone_intake_bound++;
+      else lone_scan_bound++;
+      lone_parity_seen[header_parity] = 1'b1;
+      if (lone_hit && lone_end == len) lone_end_seen[ahead] = 1'b1;
+      outcome = lone_hit ? "MATCH" : "NO_MATCH";
+      header_edge = header_parity != 0 ? "odd" : "even";
+      $display("LATENCY job %0d rule %0d length %0d %s %0d to %0d forward %0d reverse %0d %s edge ahead %0d cycles %0d expected %0d",
+               num, cj_rule[j], len, outcome, lone_start, lone_end, lone_forward, lone_reverse, header_edge, ahead, measured, expected);
+      if (measured != expected)
+        fail($sformatf("latency: job %0d of %0d bytes presented its record %0d cycles after its header, expected %0d",
+                       num, len, measured, expected));
+    endtask
+
+    // Jobs of the workload's untagged DFA rules on an idle engine
+    static task run_latency();
+      int         plain[$];
+      int         longest;
+      int         lengths[$];
+      int         count;
+      logic [7:0] matched_banks;
+
+      start_case("workload");
+      for (int j = 0; j < n_case_jobs; j++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        low  = image_word(int'(A_RULE) + 8 * cj_rule[j]);
+        high = image_word(int'(A_RULE) + 8 * cj_rule[j] + 4);
+        if (low[31] && !low[30] && high[12:8] == 5'd0 && cj_status[j] <= ST_MATCH) plain.push_back(j);
+      end
+      if (plain.size() == 0) begin
+        fail("latency: the workload case has no untagged DFA job");
+        return;
+      end
+      longest = plain[0];
+      foreach (plain[i]) if (cj_len[plain[i]] > cj_len[longest]) longest = plain[i];
+
+      // Short jobs ahead run on a rule with two copies in banks that no
+      // matching job's rule uses
+      matched_banks = 8'h0;
+      foreach (plain[i])
+        if (cj_status[plain[i]] == ST_MATCH) matched_banks |= image_word(int'(A_RULE) + 8 * cj_rule[plain[i]] + 4);
+      ahead_job = -1;
+      foreach (plain[i]) begin
+        logic [7:0] copies;
+        copies = image_word(int'(A_RULE) + 8 * cj_rule[plain[i]] + 4);
+        if ((copies & matched_banks) == 8'h0 && $countones(copies) >= 2) ahead_job = plain[i];
+      end
+      if (ahead_job < 0) begin
+        fail("latency: no rule of the workload case keeps clear of the matching rules' banks");
+        return;
+      end
+
+      // Lengths at the bounds of the start term, each at both parities
+      lone_steps = 0;
+      lengths = '{1, 8, 9, 12, 13, 20, 21, 24, 25, 64, 256, 257, 512};
+      foreach (lengths[i]) begin
+        send_lone(longest, 0, lengths[i], 0, 0);
+        send_lone(longest, 0, lengths[i], 1, 0);
+      end
+
+      // Each matching job whole, cut at its match end, and from its match
+      // start on over 512 bytes and over the match alone. The jobs that end
+      // on their match also run on lanes 1 and 2.
+      count = 0;
+      foreach (plain[i]) begin
+        logic [63:0] offsets;
+        int          first;
+        int          last;
+        if (cj_status[plain[i]] != ST_MATCH) continue;
+        offsets = exp_mem[case_exp[cj_num[plain[i]]] + 1][63:0];
+        first = int'(offsets[9:0]);
+        last  = int'(offsets[25:16]);
+        send_lone(plain[i], 0, cj_len[plain[i]], count % 2, 0);
+        send_lone(plain[i], 0, last, 1 - count % 2, 0);
+        send_lone(plain[i], first, 512, count % 2, 0);
+        send_lone(plain[i], first, last - first, count % 2, 1);
+        send_lone(plain[i], 0, last, 1 - count % 2, 2);
+        count++;
+      end
+
+      end_checks(1'b0, "latency");
+      rd_expect(A_SCAN_STEPS, 32'(lone_steps), "latency: SCAN_STEPS against the passes of the lone jobs");
+      ahb_sync();
+      $display("LATENCY jobs %0d bound by the scan %0d by intake %0d",
+               lone_scan_bound + lone_intake_bound, lone_scan_bound, lone_intake_bound);
+      if (lone_intake_bound == 0 || lone_scan_bound == 0 || !lone_parity_seen[0] || !lone_parity_seen[1] ||
+          !lone_end_seen[0] || !lone_end_seen[1] || !lone_end_seen[2])
+        fail("latency: the jobs sent miss a bound, a parity or a match at the window end on some lane");
     endtask
 
     // Bench state back to power-on, for a second case in one run
@@ -2038,6 +2307,7 @@ module rex_engine_tb;
         if (!res_data[63]) bench::fail($sformatf("result beat %h where a record must start (bit 63 clear)", res_data));
         rec_open = 1'b1;
         rec_n = 0;
+        rec_first_cycle = cycle;
       end else if (res_data[63]) begin
         bench::fail($sformatf("result beat %h with bit 63 set inside a record", res_data));
       end
@@ -2058,6 +2328,7 @@ module rex_engine_tb;
   always @(posedge core_clk) begin
     if (!core_rst_n) core_fall_edges++;
     else core_rise_edges++;
+    if (core_rst_n && core_rise_edges == 2) core_release_cycle = cycle;
 
     if (judging || bench::core_in_reset_window()) begin
       if ($isunknown({job_ready, res_valid})) bench::fail("job_ready or res_valid unknown");
@@ -2254,8 +2525,15 @@ module rex_engine_tb;
       "reset_core":   bench::run_reset_core();
       "reset_hclk":   bench::run_reset_hclk();
       "malformed":    bench::run_malformed();
-      "capture":      bench::run_plain("capture");
+      // The backtracking case rides on the capture run, because the sign-off
+      // takes twelve bench runs at most.
+      "capture":      begin
+        bench::run_plain("capture");
+        bench::next_case();
+        bench::run_plain("backtrack");
+      end
       "backtrack":    bench::run_plain("backtrack");
+      "latency":      bench::run_latency();
       "starvation":   begin
         bench::run_starvation("starvation");
         bench::next_case();
