@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_DIR) \
     NUM_CORES=$(NUM_CORES) SETUP_DIR=$(SETUP_DIR) VERILOG_FILES="$(VERILOG_FILES)"
 
-.PHONY: all setup synth synth-modules floorplan place-gp place check clean FORCE
+.PHONY: all setup synth synth-modules floorplan place-gp place check grid-ir clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -112,7 +112,8 @@ $(eval $(call flow_stage,floorplan,2_floorplan.odb,SETUP_SLACK_MARGIN=$(SETUP_MA
 # ------------------------------------------------------------------------------
 
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
-    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/place_report.tcl \
+    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl \
+    flow/place_report.tcl \
     $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl resize.tcl detail_place.tcl)
 
 $(RESULTS_DIR)/2_floorplan.sdc: $(RESULTS_DIR)/2_floorplan.odb
@@ -122,7 +123,7 @@ $(eval $(call flow_stage,place,3_place.odb,do-place))
 # Global placement with the scan chains stitched, without resizing or detailed
 # placement: the database that CI checks.
 PLACE_GP_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
-    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl \
+    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl \
     $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl)
 
 $(eval $(call content_stamp,place-gp,$(PLACE_GP_INPUTS)))
@@ -185,7 +186,7 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sd
 # derates took from the flow's own figures on earlier runs.
 ECO_DIR    := $(WORK_DIR)/results/asap7/rex_engine/eco
 ECO_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
-    flow/config.mk flow/eco.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+    flow/config.mk flow/eco.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
@@ -211,6 +212,13 @@ check: $(PLACED_DB)
 	FLOW_CONFIG=flow/config.mk SETUP_CONFIG=$(SETUP_DIR)/platform.mk \
 	timeout 900 openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS_DIR)/check_floorplan.log
+
+# Static IR drop of the grid at floorplan, with the specification's macro
+# powers and the rest of run R07's 62.9 mW spread over the tap cells
+grid-ir: $(RESULTS_DIR)/2_floorplan.odb
+	FLOORPLAN_DB=$(RESULTS_DIR)/2_floorplan.odb PLATFORM_DIR=$(PLATFORM_DIR) LOGIC_POWER_MW=42.4 \
+	timeout 900 openroad -no_init -no_splash -threads 4 -exit scripts/grid_ir.tcl \
+	    2>&1 | tee $(REPORTS_DIR)/grid_ir.log | grep -E '^(FIGURE|PASS|FAIL)'
 
 clean:
 	rm -rf $(WORK_DIR) $(SETUP_DIR)

@@ -66,29 +66,10 @@ global_route -start_incremental
 # Output port buffers
 # ------------------------------------------------------------------------------
 
-# The scan stitch joins each chain's last flop straight to its scan_out port,
-# after the flow has buffered the ports. Every output port that a cell other
-# than a buffer drives gets a buffer of its own, next to its pin.
-set core [$block getCoreArea]
-set dbu  [$block getDbUnitsPerMicron]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getMaster] }
-    }
-    if {[llength $drivers] == 1 && [string match BUF* [[lindex $drivers 0] getName]] && \
-            [llength [$net getITerms]] == 1} continue
-    lassign [$bterm getFirstPinLocation] found x y
-    set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
-    set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
-    insert_buffer -buffer_cell $::env(CTS_PORT_BUFFER_CELL) -net [$net getName] \
-        -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
-        -buffer_name output_port -net_name output_port_net
-    lappend port_buffers [$bterm getName]
-}
+# The scan stitch buffers every output port, so this finds none unless a
+# repair has since taken a port buffer away.
+source $::env(FLOW_DIR)/port_buffers.tcl
+set port_buffers [buffer_output_ports $::env(CTS_PORT_BUFFER_CELL)]
 utl::info FLW 997 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."
 
 # ------------------------------------------------------------------------------

@@ -10,6 +10,7 @@
 # that captures across clocks.
 
 source $::env(FLOW_DIR)/scan_twins.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # ORFS sources this inside a procedure; what the procedures share is global.
 global block domain sta_of second_stage paired receivers
@@ -292,6 +293,15 @@ foreach chain $chains {
     incr index
 }
 close $channel
+
+# ------------------------------------------------------------------------------
+# Output port buffers
+# ------------------------------------------------------------------------------
+
+# The chains reach their scan_out ports after the flow has buffered the
+# ports, and the constant res_data bits are driven by tie cells.
+set port_buffers [buffer_output_ports $::env(CTS_PORT_BUFFER_CELL)]
+utl::info FLW 944 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."
 
 # ------------------------------------------------------------------------------
 # Scan enable tree

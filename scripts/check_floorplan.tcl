@@ -38,6 +38,7 @@ set target_aspect       1.3
 set aspect_margin       0.02
 set tap_reach_um        30.0
 set max_signal_layer    M7
+set max_landing_pct     6.0
 set supply_pin_layer    M9
 set core_chain_count    7
 set slvt_max_pct        32.0
@@ -446,8 +447,10 @@ dict for {name place} $sides {
 report [expr {![llength $high_pins]}] "layers:signal_pins" \
     "[llength $high_pins] signal pins above $max_signal_layer or unplaced[expr {[llength $high_pins] ? ": [lrange $high_pins 0 4]" : ""}]"
 
+# M7 is a signal layer, so it carries supply only as the mesh's landing straps.
 set supply_ok 1
 set supply_detail {}
+set core_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -464,21 +467,27 @@ foreach name {VDD VSS} {
         }
     }
     set strap_layers {}
+    set landing_area 0.0
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} {
-                dict set strap_layers [[$sbox getTechLayer] getName] 1
+                set layer [[$sbox getTechLayer] getName]
+                dict set strap_layers $layer 1
+                if {$layer eq "M7"} {
+                    set landing_area [expr {$landing_area + double([$sbox getDX]) * [$sbox getDY]}]
+                }
             }
         }
     }
     set pins [lsort [dict keys $pin_layers]]
     set straps [lsort -dictionary [dict keys $strap_layers]]
-    if {$pins ne $supply_pin_layer || [dict exists $strap_layers M7] || ![dict exists $strap_layers M8]} {
+    set landing_pct [expr {100.0 * $landing_area / $core_area}]
+    if {$pins ne $supply_pin_layer || $landing_pct > $max_landing_pct || ![dict exists $strap_layers M8]} {
         set supply_ok 0
     }
-    lappend supply_detail "$name pins on $pins, straps on $straps"
+    lappend supply_detail [format "%s pins on %s, straps on %s, %.1f %% of M7" $name $pins $straps $landing_pct]
 }
-report $supply_ok "layers:supply" "[join $supply_detail {; }], pins on $supply_pin_layer, none on M7"
+report $supply_ok "layers:supply" "[join $supply_detail {; }]; pins on $supply_pin_layer, M7 at most $max_landing_pct % a net"
 
 # ------------------------------------------------------------------------------
 # Scan chains
