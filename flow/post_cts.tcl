@@ -150,6 +150,23 @@ proc branch_entry {pin} {
     return $entry
 }
 
+# Takes a delay cell out and joins its loads to its input net
+proc remove_delay_cell {inst} {
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # Entry pin, SRAM flag and mean arrival of every branch
 proc measure_branches {} {
     global entries
@@ -186,7 +203,9 @@ proc measure_branches {} {
 set delay_cell $::env(CTS_DELAY_CELL)
 set step       $::env(CTS_DELAY_STEP)
 set added      0
+set taken_back 0
 set target     ""
+set settled    {}
 foreach phase {0 1} {
     for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         set branches [measure_branches]
@@ -200,19 +219,40 @@ foreach phase {0 1} {
         set early {}
         dict for {name branch} $branches {
             lassign $branch entry sram mean
-            if {$sram == $phase && $target - $mean > 0.8 * $step} { lappend early $entry }
+            if {$sram == $phase && $name ni $settled && $target - $mean > 0.8 * $step} { lappend early $entry }
         }
         utl::info FLW 967 [format "Balance of %s, round %d: target %.1f ps, %d branches early." \
             [expr {$phase ? "SRAMs" : "registers"}] $round $target [llength $early]]
         if {![llength $early]} break
 
+        set inserted {}
         foreach entry $early {
-            insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name clk_delay -net_name clk_delay_net
-            incr added
+            dict set inserted [get_full_name $entry] \
+                [insert_buffer -buffer_cell $delay_cell -load_pins $entry -buffer_name clk_delay -net_name clk_delay_net]
+        }
+
+        # A cell whose wire makes its branch late is taken out again, and the
+        # branch keeps its shortfall: the insertion limit has no room for it.
+        set branches [measure_branches]
+        dict for {entry_name cell} $inserted {
+            set name $entry_name
+            # A register branch now starts at its delay cell.
+            if {![dict exists $branches $name]} {
+                set name [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+            }
+            if {![dict exists $branches $name]} continue
+            set mean [lindex [dict get $branches $name] 2]
+            if {$mean > $target + 0.2 * $step} {
+                remove_delay_cell [sta::sta_to_db_inst $cell]
+                lappend settled $entry_name
+                incr taken_back
+            } else {
+                incr added
+            }
         }
     }
 }
-utl::info FLW 968 "$added delay cells in the branches."
+utl::info FLW 968 "$added delay cells in the branches, $taken_back taken out again."
 
 # ------------------------------------------------------------------------------
 # Ports held by case analysis

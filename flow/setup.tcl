@@ -7,6 +7,7 @@
 #
 # Everything written here narrows what the kit gives: cells are only added to
 # the don't-use list, and a layer's R or C is never set below the kit's value.
+# The calibration factors below only raise them.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: setup.tcl PLATFORM_DIR OUTPUT_DIR"
@@ -38,6 +39,14 @@ set extra_dont_use {DFFHQx4_ASAP7_75t_*}
 
 set signal_layers  {M2 M3 M4 M5 M6 M7}
 set clock_layers   {M5 M6 M7}
+
+# Calibration against extraction on the routed block (run R07). Global route
+# wires and vias take the median ratio of extracted to estimated wire delay
+# on nets over 50 um. The placement estimate takes the median ratio of
+# extracted to estimated net R and C, which covers the vias and detours that
+# a placement estimate cannot see.
+set route_r_scale        1.11
+set placement_rc_scale   {signal {1.62 1.07} clock {2.04 1.00}}
 
 # Setup margin (ps) that each repair step keeps against the next one's estimate
 set setup_margin_ps {floorplan 60 cts 40 grt 20}
@@ -243,7 +252,7 @@ foreach name [concat $signal_layers $clock_layers M8 M9] {
 }
 
 # Mean R and C over the horizontal and the vertical layers of a list
-proc mean_rc {layer_rc layers} {
+proc mean_rc {layer_rc layers r_scale c_scale} {
     set sums {HORIZONTAL {0 0 0} VERTICAL {0 0 0}}
     foreach name $layers {
         lassign [dict get $layer_rc $name] direction resistance capacitance
@@ -254,7 +263,7 @@ proc mean_rc {layer_rc layers} {
     foreach direction {HORIZONTAL VERTICAL} {
         lassign [dict get $sums $direction] r c n
         if {$n == 0} { fail "no [string tolower $direction] layer among $layers" }
-        lappend result [expr {$r / $n}] [expr {$c / $n}]
+        lappend result [expr {$r_scale * $r / $n}] [expr {$c_scale * $c / $n}]
     }
     return $result
 }
@@ -271,7 +280,9 @@ puts $channel "# [string repeat = 78]"
 puts $channel "# layer_rc.tcl : wire parasitics for placement and global route"
 puts $channel "# [string repeat = 78]"
 puts $channel "# Written by flow/setup.tcl from [file tail $rules_file] and [file tail $platform_dir]/setRC.tcl."
-puts $channel "# Resistance in kohm/um, capacitance in fF/um, each the larger of the two."
+puts $channel "# Resistance in kohm/um, capacitance in fF/um, each the larger of the two, and"
+puts $channel [format "# the resistance of wires and vias times %.2f. The placement estimate takes the" $route_r_scale]
+puts $channel "# mean of the layers times its own factors."
 puts $channel "#"
 puts $channel [format "# %-6s %-10s %-10s %-10s %-10s %-10s" layer "rules R" "kit R" "rules C" "kit C" direction]
 dict for {name entry} $layer_rc {
@@ -285,16 +296,17 @@ dict for {name entry} $layer_rc {
 puts $channel ""
 dict for {name entry} $layer_rc {
     lassign $entry direction resistance capacitance
-    puts $channel [format "set_layer_rc -layer %-3s -resistance %.6e -capacitance %.6e" $name $resistance $capacitance]
+    puts $channel [format "set_layer_rc -layer %-3s -resistance %.6e -capacitance %.6e" $name \
+        [expr {$route_r_scale * $resistance}] $capacitance]
 }
 puts $channel ""
 dict for {name resistance} $kit_via_rc {
-    puts $channel [format "set_layer_rc -via %-3s -resistance %s" $name $resistance]
+    puts $channel [format "set_layer_rc -via %-3s -resistance %.4e" $name [expr {$route_r_scale * $resistance}]]
 }
 puts $channel ""
-lassign [mean_rc $layer_rc $signal_layers] h_res h_cap v_res v_cap
+lassign [mean_rc $layer_rc $signal_layers {*}[dict get $placement_rc_scale signal]] h_res h_cap v_res v_cap
 puts $channel [format "set_wire_rc -signal -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" $h_res $h_cap $v_res $v_cap]
-lassign [mean_rc $layer_rc $clock_layers] h_res h_cap v_res v_cap
+lassign [mean_rc $layer_rc $clock_layers {*}[dict get $placement_rc_scale clock]] h_res h_cap v_res v_cap
 puts $channel [format "set_wire_rc -clock  -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" $h_res $h_cap $v_res $v_cap]
 close $channel
 file rename -force $rc_file.tmp $rc_file

@@ -71,7 +71,8 @@ openroad_check() {
 
 openroad_check clock_tree_check 1800 scripts/clock_tree_check.tcl
 openroad_check vt_share         600  scripts/vt_share.tcl
-openroad_check wire_correlation 3600 scripts/wire_correlation.tcl
+ROWS_CSV=$out/wire_correlation.csv \
+  openroad_check wire_correlation 3600 scripts/wire_correlation.tcl
 
 CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB \
   openroad_check cts_route_slack 3600 scripts/cts_route_slack.tcl

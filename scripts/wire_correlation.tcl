@@ -4,7 +4,8 @@
 #
 # openroad -exit -no_init scripts/wire_correlation.tcl, with ODB (routed) and
 # SDC in the environment. SPEF, ESTIMATE (global_routing or placement),
-# LIBERTY, RC_TCL, PLATFORM_DIR and MIN_LENGTH_UM are optional.
+# LIBERTY, RC_TCL, PLATFORM_DIR, MIN_LENGTH_UM and ROWS_CSV (every net's
+# figures) are optional.
 
 proc fail {message} {
   puts "FAIL wire_correlation: $message"
@@ -257,6 +258,15 @@ dict for {name extracted_delay} $extracted {
                   $error_pct [expr {abs($error_pct)}]]
 }
 set count [llength $rows]
+set rows_file [setting ROWS_CSV]
+if {$rows_file ne ""} {
+  set channel [open $rows_file w]
+  puts $channel "net,length_um,estimated_ps,extracted_ps,error_pct"
+  foreach row $rows {
+    puts $channel [join [lrange $row 0 4] ,]
+  }
+  close $channel
+}
 set share [expr {100.0 * $within / $count}]
 
 puts "driver to worst load wire delay, $estimate estimate against $source"
