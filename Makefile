@@ -14,6 +14,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON  ?= design.json
 NUM_CORES    := 8
 
+BLOCK_DIR    := flow/rex_engine
+FLOW_CONFIG  := $(BLOCK_DIR)/config.mk flow/baseline.mk
 SETUP_DIR    := build/setup
 WORK_DIR     := build/flow
 STAMP_DIR    := $(WORK_DIR)/stamps
@@ -34,7 +36,7 @@ ifneq ($(MAKECMDGOALS),clean)
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_DIR) \
+    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk WORK_HOME=$(WORK_DIR) \
     NUM_CORES=$(NUM_CORES) SETUP_DIR=$(SETUP_DIR) VERILOG_FILES="$(VERILOG_FILES)"
 
 .PHONY: all setup synth synth-modules floorplan place-gp place check grid-ir clean FORCE
@@ -82,7 +84,7 @@ $(SETUP_DIR)/platform.mk: $(STAMP_DIR)/setup
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(SETUP_DIR)/platform.mk flow/config.mk flow/synth.mk $(wildcard constraints/*.sdc) \
+SYNTH_INPUTS = $(SETUP_DIR)/platform.mk $(FLOW_CONFIG) $(BLOCK_DIR)/synth.mk $(wildcard constraints/*.sdc) \
     $(VERILOG_FILES) $(DESIGN_JSON) $(call ORFS_SCRIPTS,synth.tcl synth_canonicalize.tcl synth_preamble.tcl synth_odb.tcl)
 
 $(eval $(call flow_stage,synth,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
@@ -98,8 +100,8 @@ synth-modules: $(STAMP_DIR)/synth
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.sdc $(wildcard constraints/*.sdc) \
-    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/floorplan.mk \
-    flow/floorplan.tcl flow/pins.tcl flow/scan_twins.tcl flow/scan_replace.tcl flow/macros.tcl \
+    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl $(FLOW_CONFIG) $(BLOCK_DIR)/floorplan.mk \
+    flow/floorplan.tcl $(BLOCK_DIR)/pins.tcl flow/scan_twins.tcl flow/scan_replace.tcl $(BLOCK_DIR)/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl \
     $(call ORFS_SCRIPTS,floorplan.tcl macro_place.tcl macro_place_util.tcl tapcell.tcl pdn.tcl)
 
@@ -112,8 +114,8 @@ $(eval $(call flow_stage,floorplan,2_floorplan.odb,SETUP_SLACK_MARGIN=$(SETUP_MA
 # ------------------------------------------------------------------------------
 
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
-    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl \
-    flow/place_report.tcl \
+    $(SETUP_DIR)/layer_rc.tcl $(FLOW_CONFIG) $(BLOCK_DIR)/place.mk flow/scan_stitch.tcl flow/scan_twins.tcl \
+    flow/port_buffers.tcl flow/place_report.tcl \
     $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl resize.tcl detail_place.tcl)
 
 $(RESULTS_DIR)/2_floorplan.sdc: $(RESULTS_DIR)/2_floorplan.odb
@@ -123,8 +125,8 @@ $(eval $(call flow_stage,place,3_place.odb,do-place))
 # Global placement with the scan chains stitched, without resizing or detailed
 # placement: the database that CI checks.
 PLACE_GP_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/2_floorplan.sdc $(SETUP_DIR)/platform.mk \
-    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/port_buffers.tcl \
-    $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl)
+    $(SETUP_DIR)/layer_rc.tcl $(FLOW_CONFIG) $(BLOCK_DIR)/place.mk flow/scan_stitch.tcl flow/scan_twins.tcl \
+    flow/port_buffers.tcl $(call ORFS_SCRIPTS,global_place_skip_io.tcl io_placement.tcl global_place.tcl)
 
 $(eval $(call content_stamp,place-gp,$(PLACE_GP_INPUTS)))
 
@@ -138,7 +140,7 @@ $(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/place-gp
 # ------------------------------------------------------------------------------
 
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.sdc $(wildcard constraints/*.sdc) \
-    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/cts.mk \
+    $(SETUP_DIR)/platform.mk $(SETUP_DIR)/layer_rc.tcl $(FLOW_CONFIG) $(BLOCK_DIR)/cts.mk \
     flow/cts_trunk.tcl flow/post_cts.tcl $(call ORFS_SCRIPTS,cts.tcl)
 
 $(RESULTS_DIR)/3_place.sdc: $(RESULTS_DIR)/3_place.odb
@@ -150,14 +152,14 @@ $(eval $(call flow_stage,cts,4_cts.odb,SETUP_SLACK_MARGIN=$(SETUP_MARGIN_CTS) HO
 # ------------------------------------------------------------------------------
 
 GRT_INPUTS = $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc $(SETUP_DIR)/platform.mk \
-    $(SETUP_DIR)/layer_rc.tcl flow/config.mk flow/route.mk flow/route_global.tcl flow/route_report.tcl \
+    $(SETUP_DIR)/layer_rc.tcl $(FLOW_CONFIG) $(BLOCK_DIR)/route.mk flow/route_global.tcl flow/route_report.tcl \
     $(call ORFS_SCRIPTS,global_route.tcl)
 
 $(RESULTS_DIR)/4_cts.sdc: $(RESULTS_DIR)/4_cts.odb
 
 $(eval $(call flow_stage,grt,5_1_grt.odb,SETUP_SLACK_MARGIN=$(SETUP_MARGIN_GRT) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_GRT) do-5_1_grt))
 
-ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc flow/config.mk flow/route.mk \
+ROUTE_INPUTS = $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt.sdc $(FLOW_CONFIG) $(BLOCK_DIR)/route.mk \
     $(call ORFS_SCRIPTS,detail_route.tcl fillcell.tcl)
 
 $(RESULTS_DIR)/5_1_grt.sdc: $(RESULTS_DIR)/5_1_grt.odb
@@ -168,7 +170,7 @@ $(eval $(call flow_stage,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_rou
 # Fill, extraction, final report and GDS
 # ------------------------------------------------------------------------------
 
-FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc flow/config.mk flow/final.mk \
+FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(FLOW_CONFIG) \
     flow/final_layers.tcl flow/final_timing.tcl $(call ORFS_SCRIPTS,density_fill.tcl final_report.tcl)
 
 $(RESULTS_DIR)/5_route.sdc: $(RESULTS_DIR)/5_route.odb
@@ -186,7 +188,7 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sd
 # derates took from the flow's own figures on earlier runs.
 ECO_DIR    := $(WORK_DIR)/results/asap7/rex_engine/eco
 ECO_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
-    flow/config.mk flow/eco.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+    $(FLOW_CONFIG) flow/eco.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
@@ -209,7 +211,7 @@ PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
 
 check: $(PLACED_DB)
 	FLOORPLAN_DB=$(RESULTS_DIR)/2_floorplan.odb PLACE_DB=$(PLACED_DB) \
-	FLOW_CONFIG=flow/config.mk SETUP_CONFIG=$(SETUP_DIR)/platform.mk \
+	FLOW_CONFIG=$(BLOCK_DIR)/config.mk SETUP_CONFIG=$(SETUP_DIR)/platform.mk \
 	timeout 900 openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS_DIR)/check_floorplan.log
 

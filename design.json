@@ -57,7 +57,7 @@
   "model": "model/rex_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rex_engine.sdc"]},
+  "flow": {"config": "flow/rex_engine/config.mk", "sdc": ["constraints/rex_engine.sdc"]},
   "goal": {"figure": "scan_bytes_per_kcycle_per_lane", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -640,7 +640,8 @@ East edge                          rex_result beside the res\_ pins
 The core_clk tree is a trunk from the south-west pin to two taps, one at the
 centroid of the west third's sinks and one at the centroid of the east two
 thirds' sinks, balanced to each other. SRAM clock pins hang on the register
-tree. Signals use M1 to M7 and power M8 and M9.
+tree. Signals use M1 to M7 and power M8 and M9, with landing straps on M7
+(section 13.5).
 
 12. Memories
 ============
@@ -736,3 +737,36 @@ The static IR drop is held to 2 % of the supply on each rail, counting
 1.5 mW for each 256x64 or 256x32 macro and 2.5 mW for the 256x128, 20.5 mW of
 macro power in all. A chip that places the block shares its own drop budget
 with the block's, since the drops of the two levels add.
+
+The grid's layers are listed below. Each net has one strap in every pitch.
+
+===== ========== ========== ========== ====================================
+Layer Direction  Width (um) Pitch (um) Role
+===== ========== ========== ========== ====================================
+M1    horizontal 0.018      0.54       Rails under the rows
+M2    horizontal 0.018      0.54       Rails, joined to M5 at every crossing
+M5    vertical   0.120      5.4        Straps, and the SRAMs' grid over
+                                       their M4 supply pins
+M6    horizontal 0.288      5.4        Straps
+M7    vertical   0.544      10.8       Landing straps for the mesh
+M8    horizontal 1.600      21.6       Mesh
+M9    vertical   1.600      21.6       Mesh and the block's supply pins
+===== ========== ========== ========== ====================================
+
+M6 and M8 both run east to west, so the mesh cannot land on M6 directly. A
+stack from the M5 straps to M8 takes the M8 strap's height on its M6 and M7
+pads, 1.6 um, and the deck allows at most 640 nm across M6 (M6.W.2). The mesh
+therefore lands on M7 straps of 0.544 um, the widest width in the M7 width
+table, and every connection above M5 joins two straps. The V6 and V7 arrays
+stand at a cut pitch of 78 nm, since the deck wants 45 nm between cuts, and
+the V8 arrays at 114 nm.
+
+At the 62.9 mW of the workload (run R07) each rail carries 90 mA. It enters
+on ten M9 straps, 9 mA each, and reaches the logic through about 160 M7 to
+M8 crossings a net, about 0.6 mA each over an array of about 140 cuts. The
+kit gives no current-density limit for wires or cuts, so the strap sizes
+follow from the drop. With the macros at their stated powers and the logic
+power spread over the tap cells, the floorplan's grid drops 0.51 % on VDD and
+0.60 % on VSS (make grid-ir, run R08), against 0.69 % and 0.75 % for the
+grid of run R07. Each net's M7 straps take 5 % of the M7 area, where global
+route used 1.3 % of the M7 tracks in run R07.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts_trunk.tcl : core_clk trunk to two taps
+# cts_trunk.tcl : clock trunk to a west and an east tap
 # ==============================================================================
 
 # ORFS sources this inside a procedure; what post_cts.tcl reads is global.
@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set clock_port [$block findBTerm core_clk]
+set clock_name $::env(CTS_TRUNK_CLOCK)
+set clock_port [$block findBTerm $clock_name]
 set root_net   [$clock_port getNet]
+set root_name  [$root_net getName]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -30,9 +32,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $sram_clock_pins]} {
-    utl::error FLW 960 "No SRAM clock pin on core_clk."
+    utl::error FLW 960 "No SRAM clock pin on $clock_name."
 }
-utl::info FLW 961 "[llength $sram_clock_pins] SRAM clock pins taken off core_clk."
+utl::info FLW 961 "[llength $sram_clock_pins] SRAM clock pins taken off $clock_name."
 
 # ------------------------------------------------------------------------------
 # Sinks by side
@@ -67,7 +69,7 @@ proc pins_behind {pin} {
     return $count
 }
 
-set west_edge [expr {[$core xMin] + [$core dx] / 3.0}]
+set west_edge [expr {[$core xMin] + [$core dx] * $::env(CTS_WEST_SHARE)}]
 set sides {west east}
 foreach side $sides {
     dict set sinks $side registers {}
@@ -76,7 +78,7 @@ foreach side $sides {
     dict set sum_x $side 0.0
     dict set sum_y $side 0.0
 }
-foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -106,7 +108,7 @@ set trunk_cell $::env(CTS_TRUNK_CELL)
 foreach side $sides {
     set count [expr {int([dict get $weight $side])}]
     if {!$count} {
-        utl::error FLW 962 "No core_clk sink in the $side part of the core."
+        utl::error FLW 962 "No $clock_name sink in the $side part of the core."
     }
     set x [expr {[dict get $sum_x $side] / $count / $dbu}]
     set y [expr {[dict get $sum_y $side] / $count / $dbu}]
@@ -114,7 +116,7 @@ foreach side $sides {
     foreach kind {registers gates} {
         set pins [dict get $sinks $side $kind]
         if {![llength $pins]} continue
-        dict lappend taps $side [insert_buffer -buffer_cell $tap_cell -net core_clk -load_pins $pins \
+        dict lappend taps $side [insert_buffer -buffer_cell $tap_cell -net $root_name -load_pins $pins \
             -location [list $x $y] -buffer_name clk_tap_${side}_$kind -net_name clk_tap_${side}_${kind}_net]
     }
     utl::info FLW 963 [format "Tap %s at %.1f %.1f um, %d registers and %d clock gates for %d clock pins." \
@@ -130,7 +132,7 @@ dict for {side instances} $taps {
 lassign [$clock_port getFirstPinLocation] found port_x port_y
 set root_x [expr {max([$core xMin], min([$core xMax], $port_x)) / double($dbu)}]
 set root_y [expr {max([$core yMin], min([$core yMax], $port_y)) / double($dbu)}]
-set trunk_root [insert_buffer -buffer_cell $trunk_cell -net core_clk -location [list $root_x $root_y] \
+set trunk_root [insert_buffer -buffer_cell $trunk_cell -net $root_name -location [list $root_x $root_y] \
     -buffer_name clk_trunk_root -net_name clk_trunk_net]
 set trunk_drivers [list $trunk_root]
 
@@ -180,7 +182,10 @@ foreach pin [get_pins -of_objects $trunk_drivers -filter "direction == output"] 
 # A tap with only a few clock gates drives them straight, a tree of its own
 # would only make their branches later.
 set tree_nets {}
-set roots [list [get_nets [[[$block findBTerm hclk] getNet] getName]]]
+set roots {}
+foreach name $::env(CTS_OTHER_CLOCKS) {
+    lappend roots [get_nets [[[$block findBTerm $name] getNet] getName]]
+}
 foreach pin [get_pins -of_objects [concat {*}[dict values $taps]] -filter "direction == output"] {
     lappend roots [get_nets -of_objects $pin]
 }

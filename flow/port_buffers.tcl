@@ -21,8 +21,7 @@ proc buffer_output_ports {cell} {
         lassign [$bterm getFirstPinLocation] found x y
         set x [expr {max([$core xMin], min([$core xMax], $x)) / double($dbu)}]
         set y [expr {max([$core yMin], min([$core yMax], $y)) / double($dbu)}]
-        insert_buffer -buffer_cell $cell -net [$net getName] \
-            -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+        insert_buffer -buffer_cell $cell -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
             -buffer_name output_port -net_name output_port_net
         lappend buffered [$bterm getName]
     }

@@ -55,7 +55,7 @@ proc ungated {inst} {
 }
 
 set leaf_buffers {}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+foreach pin [all_registers -clock [get_clocks $::env(CTS_TRUNK_CLOCK)] -clock_pins] {
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
@@ -64,7 +64,7 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     }
 }
 if {![dict size $leaf_buffers]} {
-    utl::error FLW 971 "No ungated leaf buffer on core_clk."
+    utl::error FLW 971 "No ungated leaf buffer on $::env(CTS_TRUNK_CLOCK)."
 }
 
 set sram_cell [[ord::get_db] findMaster $::env(CTS_SRAM_CELL)]
@@ -175,7 +175,7 @@ proc measure_branches {} {
     set entries {}
     set times {}
     set branches {}
-    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks $::env(CTS_TRUNK_CLOCK)] -clock_pins] {
         set arrival [arrival_of $pin]
         if {$arrival eq ""} continue
         set sram [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]

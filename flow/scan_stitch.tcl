@@ -1,9 +1,9 @@
 # ==============================================================================
-# scan_stitch.tcl : eight scan chains stitched by location
+# scan_stitch.tcl : scan chains stitched by location
 # ==============================================================================
 #
-# POST_GLOBAL_PLACE_TCL. Seven balanced chains on core_clk, one column of the
-# core each, and one on hclk. A chain runs north through the west half of its
+# POST_GLOBAL_PLACE_TCL. Balanced chains by clock as SCAN_CHAINS lists them,
+# one column of the core each. A chain runs north through the west half of its
 # column and back south through the east half, so both of its ends lie near
 # the south edge. A synchronizer's first stage is always followed by its own
 # second stage, so its output feeds nothing else, and no chain ends on a flop
@@ -16,8 +16,7 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 global block domain sta_of second_stage paired receivers
 set block [ord::get_db_block]
 
-set core_chains 7
-set chains_of_clock [list core_clk $core_chains hclk 1]
+set chains_of_clock $::env(SCAN_CHAINS)
 
 # ------------------------------------------------------------------------------
 # Scan flops by clock
@@ -45,10 +44,16 @@ foreach {clock count} $chains_of_clock {
 # Crossing receivers
 # ------------------------------------------------------------------------------
 
-# Flops that capture from the other clock or from an asynchronous reset pin
+# Flops that capture from another clock or from an asynchronous reset pin
+set sources {}
+foreach {from count} $chains_of_clock {
+    foreach {to count} $chains_of_clock {
+        if {$from ne $to} { lappend sources [get_clocks $from] [get_clocks $to] }
+    }
+}
+lappend sources [get_ports $::env(SCAN_RESET_PORTS)] [all_clocks]
 set receivers {}
-foreach {from to} [list [get_clocks hclk] [get_clocks core_clk] [get_clocks core_clk] [get_clocks hclk] \
-                        [get_ports {core_rst_n hresetn}] [all_clocks]] {
+foreach {from to} $sources {
     foreach path [find_timing_paths -from $from -to $to -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
@@ -295,15 +300,6 @@ foreach chain $chains {
 close $channel
 
 # ------------------------------------------------------------------------------
-# Output port buffers
-# ------------------------------------------------------------------------------
-
-# The chains reach their scan_out ports after the flow has buffered the
-# ports, and the constant res_data bits are driven by tie cells.
-set port_buffers [buffer_output_ports $::env(CTS_PORT_BUFFER_CELL)]
-utl::info FLW 944 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."
-
-# ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
@@ -316,3 +312,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 utl::info FLW 943 "scan_en now drives $enable_loads pins directly."
+
+# ------------------------------------------------------------------------------
+# Output port buffers
+# ------------------------------------------------------------------------------
+
+# The chains reach their scan_out ports after the flow has buffered the
+# ports, and the constant res_data bits are driven by tie cells.
+estimate_parasitics -placement
+set port_buffers [buffer_output_ports $::env(CTS_PORT_BUFFER_CELL)]
+utl::info FLW 944 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."

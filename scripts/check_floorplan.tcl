@@ -63,7 +63,11 @@ proc read_settings {path {settings {}}} {
         }
         if {[regexp {^\s*include\s+(.*)$} $line -> files]} {
             foreach file $files {
-                set file [string map [list {$(FLOW_DIR)} [file dirname $path]] $file]
+                foreach {match name} [regexp -all -inline {\$\((\w+)\)} $file] {
+                    if {[dict exists $settings $name]} {
+                        set file [string map [list $match [dict get $settings $name]] $file]
+                    }
+                }
                 if {[string first {$(} $file] < 0} {
                     set settings [read_settings $file $settings]
                 }

@@ -84,6 +84,50 @@ proc load_design {odb_file sdc_file platform_dir rc_file} {
   set_propagated_clock [all_clocks]
 }
 
+# Worst setup path to an endpoint, split into launch and capture clock
+# arrival, wire and cell delay of the data path (ps), and its instances
+proc path_profile {pin_name} {
+  sta::redirect_string_begin
+  report_checks -to [get_pins $pin_name] -path_delay max -format json
+  set checks [dict get [json::json2dict [sta::redirect_string_end]] checks]
+  if {[llength $checks] != 1} {
+    fail "no single setup path to $pin_name"
+  }
+  set check [lindex $checks 0]
+  # A port's path has no clock path of its own on that side.
+  set clock_arrival {}
+  foreach side {source_clock_path target_clock_path} {
+    set arrival 0.0
+    if {[dict exists $check $side] && [llength [dict get $check $side]]} {
+      set arrival [dict get [lindex [dict get $check $side] end] arrival]
+    }
+    lappend clock_arrival $arrival
+  }
+  lassign $clock_arrival launch capture
+  set wire 0.0
+  set cell 0.0
+  set instances {}
+  set previous {}
+  foreach point [dict get $check source_path] {
+    if {$previous ne ""} {
+      set delay [expr {[dict get $point arrival] - [dict get $previous arrival]}]
+      if {[dict get $point instance] eq [dict get $previous instance]} {
+        set cell [expr {$cell + $delay}]
+      } else {
+        set wire [expr {$wire + $delay}]
+      }
+    }
+    if {[dict exists $point cell]} {
+      lappend instances "[dict get $point instance]:[dict get $point cell]"
+    }
+    set previous $point
+  }
+  return [list [expr {$launch * 1e12}] [expr {$capture * 1e12}] \
+               [expr {$wire * 1e12}] [expr {$cell * 1e12}] [lsort -unique $instances]]
+}
+
+package require json
+
 if {[catch {
 
 set_thread_count 2
@@ -122,7 +166,7 @@ if {[setting CTS_ROUTE_ENDPOINT_FILE] ne ""} {
   }
   set output [open $::env(CTS_ROUTE_ENDPOINT_FILE) w]
   foreach entry [lrange [lsort -real -index 1 $ends] 0 [expr {$endpoint_count - 1}]] {
-    puts $output [join $entry \t]
+    puts $output [join [concat $entry [list [path_profile [lindex $entry 0]]]] \t]
   }
   close $output
   exit 0
@@ -141,15 +185,18 @@ if {[catch {exec openroad -exit -no_init -threads 2 [info script] >& $log_file}]
 unset ::env(CTS_ROUTE_ENDPOINT_FILE)
 
 set cts_slacks [dict create]
+set cts_profiles [dict create]
 set input [open $endpoint_file]
 foreach line [split [string trim [read $input]] \n] {
   if {$line eq ""} {
     continue
   }
-  if {[llength [split $line \t]] != 2} {
+  if {[llength [split $line \t]] != 3} {
     fail "unparsed endpoint line '$line'"
   }
-  dict set cts_slacks {*}[split $line \t]
+  lassign [split $line \t] name slack profile
+  dict set cts_slacks $name $slack
+  dict set cts_profiles $name $profile
 }
 close $input
 file delete $endpoint_file $log_file
@@ -234,11 +281,24 @@ set worst_drop [lindex $rows 0 3]
 
 puts "[llength $rows] worst setup endpoints at CTS (placement estimate) against $source"
 puts ""
-puts "Largest drops"
-puts [format "  %10s %10s %10s  %s" "CTS ps" "route ps" "drop ps" endpoint]
+puts "Largest drops, and the change of each part of the worst path from CTS to route"
+puts [format "  %8s %8s %7s  %7s %7s %7s %7s %7s %5s  %s" "CTS ps" "route ps" "drop" \
+    "launch" "capture" "wire" "cell" "other" "cells" endpoint]
 foreach row [lrange $rows 0 19] {
   lassign $row name cts_slack route_slack drop
-  puts [format "  %10.1f %10.1f %10.1f  %s" $cts_slack $route_slack $drop $name]
+  lassign [dict get $cts_profiles $name] cts_launch cts_capture cts_wire cts_cell cts_instances
+  lassign [path_profile $name] launch capture wire cell instances
+  set changed 0
+  foreach instance $instances {
+    if {$instance ni $cts_instances} { incr changed }
+  }
+  set launch_change [expr {$launch - $cts_launch}]
+  set capture_change [expr {$capture - $cts_capture}]
+  set wire_change [expr {$wire - $cts_wire}]
+  set cell_change [expr {$cell - $cts_cell}]
+  set other [expr {$drop - $launch_change + $capture_change - $wire_change - $cell_change}]
+  puts [format "  %8.1f %8.1f %7.1f  %+7.1f %+7.1f %+7.1f %+7.1f %+7.1f %2d/%-2d  %s" $cts_slack $route_slack $drop \
+      $launch_change $capture_change $wire_change $cell_change $other $changed [llength $instances] $name]
 }
 puts ""
 puts "margin from $margin_origin"

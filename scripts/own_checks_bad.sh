@@ -129,7 +129,7 @@ SPEF=$results/6_final.spef ODB=$out/clock_bad.odb \
 ODB=$out/vt_bad.odb \
   expect_fail vt_share "two cells in five in SLVT" '^FAIL vt_share: SLVT share' "${openroad_run[@]}" scripts/vt_share.tcl
 
-FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/outline_bad.odb FLOW_CONFIG=flow/config.mk \
+FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/outline_bad.odb FLOW_CONFIG=flow/rex_engine/config.mk \
   SETUP_CONFIG=build/setup/platform.mk \
   expect_fail check_floorplan "die a fifth wider" '^FAIL (outline|pins)' "${openroad_run[@]}" scripts/check_floorplan.tcl
 

@@ -77,7 +77,7 @@ ROWS_CSV=$out/wire_correlation.csv \
 CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB \
   openroad_check cts_route_slack 3600 scripts/cts_route_slack.tcl
 
-FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/config.mk \
+FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/rex_engine/config.mk \
   SETUP_CONFIG=build/setup/platform.mk \
   openroad_check floorplan_check 900 scripts/check_floorplan.tcl
 
