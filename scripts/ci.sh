@@ -34,10 +34,12 @@ step() {
 # Floorplan check on global placement
 # ---------------------------------------------------------------------------
 
-# Cells stand where global placement left them, off the rows and partly over
-# the SRAMs, so the tests of legal cell positions are left to make check on
-# 3_place.odb. Every other test must pass, and the check must run to its end.
-legal_tests="keepout:sram_overlap grid:VDD grid:VSS"
+# Cells stand where global placement left them: off the rows, partly over the
+# SRAMs, and now and then a repair buffer below the core, which the tap test
+# then finds in a row without taps. The tests of legal cell positions are
+# therefore left to make check on 3_place.odb. Every other test must pass, and
+# the check must run to its end.
+legal_tests="keepout:sram_overlap keepout:taps grid:VDD grid:VSS"
 
 floorplan_check() {
   local output
