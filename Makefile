@@ -230,22 +230,36 @@ clean:
 # ------------------------------------------------------------------------------
 
 HANDOFF_DIR     := build/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES   := func shift
+HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco
+HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RUN_SCRIPT=flow/handoff.tcl
 
-.PHONY: handoff
+# Every view is read back into OpenROAD, and a view that is missing, fails to
+# load or lacks a port fails the target.
+HANDOFF_CHECK   = mkdir -p $(HANDOFF_LOG_DIR) && \
+    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+    bash scripts/handoff_check.sh 2>&1 | tee $(HANDOFF_LOG_DIR)/8_handoff_check.log
+
+.PHONY: handoff handoff-check
 handoff: $(ECO_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	$(HANDOFF_RUN) HANDOFF_STEP=layout RUN_LOG_NAME_STEM=8_handoff_layout run
+	for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=8_handoff_sdc_$$mode run || exit 1; \
+	done
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(ORFS) FLOW_VARIANT=eco HANDOFF_CORNER=$$corner HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	        HANDOFF_DIR=$(HANDOFF_DIR) RUN_SCRIPT=flow/handoff.tcl RUN_LOG_NAME_STEM=8_handoff_$$corner run \
+	    $(HANDOFF_RUN) HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner RUN_LOG_NAME_STEM=8_handoff_liberty_$$corner run \
 	        || exit 1; \
 	done
-	cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
-	cp $(ECO_DIR)/6_final.v $(HANDOFF_DIR)/rex_engine.v
-	cp $(ECO_DIR)/6_final.spef $(HANDOFF_DIR)/rex_engine.spef
-	cp constraints/rex_engine.sdc $(HANDOFF_DIR)/rex_engine.sdc
-	cp $(ECO_DIR)/6_final.sdc $(HANDOFF_DIR)/rex_engine_func.sdc
-	ls -l $(HANDOFF_DIR)
+	$(HANDOFF_CHECK)
+
+# The read-back alone, on the views already in HANDOFF_DIR
+handoff-check:
+	$(HANDOFF_CHECK)
 
 # ------------------------------------------------------------------------------
 # Sign-off
