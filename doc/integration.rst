@@ -1,117 +1,355 @@
 .. ==========================================================================
 .. integration.rst
-.. Notes for chip integration of rex_engine
+.. Datasheet for chip integration of rex_engine
 .. ==========================================================================
 
-=============================
-rex_engine integration notes
-=============================
+=====================================
+rex_engine integration datasheet
+=====================================
 
 1. Design
 =========
 
 rex_engine is delivered as one hardened block with one level, placed and
-signed off flat, for sixteen placements on the coprocessor. The hand-off views
-are the GDS, the LEF abstract, a Liberty view for each corner, the final
-netlist, the SPEF of each corner and the SDC of each mode. ``make handoff``
-writes them from the ECO's routed database, in one session a corner for the
-Liberty views, so that the fast view carries only fast delays. Its steps ran
-once on the layout of run R07 and wrote the LEF and the slow and fast
-Liberty views; that layout is not signed off (DRC is open), so no view has
-been delivered. Views that rest on the SRAM models are estimates, because
-the kit's SRAM Liberty is typical only.
+signed off flat in ASAP7, for sixteen placements on the coprocessor. The
+chip sees it through the views that ``make handoff`` writes from the ECO's
+routed database into ``build/handoff``. The block is not yet signed off
+(DRC is open on run R07), so no view has been delivered, and every figure
+below names the run whose layout it was measured on. The hand-off reports
+named in each section give the same figures for a later run.
 
-2. Placement in the chip
-========================
+The views are listed below.
 
-The block's pins follow the data flow of the coprocessor, as listed below.
+=========================== ================================================
+File                        Contents
+=========================== ================================================
+rex_engine.gds              layout with filler cells, as the ECO wrote it
+rex_engine.lef              abstract with pins, supply pins and obstructions
+rex_engine_<corner>.lib     timing model of each corner (section 8)
+rex_engine.v                netlist of the final layout, no supply pins
+rex_engine_pg.v             the same netlist with VDD and VSS connections
+rex_engine_<ss|ff|tt>.spef  extracted parasitics of each corner
+rex_engine_func.sdc         mission mode constraints
+rex_engine_shift.sdc        scan shift constraints
+=========================== ================================================
 
-================= ======================= =====================================
-Interface         Edge                    Neighbour
-================= ======================= =====================================
-job\_             west                    multi-pattern prefilter (adjacent)
-res\_             east                    flow manager (across the coprocessor)
-ahb\_             south-west corner       fabric AHB-Lite
-core_clk, hclk    south-west corner       end of the coprocessor's clock spine
-core_rst_n,       south-west corner       reset controller
-hresetn
-scan\_, test_mode south                   scan controller
-================= ======================= =====================================
+The last step of ``make handoff`` reads every view back into OpenROAD and
+fails the target if a view is missing, does not load or lacks a port. It
+compares the LEF's pins, layers and outline with the database, links both
+netlists against the kit's views, reads each corner's Liberty and SPEF with
+the netlist, and requires an arc or a check against a clock for every port
+that has a timed path in the netlist. It also reads the GDS with KLayout and
+checks its top cell against the LEF outline. On run R07 all seven checks
+passed.
 
-Signals use M1 to M7 inside the block. Power and ground enter on M9 straps,
-and the chip's M9 and above may cross the block. The block's own grid has M8
-and M9 straps, so the chip connects to the M9 pins of VDD and VSS.
+2. Outline and pins
+===================
+
+The outline of run R07 is given below. The die origin is at (0, 0).
+
+=================== ================================================
+Item                Value
+=================== ================================================
+Die                 221.022 x 169.560 um
+Core                218.862 x 167.400 um, 1.08 um inside the die
+Signal layers       M1 to M7
+Block supply mesh   M8 and M9 straps
+Obstructions        whole outline on M1 to M8
+Open to the chip    M9 between the supply pins, and every layer above
+=================== ================================================
+
+The signal pins of run R07 are placed as below. Every pin is 24 nm wide on a
+192 nm pitch along its edge, and coordinates are pin centres.
+
+============================== ====== ===== ===== ==========================
+Pins                           Edge   Layer Count Position along the edge
+============================== ====== ===== ===== ==========================
+job\_ (prefilter)              west   M4    68    y 69.564 to 82.428 um
+res\_ (flow manager)           east   M4    67    y 102.204 to 114.876 um
+core_clk                       south  M5    1     x 19.068 um
+core_rst_n                     south  M5    1     x 19.260 um
+hclk                           south  M5    1     x 19.452 um
+hresetn                        south  M5    1     x 19.644 um
+ahb\_ (fabric)                 south  M5    90    x 19.836 to 36.924 um
+scan_en, test_mode             south  M5    2     x 48.636 and 48.828 um
+scan_in, scan_out, interleaved south  M5    16    x 49.020 to 51.900 um
+============================== ====== ===== ===== ==========================
+
+The LEF's pins are checked against the database on every ``make handoff``.
+``8_handoff_pins.rpt`` in the ECO's report folder lists every pin with its
+edge, layer and centre.
 
 3. Clocks
 =========
 
-core_clk must reach the pin within the coprocessor's spine balance. Inside
-the block the tree from the pin to every sink, SRAM clock pins included, is
-held to 350 ps of insertion with at most 80 ps of skew, so that sixteen
-engines balance against each other. hclk is asynchronous to core_clk. Both
-clocks run at 100 MHz in scan shift.
+The block has two clocks, asynchronous to each other. Each is defined at its
+pin with the periods and uncertainties below, which the SDC of each mode
+carries.
 
-4. Resets
+========= =========== ============ ============== =============
+Clock     func period shift period Setup, hold    Domain
+                                   uncertainty
+========= =========== ============ ============== =============
+core_clk  1,250 ps    10,000 ps    35 ps, 8 ps    engine
+hclk      2,500 ps    10,000 ps    75 ps, 8 ps    AHB-Lite slave
+========= =========== ============ ============== =============
+
+The clock arrival at every sink of run R07 is given below, SRAM clock pins
+included, from an ideal edge at the block's pin, on the extracted
+parasitics with the SDC's derates. Earliest is the least early arrival,
+latest the greatest late arrival, mean the average over the sinks of the
+midpoint of early and late, and skew the spread of the late arrivals.
+
+========= ====== ====== ========= ======== ======== ========
+Clock     Corner Sinks  Earliest  Latest   Mean     Skew
+========= ====== ====== ========= ======== ======== ========
+core_clk  SS     11,989 232.8 ps  338.5 ps 275.1 ps 64.1 ps
+core_clk  TT     11,989 185.6 ps  267.8 ps 218.8 ps 52.6 ps
+core_clk  FF     11,989 159.1 ps  231.2 ps 190.0 ps 48.6 ps
+hclk      SS     97     38.7 ps   49.8 ps  43.7 ps  3.7 ps
+hclk      TT     97     30.6 ps   40.1 ps  34.8 ps  3.8 ps
+hclk      FF     97     26.5 ps   35.2 ps  30.3 ps  4.1 ps
+========= ====== ====== ========= ======== ======== ========
+
+The core_clk tree is held to 350 ps of insertion at SS with at most 80 ps of
+skew. The project's clock tree check counts the SDC's BUFx2 driver on the
+clock pin, which adds about 15 ps, so run R07 stands at 353.8 ps there, over
+the limit on the gated rule-table branches. ``make handoff`` writes the
+figures above to ``8_handoff_clocks_<ss|ff|tt>.rpt`` in the ECO's report
+folder. The Liberty views carry the tree as
+minimum and maximum clock tree paths of each clock pin.
+
+The sixteen engines have the same tree, so the coprocessor's spine reaches
+their core_clk pins with equal latency and needs no per-engine offset. The
+port budgets of section 4 count from the mean arrival at the block's
+registers, so the chip must clock the prefilter and the flow manager later
+than the block's pin by that mean, which is 288.4 ps at SS and 196.2 ps at FF
+on run R07 with the SDC's pin driver. Note that the mean moves by 92 ps
+between the corners, and a neighbour whose tree tracks it by less takes the
+difference out of its budget. hclk needs the same for the fabric, with a
+mean of 64.6 ps at SS and 39.6 ps at FF. Both clocks run at 100 MHz in scan
+shift.
+
+4. Port budgets
+===============
+
+Each interface has the budget below outside the block, counted from the mean
+clock arrival at the block's registers. The block meets the rest of the
+period less the clock uncertainty. The minimum input and output delay is 0,
+so a neighbour's data must not change before the clock edge at its
+registers, balanced as in section 3.
+
+============== ========= ============ ====================================
+Ports          Clock     Budget       What the block assumes
+============== ========= ============ ====================================
+job\_ inputs   core_clk  500 ps       the prefilter, adjacent on the west
+                                      edge, launches them from registers
+job_ready      core_clk  500 ps       the prefilter samples it in a
+                                      register
+res_ready      core_clk  625 ps       the flow manager, across the
+                                      coprocessor, launches it from a
+                                      register
+res\_ outputs  core_clk  625 ps       the flow manager registers
+                                      res_valid, res_data and res_last
+ahb\_          hclk      1,250 ps     the fabric's AHB-Lite master and
+                                      decoder take half the hclk period
+scan_in,       core_clk  40 % of the  the scan controller, chains 0 to 6
+scan_out                 period
+scan_in[7],    hclk      40 % of the  the scan controller, chain 7
+scan_out[7]              period
+============== ========= ============ ====================================
+
+Every output is driven from a register or a tie cell through a port buffer,
+and no combinational path runs from an input to an output. res_ready and
+job_valid reach their registers through a few gates of the stream control,
+inside the budgets above. The SDC drives every input with a BUFx2_ASAP7_75t_R
+and loads every output with 5 fF.
+
+The setup and hold requirements in the Liberty views of run R07 are given
+below for the worst pin of each group, at the clock pin. A positive setup
+value is the time before the clock edge at the block's pin by which the data
+must be stable, and a positive hold value the time after it for which the
+data must stay.
+
+==================== ========= ========= ========= ========= =========
+Inputs               Clock     Setup SS  Hold SS   Setup FF  Hold FF
+==================== ========= ========= ========= ========= =========
+job\_                core_clk  82.7 ps   184.6 ps  -11.8 ps  140.8 ps
+res_ready            core_clk  224.7 ps  134.9 ps  87.1 ps   123.9 ps
+ahb\_                hclk      343.4 ps  -28.4 ps  161.2 ps  -1.3 ps
+scan_in[0] to [6]    core_clk  -86.5 ps  165.5 ps  -72.9 ps  138.7 ps
+scan_in[7]           hclk      76.4 ps   -47.9 ps  29.6 ps   -10.2 ps
+core_rst_n           core_clk  -205.4 ps           -147.9 ps
+hresetn              hclk      15.2 ps             0.9 ps
+==================== ========= ========= ========= ========= =========
+
+The clock-to-output delays of the same views are given below with a 5 fF
+load, for the shortest and the longest pin of each group.
+
+==================== ========= ==================== ====================
+Outputs              Clock     SS                   FF
+==================== ========= ==================== ====================
+job_ready            core_clk  636.0 to 639.4 ps    393.8 to 405.2 ps
+res\_                core_clk  400.8 to 649.9 ps    262.7 to 416.6 ps
+ahb\_                hclk      156.6 to 180.3 ps    88.1 to 99.6 ps
+scan_out[0] to [6]   core_clk  405.8 to 505.5 ps    258.6 to 324.0 ps
+scan_out[7]          hclk      174.5 to 175.3 ps    94.7 to 95.4 ps
+==================== ========= ==================== ====================
+
+``make handoff`` writes these figures of each corner to
+``8_handoff_ports_<ss|ff|tt>.rpt`` in the ECO's report folder.
+
+Eight ports have no arc. scan_en and test_mode are static in each mode,
+ahb_htrans[0] is not used by the slave, and res_data[62:58] are tied low,
+because those bits are zero in every beat of a record.
+
+5. Resets
 =========
 
-Each reset pin is synchronized to its clock inside the block, assertion and
-release alike. Hold a reset low for at least four cycles of its clock with
-the clock running. A core reset alone disables every rule, so software must
-enable the rules again before setting CTRL.RUN. An hclk reset alone leaves the
-engine scanning.
+Each reset pin passes a two-flop synchronizer in its own domain, so both
+assertion and release reach the flops on a clock edge. A reset must be held
+low for at least four cycles of its clock with the clock running. The wire
+from each pin to its synchronizer is bounded by one core_clk cycle, and the
+Liberty views give that bound as a setup check. The resets of the two
+domains can be asserted and released in any order, with the outcomes below.
 
-5. Timing budgets
-=================
+=================== ========================================================
+Reset               Outcome
+=================== ========================================================
+core_rst_n alone    Jobs and records in flight are dropped, the rules are
+                    disabled and the registers return to their reset values.
+                    job_ready and res_valid are low from the second core_clk
+                    edge after the pin falls, and every AHB access gets
+                    ERROR while the core is in reset.
+hresetn alone       The engine goes on scanning. An access already taken
+                    completes in the core, and the slave answers IDLE
+                    transfers with OKAY and ahb_hreadyout high.
+both                Each domain leaves reset on its own clock. The AHB
+                    handshake waits until each side has seen the other's
+                    line low, so no access is lost or performed twice.
+scan shift          test_mode bypasses both synchronizers, and the tester
+                    holds core_rst_n and hresetn high while the chains shift.
+=================== ========================================================
 
-The block takes the budgets below from the specification. The other side of
-each interface must meet the rest of the period, counted from the mean clock
-arrival at the block's registers.
+At power-up job_ready and res_valid are undefined until the core domain is
+in reset, and the prefilter and the flow manager must ignore them until
+then. Software must enable the rules again after a core reset before it sets
+CTRL.RUN, as the rex_engine specification gives in section 5.
 
-============= ============= ======================== ==========================
-Interface     Clock         Budget outside the block Neighbour's share
-============= ============= ======================== ==========================
-job\_         core_clk      500 ps                   prefilter, adjacent
-res\_         core_clk      625 ps                   flow manager, across the
-                                                     coprocessor
-ahb\_         hclk          1,250 ps                 fabric
-============= ============= ======================== ==========================
-
-Every output is driven from a register, and no combinational path runs from
-an input to an output. res_ready and job_valid reach their registers through
-a few gates of the stream control, inside the budgets above.
-
-6. Power
-========
-
-The block's static IR drop is held to 2 % per rail with its macros counted at
-1.5 mW for each 256x64 or 256x32 macro and 2.5 mW for the 256x128. The drop of
-the chip's own grid adds to the block's, so the chip's budget for its grid is
-the supply tolerance less the block's measured drop, which the run records
-state for each corner.
-
-7. Software sequence
-====================
-
-The engine is loaded while it is stopped and idle.
-
-1. Clear CTRL.RUN and wait until STATUS.IDLE is 1.
-2. Write the class map, the banks, the tag table and the program. A 64-bit
-   word is written low half first, then high half.
-3. Write each rule descriptor, low word with the enable bit last.
-4. Write STEP_LIMIT and AGE_LIMIT if the defaults do not suit.
-5. Set CTRL.RUN.
-
-A table access while the engine runs is answered with ERROR and changes
-nothing.
-
-8. Test
+6. Test
 =======
 
-Scan flops replace every functional flop after synthesis. Eight chains are
-stitched by location: chains 0 to 6 on core_clk and chain 7 on hclk. The
-flops behind one clock gate follow each other in their chain, so that
-neighbours share their clock path down to the gate. In shift
-mode scan_en and test_mode are 1, and test_mode bypasses both reset
-synchronizers. The SDFH scan flop has only an inverted output, so each stage
-inverts the shifted value. The chain lengths are written by the flow to
-``scan_chains.txt`` beside the database.
+Scan flops replace every functional flop after synthesis, and eight chains
+are stitched by location. The chains of run R07 are listed below, from
+``scan_chains.txt`` beside the flow's database. Chain n runs from scan_in[n]
+to scan_out[n].
+
+====== ========= ====== ==================
+Chain  Clock     Flops  Shifted value
+====== ========= ====== ==================
+0      core_clk  1,711  inverted
+1      core_clk  1,711  inverted
+2      core_clk  1,711  inverted
+3      core_clk  1,710  as shifted in
+4      core_clk  1,711  inverted
+5      core_clk  1,711  inverted
+6      core_clk  1,711  inverted
+7      hclk      97     inverted
+====== ========= ====== ==================
+
+The SDFH scan flop has only an inverted output, so each stage inverts the
+value it shifts, and a chain of odd length delivers the complement of what
+entered it. The flops behind one clock gate follow each other in their
+chain, so that neighbours share their clock path down to the gate.
+
+Shift mode has the settings below, which rex_engine_shift.sdc holds as case
+analysis.
+
+============== ===========================================
+Signal         Value in shift
+============== ===========================================
+scan_en        1
+test_mode      1
+core_rst_n     1
+hresetn        1
+core_clk, hclk 100 MHz
+============== ===========================================
+
+A full load of the longest chain takes 1,711 cycles, 17.1 us at 100 MHz.
+
+7. Supplies and power
+=====================
+
+The block is supplied through its M9 straps, which are the LEF's supply
+pins. The straps of run R07 are given below. They run the full height of the
+core, from y = 1.071 um to 168.489 um.
+
+====== ====== ====== ======= ========= ===========================
+Pin    Layer  Straps Width   Pitch     First strap, x
+====== ====== ====== ======= ========= ===========================
+VDD    M9     10     1.6 um  21.6 um   5.48 to 7.08 um
+VSS    M9     11     1.6 um  21.6 um   2.28 to 3.88 um
+====== ====== ====== ======= ========= ===========================
+
+The chip connects its own M9 or higher grid to every strap. Its M9 can pass
+over the block between the straps, but M8 and below are obstructed.
+
+The block takes 2 % of the supply on each rail as its share of the static
+IR drop, counted from its M9 pins, with each 256x64 or 256x32 macro at
+1.5 mW and the 256x128 at 2.5 mW. The drop of the chip's grid up to the pins
+adds to it, so the chip may take its own static budget less the block's 2 %
+share. The figure of run R07 leaves part of the share unused, but the chip
+must not count on that margin, because the figure is measured anew on every
+run.
+
+The measured figures of run R07 are given below, at TT (0.70 V, 25 C) with
+the testbench workload's activity.
+
+=============================== ===============================
+Figure                          Run R07
+=============================== ===============================
+Power                           62.93 mW
+Power in the SRAMs              50.24 mW
+Current per rail                about 90 mA
+Static IR drop, worse rail      0.96 % (6.7 mV)
+=============================== ===============================
+
+8. Timing views
+===============
+
+Each Liberty view is written by its own OpenROAD session with only that
+corner's views loaded. With both corners in one session the fast view took
+the slow clock-to-output delays, which would hide hold misses at the chip.
+The views are written in mission mode from rex_engine_func.sdc on the
+corner's extracted parasitics, with the driving cells of core_clk and hclk
+removed. The model would otherwise count the SDC's BUFx2 driver into every
+arc, although the chip drives these pins from its own tree. On run R07 the
+driver added 24 to 34 ps to each core_clk clock-to-output arc at SS and 34 to
+40 ps to each hclk arc. Chip timing must therefore give each clock pin the
+slew of the chip's tree, and no driving cell.
+
+The views have the conditions below, which each file also gives in its
+library name, its comment and its default operating conditions.
+
+====== ============================ ======= ===========
+Corner File                         Voltage Temperature
+====== ============================ ======= ===========
+SS     rex_engine_ss_0p63v_100c.lib 0.63 V  100 C
+FF     rex_engine_ff_0p77v_0c.lib   0.77 V  0 C
+TT     rex_engine_tt_0p70v_25c.lib  0.70 V  25 C
+====== ============================ ======= ===========
+
+Each view is built on the kit's LVT, RVT and SLVT cell views of its corner.
+SS and FF are the timing corners. The views carry timing only, and the TT
+view gives the timing at the corner of the power figures in section 7. The
+kit's SRAM views are typical only, so every arc through a macro is an
+estimate at SS and FF, and the SDC derates the macros by 10 % where every
+other cell takes 5 %. The kit's extraction rules hold a single corner, so the
+three SPEF files are one extraction under each corner's name. The SRAM cells
+are empty in the GDS, because the kit has no layout for its SRAM views.
+
+The resolved SDC of each mode needs neither REX_MODE nor any script.
+Its port delays refer to the clock pin of a register near the mean clock
+arrival at both corners, so they apply with the block's netlist and SPEF
+loaded. A chip that times the block through its Liberty views does not need
+the port delays, because the model holds the block's side of each path.
