@@ -137,6 +137,10 @@ ODB=$results/6_final.odb SPEF=$out/res_x2.spef \
   expect_fail wire_correlation "extracted resistance doubled" \
   '^FAIL wire_correlation: .* of nets within' "${openroad_run[@]}" scripts/wire_correlation.tcl
 
+FLOORPLAN_DB=$base/2_floorplan.odb LOGIC_POWER_MW=424 \
+  expect_fail grid_ir "ten times the logic power" \
+  '^FAIL grid_ir: worst drop' "${openroad_run[@]}" scripts/grid_ir.tcl
+
 CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef \
   expect_fail cts_route_slack "extracted capacitance tripled" \
   '^FAIL cts_route_slack: slack drops' "${openroad_run[@]}" scripts/cts_route_slack.tcl
