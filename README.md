@@ -130,9 +130,19 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test and case check, the four-state reset
 simulation, `signoff run signoff/rex_engine.toml --only lock,design,bench`,
-the mutants, coverage, the flow through placement with its floorplan, grid
-and scan checks, `signoff run --early` on the placed database and the reset
-path check, and ends with a line of passed and failed steps.
+the mutants and coverage, each at `-j 6`. Beside them, the flow runs through
+global placement (`make place-gp`, at eight threads), and the floorplan
+check, `signoff run --early` and the reset path check then run side by side
+on its database, `3_3_place_gp.odb`. Cells are not yet on legal sites there,
+so the floorplan check's SRAM overlap, tap and grid tests are left to
+`make check` on `3_place.odb`; the CI log names them. The run ends with a
+line of passed and failed steps, and its logs are in `build/ci`.
+
+CI aims at 20 minutes. From a fresh clone of commit 75b48bd, on 15 cores
+beside other flow jobs (load average 4 to 10), it passed in 13 min 35 s:
+11 min 25 s to global placement, then 2 min 5 s for the floorplan check, the
+longest of the three checks on the placed database. The signoff steps took
+6 min 11 s beside the flow, the mutants 4 min 59 s of it.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
