@@ -11,6 +11,7 @@ mkdir -p build/ci
 
 jobs=6
 gp_db=build/flow/results/asap7/rex_engine/base/3_3_place_gp.odb
+fp_db=${gp_db%/*}/2_floorplan.odb
 echo "$(nproc) cores, load $(cut -d ' ' -f 1-3 /proc/loadavg) at the start"
 
 # One named step, with its log under build/ci and its verdict in build/ci/verdicts.
@@ -38,7 +39,9 @@ step() {
 # SRAMs, and now and then a repair buffer below the core, which the tap test
 # then finds in a row without taps. The tests of legal cell positions are
 # therefore left to make check on 3_place.odb. Every other test must pass, and
-# the check must run to its end.
+# the check must run to its end. The supply grid is judged on the floorplan
+# instead, by the static drop analysis, which fails when a tap cell or SRAM
+# is not joined to the supply pins.
 legal_tests="keepout:sram_overlap keepout:taps grid:VDD grid:VSS"
 
 floorplan_check() {
@@ -92,6 +95,7 @@ if wait "$flow_pid"; then
   step floorplan_check floorplan_check &
   step signoff_early   make -o "$gp_db" signoff-early PLACED_DB="$gp_db" SIGNOFF_JOBS=$jobs &
   step reset_paths     make -o "$gp_db" reset-paths PLACED_DB="$gp_db" &
+  step grid_ir         make -o "$fp_db" grid-ir &
   wait
 else
   printf '%-5s %-18s %5d s\n' FAIL place_gp $((SECONDS - started)) | tee -a build/ci/verdicts
