@@ -300,6 +300,12 @@ foreach row [lrange $rows 0 19] {
   puts [format "  %8.1f %8.1f %7.1f  %+7.1f %+7.1f %+7.1f %+7.1f %+7.1f %2d/%-2d  %s" $cts_slack $route_slack $drop \
       $launch_change $capture_change $wire_change $cell_change $other $changed [llength $instances] $name]
 }
+set drops [lsort -real [lmap row $rows {lindex $row 3}]]
+set last [expr {[llength $drops] - 1}]
+puts ""
+puts [format "drop over the %d endpoints: median %.1f ps, 90th percentile %.1f ps, 99th %.1f ps, worst %.1f ps" \
+    [llength $drops] [lindex $drops [expr {$last / 2}]] [lindex $drops [expr {int(0.9 * $last)}]] \
+    [lindex $drops [expr {int(0.99 * $last)}]] [lindex $drops end]]
 puts ""
 puts "margin from $margin_origin"
 puts [format "FIGURE cts_route_worst_drop_ps %.1f" $worst_drop]
