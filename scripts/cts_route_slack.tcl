@@ -87,9 +87,20 @@ proc load_design {odb_file sdc_file platform_dir rc_file} {
 # Worst setup path to an endpoint, split into launch and capture clock
 # arrival, wire and cell delay of the data path (ps), and its instances
 proc path_profile {pin_name} {
+  set endpoint [get_pins -quiet $pin_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $pin_name]
+  }
+  if {$endpoint eq ""} {
+    fail "endpoint $pin_name not found"
+  }
   sta::redirect_string_begin
-  report_checks -to [get_pins $pin_name] -path_delay max -format json
-  set checks [dict get [json::json2dict [sta::redirect_string_end]] checks]
+  set status [catch {report_checks -to $endpoint -path_delay max -format json} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    fail "no path report to $pin_name: $message"
+  }
+  set checks [dict get [json::json2dict $text] checks]
   if {[llength $checks] != 1} {
     fail "no single setup path to $pin_name"
   }
