@@ -73,6 +73,71 @@ set port_buffers [buffer_output_ports $::env(CTS_PORT_BUFFER_CELL)]
 utl::info FLW 997 "[llength $port_buffers] output ports buffered: [join $port_buffers {, }]."
 
 # ------------------------------------------------------------------------------
+# Clock leaf nets
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every clock pin to 60 ps of slew at TT. A leaf net whose far
+# sinks pass the limit at the slow corner is split: the half of its sinks
+# farther from its driver gets a copy of the driver, placed among them and fed
+# from the driver's own input, so those sinks keep their depth in the tree.
+proc split_leaf {driver_pin limit_ps} {
+    global block
+    set driver [sta::sta_to_db_inst [$driver_pin instance]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver_pin]]
+    set input ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set sinks [lsort -integer -decreasing -index 3 $sinks]
+    set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+    if {$input eq "" || [llength $far] == 0} { return 0 }
+
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    set name "clock_split_[$driver getName]"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $input }
+        if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    return [llength $far]
+}
+
+set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set split_drivers {}
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew * [sta::time_ui_sta 1] * 1e12 <= $clock_slew_limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set split_drivers [get_full_name $driver] $driver
+}
+dict for {name driver} $split_drivers {
+    set moved [split_leaf $driver $clock_slew_limit]
+    utl::info FLW 989 "Clock leaf of $name split, $moved sinks on a copy of its driver."
+}
+
+# ------------------------------------------------------------------------------
 # Slew
 # ------------------------------------------------------------------------------
 
