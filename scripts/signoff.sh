@@ -34,7 +34,7 @@ summary=()
 
 signoff run "$config" -j "$threads" --record > "$out/signoff.log" 2>&1
 verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1)
-if [[ $verdict == "SIGNOFF PASS" ]]; then
+if [[ $verdict == "SIGNOFF PASS "* ]]; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))
