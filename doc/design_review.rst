@@ -177,9 +177,9 @@ review R15 to R19.
 3. Status of the coverage
 =========================
 
-The bench runs below were made at commit 654e6dd with LANES 3, by
-``signoff run --only lock,design,bench`` and by the twelve runs of
-``make bench``. Each passed.
+The bench runs below are those of the sign-off run of run R08 (its bench
+check, twelve runs of the testbench on the RTL, 16 of 16 items passed) at
+commit e5844ea with LANES 3. Each passed.
 
 ======================= ===================== =================================
 Finding                 Run                   Result
@@ -195,38 +195,41 @@ R3                      +test=long_tagged     1,970 steps per 1,000 cycles
 R4                      +test=intake          3,974 bytes per 1,000 cycles
 R5                      +test=backpressure    pass
 R6, R8, R15, R19        +test=reset_core      pass
-R19                     make reset-paths      no path from a reset pin to an
-                                              output in func
+R19                     reset_paths.tcl       no path from a reset pin to an
+                                              output in func or in shift, on
+                                              the ECO's layout
 R7                      +test=reset_hclk      pass
 R9, R15, R18            +test=malformed       pass
 R10                     run record R01        LANES 3; 979 steps per lane
 R14                     +test=ahb             pass
 R16                     model self-test       abcd|bc on "abcd" gives 0 to 4
-R16, R17                +test=capture         pass
+R16, R17                +test=capture         pass, backtracking case included
 ======================= ===================== =================================
 
 R19 is covered in the bench as far as a two-state simulation shows it:
 job_ready and res_valid are checked low from the third core_clk edge after
 core_rst_n falls. That the outputs change only on clock edges is checked by
-``make reset-paths`` (scripts/reset_paths.tcl) on the placed database of run
-R02: in func no timing path runs from core_rst_n or hresetn to an output
-port. In shift, where test_mode bypasses the synchronizers, the SDC holds
-both resets inactive, as the tester does while the chains shift, and the
-script passes; with the resets left free it finds the two paths to job_ready
-and res_valid and fails (scripts/own_checks_bad.sh).
+scripts/reset_paths.tcl, which finds no timing path from core_rst_n or
+hresetn to an output port. In shift, where test_mode bypasses the
+synchronizers, the SDC holds both resets inactive, as the tester does while
+the chains shift, and the script passes; with the resets left free it finds
+the two paths to job_ready and res_valid and fails (scripts/own_checks_bad.sh).
 
-R11, R12 and R13 were checked on the layout of run R06:
+R11, R12 and R13 were checked on the layouts below.
 
 ======= ========================================= ==============================
 Finding Run                                       Result
 ======= ========================================= ==============================
-R11     R06, scripts/clock_tree_check.tcl on      core_clk insertion 321.6 ps,
-        4_cts.odb, placement parasitics           skew 30.7 ps
-R11     R06, the same on 6_final.odb with its     insertion 359.2 ps, skew
-        extracted SPEF                            66.4 ps: over the 350 ps
-                                                  insertion limit
-R12     R06, ``make check``                       core 218.86 x 167.40 um,
-                                                  1.307:1, 52.01 % utilization
+R11     R06, scripts/clock_tree_check.tcl on      insertion 359.2 ps, skew
+        6_final.odb with its extracted SPEF       66.4 ps: over the 350 ps limit
+R11     R07, the same on the ECO's layout         insertion 353.8 ps, skew
+                                                  64.1 ps: over the limit
+R11     R08, the same on the ECO's layout         insertion 333.3 ps, skew
+                                                  55.9 ps: within both limits
+R12     R08, the floorplan check on the ECO's     core 218.86 x 167.40 um,
+        layout                                    1.307:1, 52.0 % utilization
+                                                  at the floorplan; 67 of 67
+                                                  tests pass
 R13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
         placement                                 rd_out up to 94.8 um; worst
                                                   path out of a bank +266.5 ps
@@ -235,3 +238,36 @@ R13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
 
 The clock tree uses SLVT buffers, not the LVT of R11's fix: with LVT the
 latest register was reached at 361 ps at SS on the placement of run R05.
+R11's extracted figure fell from R07 to R08 because the branches are now
+balanced on the calibrated placement estimate, and a delay cell that makes
+its branch late is taken out again (correlation record, section 3).
+
+4. Mutants that survive
+=======================
+
+Sign-off's mutant run of R08 caught 28 of 30 mutants (one more was proved
+equivalent) and 18 of 20 in the control logic. Mutants 25 and 103, which
+invert a lane's ready term and cost a step slot per matched job, are caught
+by ``+test=latency`` against the lone-job latency that the interface
+specification gives (section 3.4). The four that survive are listed below
+with the reason that no specified behaviour tells them apart.
+
+======== ================================================ ======================================
+Mutant   Change                                           Reason
+======== ================================================ ======================================
+1        rex_lane, lane 2 context 1: forward stuck at 1   One unused class read at word 0 of a
+         in the request term                              reverse pass, which the pass ends
+                                                          before using; the prefetch slack
+                                                          absorbs it, and latency under
+                                                          contention is not specified
+5        rex_class_port: above_grant[2] stuck at 0        Changes only the round-robin order of
+                                                          readers in one cycle, which is not
+                                                          specified
+93       rex_window_port: !write stuck at 1 in the grant  Unreachable: a window read is taken
+                                                          only with RUN 0 and the engine idle,
+                                                          when intake cannot write (the same
+                                                          fact as the coverage exclusion in
+                                                          rex_cfg)
+107      rex_cfg: bit 29 of the JOB_COUNT adder stuck     Shows only after 2^29 records
+         at 0
+======== ================================================ ======================================

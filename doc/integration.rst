@@ -13,10 +13,10 @@ rex_engine integration datasheet
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat in ASAP7, for sixteen placements on the coprocessor. The
 chip sees it through the views that ``make handoff`` writes from the ECO's
-routed database into ``build/handoff``. The block is not yet signed off
-(DRC is open on run R07), so no view has been delivered, and every figure
-below names the run whose layout it was measured on. The hand-off reports
-named in each section give the same figures for a later run.
+routed database into ``build/handoff``. The layout of run R08 is signed off
+(SIGNOFF PASS), and every figure below names the run whose layout it was
+measured on. The hand-off reports named in each section give the same
+figures for a later run.
 
 The views are listed below.
 
@@ -39,13 +39,13 @@ compares the LEF's pins, layers and outline with the database, links both
 netlists against the kit's views, reads each corner's Liberty and SPEF with
 the netlist, and requires an arc or a check against a clock for every port
 that has a timed path in the netlist. It also reads the GDS with KLayout and
-checks its top cell against the LEF outline. On run R07 all seven checks
+checks its top cell against the LEF outline. On run R08 all seven checks
 passed.
 
 2. Outline and pins
 ===================
 
-The outline of run R07 is given below. The die origin is at (0, 0).
+The outline of run R08 is given below. The die origin is at (0, 0).
 
 =================== ================================================
 Item                Value
@@ -58,7 +58,7 @@ Obstructions        whole outline on M1 to M8
 Open to the chip    M9 between the supply pins, and every layer above
 =================== ================================================
 
-The signal pins of run R07 are placed as below. Every pin is 24 nm wide on a
+The signal pins of run R08 are placed as below. Every pin is 24 nm wide on a
 192 nm pitch along its edge, and coordinates are pin centres.
 
 ============================== ====== ===== ===== ==========================
@@ -94,7 +94,7 @@ core_clk  1,250 ps    10,000 ps    35 ps, 8 ps    engine
 hclk      2,500 ps    10,000 ps    75 ps, 8 ps    AHB-Lite slave
 ========= =========== ============ ============== =============
 
-The clock arrival at every sink of run R07 is given below, SRAM clock pins
+The clock arrival at every sink of run R08 is given below, SRAM clock pins
 included, from an ideal edge at the block's pin, on the extracted
 parasitics with the SDC's derates. Earliest is the least early arrival,
 latest the greatest late arrival, mean the average over the sinks of the
@@ -103,18 +103,18 @@ midpoint of early and late, and skew the spread of the late arrivals.
 ========= ====== ====== ========= ======== ======== ========
 Clock     Corner Sinks  Earliest  Latest   Mean     Skew
 ========= ====== ====== ========= ======== ======== ========
-core_clk  SS     11,989 232.8 ps  338.5 ps 275.1 ps 64.1 ps
-core_clk  TT     11,989 185.6 ps  267.8 ps 218.8 ps 52.6 ps
-core_clk  FF     11,989 159.1 ps  231.2 ps 190.0 ps 48.6 ps
-hclk      SS     97     38.7 ps   49.8 ps  43.7 ps  3.7 ps
-hclk      TT     97     30.6 ps   40.1 ps  34.8 ps  3.8 ps
-hclk      FF     97     26.5 ps   35.2 ps  30.3 ps  4.1 ps
+core_clk  SS     11,989 223.6 ps  318.0 ps 272.7 ps 55.9 ps
+core_clk  TT     11,989 179.0 ps  258.4 ps 217.1 ps 49.4 ps
+core_clk  FF     11,989 155.2 ps  229.8 ps 188.7 ps 49.1 ps
+hclk      SS     97     37.8 ps   51.0 ps  44.4 ps  6.2 ps
+hclk      TT     97     29.5 ps   41.3 ps  35.5 ps  6.5 ps
+hclk      FF     97     25.3 ps   36.4 ps  31.1 ps  6.9 ps
 ========= ====== ====== ========= ======== ======== ========
 
 The core_clk tree is held to 350 ps of insertion at SS with at most 80 ps of
 skew. The project's clock tree check counts the SDC's BUFx2 driver on the
-clock pin, which adds about 15 ps, so run R07 stands at 353.8 ps there, over
-the limit on the gated rule-table branches. ``make handoff`` writes the
+clock pin, which adds about 15 ps, so run R08 stands at 333.3 ps there, with
+55.9 ps of skew. ``make handoff`` writes the
 figures above to ``8_handoff_clocks_<ss|ff|tt>.rpt`` in the ECO's report
 folder. The Liberty views carry the tree as
 minimum and maximum clock tree paths of each clock pin.
@@ -123,11 +123,11 @@ The sixteen engines have the same tree, so the coprocessor's spine reaches
 their core_clk pins with equal latency and needs no per-engine offset. The
 port budgets of section 4 count from the mean arrival at the block's
 registers, so the chip must clock the prefilter and the flow manager later
-than the block's pin by that mean, which is 288.4 ps at SS and 196.2 ps at FF
-on run R07 with the SDC's pin driver. Note that the mean moves by 92 ps
+than the block's pin by that mean, which is 285.9 ps at SS and 194.9 ps at FF
+on run R08 with the SDC's pin driver. Note that the mean moves by 91 ps
 between the corners, and a neighbour whose tree tracks it by less takes the
 difference out of its budget. hclk needs the same for the fabric, with a
-mean of 64.6 ps at SS and 39.6 ps at FF. Both clocks run at 100 MHz in scan
+mean of 68.8 ps at SS and 41.7 ps at FF. Both clocks run at 100 MHz in scan
 shift.
 
 4. Port budgets
@@ -165,7 +165,7 @@ job_valid reach their registers through a few gates of the stream control,
 inside the budgets above. The SDC drives every input with a BUFx2_ASAP7_75t_R
 and loads every output with 5 fF.
 
-The setup and hold requirements in the Liberty views of run R07 are given
+The setup and hold requirements in the Liberty views of run R08 are given
 below for the worst pin of each group, at the clock pin. A positive setup
 value is the time before the clock edge at the block's pin by which the data
 must be stable, and a positive hold value the time after it for which the
@@ -174,13 +174,13 @@ data must stay.
 ==================== ========= ========= ========= ========= =========
 Inputs               Clock     Setup SS  Hold SS   Setup FF  Hold FF
 ==================== ========= ========= ========= ========= =========
-job\_                core_clk  82.7 ps   184.6 ps  -11.8 ps  140.8 ps
-res_ready            core_clk  224.7 ps  134.9 ps  87.1 ps   123.9 ps
-ahb\_                hclk      343.4 ps  -28.4 ps  161.2 ps  -1.3 ps
-scan_in[0] to [6]    core_clk  -86.5 ps  165.5 ps  -72.9 ps  138.7 ps
-scan_in[7]           hclk      76.4 ps   -47.9 ps  29.6 ps   -10.2 ps
-core_rst_n           core_clk  -205.4 ps           -147.9 ps
-hresetn              hclk      15.2 ps             0.9 ps
+job\_                core_clk  188.2 ps  195.6 ps  73.8 ps   145.2 ps
+res_ready            core_clk  208.1 ps  116.7 ps  94.1 ps   118.2 ps
+ahb\_                hclk      354.0 ps  -26.6 ps  162.1 ps  2.0 ps
+scan_in[0] to [6]    core_clk  -74.2 ps  191.3 ps  -83.4 ps  139.1 ps
+scan_in[7]           hclk      72.1 ps   -43.2 ps  26.9 ps   -7.3 ps
+core_rst_n           core_clk  -218.1 ps           -159.3 ps
+hresetn              hclk      17.1 ps             1.2 ps
 ==================== ========= ========= ========= ========= =========
 
 The clock-to-output delays of the same views are given below with a 5 fF
@@ -189,11 +189,11 @@ load, for the shortest and the longest pin of each group.
 ==================== ========= ==================== ====================
 Outputs              Clock     SS                   FF
 ==================== ========= ==================== ====================
-job_ready            core_clk  636.0 to 639.4 ps    393.8 to 405.2 ps
-res\_                core_clk  400.8 to 649.9 ps    262.7 to 416.6 ps
-ahb\_                hclk      156.6 to 180.3 ps    88.1 to 99.6 ps
-scan_out[0] to [6]   core_clk  405.8 to 505.5 ps    258.6 to 324.0 ps
-scan_out[7]          hclk      174.5 to 175.3 ps    94.7 to 95.4 ps
+job_ready            core_clk  563.0 to 563.4 ps    343.7 to 347.2 ps
+res\_                core_clk  407.1 to 712.4 ps    265.3 to 436.9 ps
+ahb\_                hclk      155.6 to 198.2 ps    86.8 to 107.3 ps
+scan_out[0] to [6]   core_clk  420.5 to 507.9 ps    258.9 to 323.1 ps
+scan_out[7]          hclk      173.2 to 173.9 ps    94.0 to 94.7 ps
 ==================== ========= ==================== ====================
 
 ``make handoff`` writes these figures of each corner to
@@ -240,7 +240,7 @@ CTRL.RUN, as the rex_engine specification gives in section 5.
 =======
 
 Scan flops replace every functional flop after synthesis, and eight chains
-are stitched by location. The chains of run R07 are listed below, from
+are stitched by location. The chains of run R08 are listed below, from
 ``scan_chains.txt`` beside the flow's database. Chain n runs from scan_in[n]
 to scan_out[n].
 
@@ -281,7 +281,7 @@ A full load of the longest chain takes 1,711 cycles, 17.1 us at 100 MHz.
 =====================
 
 The block is supplied through its M9 straps, which are the LEF's supply
-pins. The straps of run R07 are given below. They run the full height of the
+pins. The straps of run R08 are given below. They run the full height of the
 core, from y = 1.071 um to 168.489 um.
 
 ====== ====== ====== ======= ========= ===========================
@@ -298,18 +298,18 @@ The block takes 2 % of the supply on each rail as its share of the static
 IR drop, counted from its M9 pins, with each 256x64 or 256x32 macro at
 1.5 mW and the 256x128 at 2.5 mW. The drop of the chip's grid up to the pins
 adds to it, so the chip may take its own static budget less the block's 2 %
-share. The figure of run R07 leaves part of the share unused, but the chip
+share. The figure of run R08 leaves part of the share unused, but the chip
 must not count on that margin, because the figure is measured anew on every
 run.
 
-The measured figures of run R07 are given below, at TT (0.70 V, 25 C) with
+The measured figures of run R08 are given below, at TT (0.70 V, 25 C) with
 the testbench workload's activity.
 
 =============================== ===============================
-Figure                          Run R07
+Figure                          Run R08
 =============================== ===============================
-Power                           62.93 mW
-Power in the SRAMs              50.24 mW
+Power                           62.90 mW
+Power in the SRAMs              50.23 mW
 Current per rail                about 90 mA
 Static IR drop, worse rail      0.96 % (6.7 mV)
 =============================== ===============================

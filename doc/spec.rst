@@ -730,6 +730,34 @@ and the banks and lanes fill the far two thirds, so a single tap in the middle
 of that region would stretch every branch to about 430 um. The trunk to two
 balanced taps keeps each branch near half of that.
 
+The tree as built is listed below (run R08). The west tap sits at the
+centroid of the sinks in the west third, the east tap at that of the rest,
+and each tap has one buffer for its registers and one for its clock gates.
+
+=============================== ==============================================
+Part                            As built
+=============================== ==============================================
+Trunk                           BUFx24 (SLVT) repeaters every 60 um, 85 um in
+                                two segments to the west tap and 219 um in
+                                four to the east tap, double spacing on M5 to
+                                M7
+Taps                            west 1,236 registers and 162 clock gates,
+                                east 4,936 registers and 8 clock gates
+Tree below the taps             BUFx12f and BUFx16f (SLVT), clusters of up to
+                                30 sinks within 60 um
+SRAM clock pins                 one BUFx16f each, fed from the register tree
+                                ahead of the nearest ungated leaf
+Balance                         104 BUFx4 delay cells at branch entries
+Insertion and skew, extracted   333.3 ps and 55.9 ps at SS
+=============================== ==============================================
+
+The branches are balanced on the calibrated placement estimate, which gives
+every clock net the leaf nets' resistance and reads the trunk at about twice
+its extracted RC. On R08 it read 367.5 ps at the latest sink, 34 ps above
+the extraction. Longer trunk segments, which that estimate judges slower,
+were built in run R09 and came out 7.1 ps later on the extraction, because
+the balance then padded its branches to a higher target.
+
 13.5 Power grid
 ---------------
 
@@ -770,3 +798,27 @@ power spread over the tap cells, the floorplan's grid drops 0.51 % on VDD and
 0.60 % on VSS (make grid-ir, run R08), against 0.69 % and 0.75 % for the
 grid of run R07. Each net's M7 straps take 5 % of the M7 area, where global
 route used 1.3 % of the M7 tracks in run R07.
+
+13.6 Stage margins
+------------------
+
+Each repair step keeps a margin of slack against the estimate of the steps
+after it. The margins are listed below.
+
+=================== ========== =========
+Step                Setup      Hold
+=================== ========== =========
+Floorplan           60 ps      --
+Clock tree          40 ps      15 ps
+Global route        20 ps      10 ps
+ECO                 10 ps      5 ps
+=================== ========== =========
+
+The clock tree's setup margin must cover the drop in slack from the
+calibrated placement estimate to the extracted layout on the worst
+endpoints. On run R08 the 500 worst setup endpoints at CTS gained 28.9 ps
+at the median and dropped by 27.5 ps at the 99th percentile and 33.3 ps at
+most, so 40 ps covers the distribution and is kept. Capture clocks arrived
+about 30 ps earlier on the extraction than on the estimate, which costs the
+paths that start at ports, and the data wire delay of those paths grew by up
+to 27 ps.

@@ -8,9 +8,10 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise; R07's are sign-off's. A dash marks a
+in func unless a column says otherwise; R07's and R08's are sign-off's. A dash marks a
 stage the run did not reach. The DRC column counts router violations, and for
-R07 the markers of sign-off's DRC deck (the router left none).
+R07 and R08 the judged markers of sign-off's DRC deck (the router left
+none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 Run   Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Cell area
@@ -29,4 +30,9 @@ R06   e32d2d6   route        +23.7 at   0         +24.3 SS  0          0     2,1
 R07   47fdc68   sign-off     +26.6      0         +20.9 SS  0          181   10,580 um2
                 (ECO at      after the            +5.0 FF                    placed cells
                 415efae)     ECO
+R08   8fcb6a0   sign-off     +53.4      0         +23.3 SS  0          0     10,693 um2
+                (ECO at      after the            +5.8 FF                    placed cells
+                e5844ea)     ECO
+R09   be9aac3   final        +51.8      0         +8.6 SS   0          0     trial of the
+                (stopped)    report               -0.2 FF                    clock tree
 ===== ========= ============ ========== ========= ========= ========== ===== =============
