@@ -83,9 +83,10 @@ route     none                         ORFS detailed route and fill      5_route
                                        cells
 final     final_layers.tcl,            M8 and M9 resistance, slack by    6_final.odb
           final_timing.tcl             corner from the SPEF
-eco       eco.tcl, port_buffers.tcl    SPEF per corner, port buffers,    eco/6_final.odb
-                                       slew, setup and hold repair,
-                                       reroute, antennas, fill
+eco       eco.tcl, port_buffers.tcl    SPEF per corner, clock leaf       eco/6_final.odb
+                                       split, port buffers, slew, setup
+                                       and hold repair, reroute,
+                                       antennas, fill
 handoff   handoff.tcl                  Views for chip integration        build/handoff
 ========= ============================ ================================= ====================
 
@@ -97,8 +98,8 @@ of the floorplan's grid), `make signoff-early` and `make signoff`.
 ================
 
 flow/setup.tcl writes build/setup/platform.mk and build/setup/layer_rc.tcl
-from the kit's files. Every value it writes beside the kit's is listed below,
-with the kit's own.
+from the kit's files, and the Makefile passes each stage its margins. Every
+value that either sets beside the kit's is listed below, with the kit's own.
 
 ============================ ============================= =============================
 Value                        Kit                           Set-up
@@ -117,6 +118,8 @@ Setup margin, global route   0 ps                          20 ps
 Hold margin, CTS             0 ps                          15 ps
 Hold margin, global route    0 ps                          10 ps
 Setup and hold margin, ECO   0 ps                          10 ps and 5 ps
+Clock pin slew, ECO          none                          55 ps at SS, for sign-off's
+                                                           60 ps at TT
 Layer R, global route        setRC.tcl                     Larger of setRC.tcl and the
                                                            extraction rules, times 1.11
 Via R, global route          setRC.tcl                     setRC.tcl times 1.11
