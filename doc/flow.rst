@@ -29,29 +29,29 @@ the committed files.
 
 The files of the flow and their owners are listed below.
 
-=========================== =========== ======================================
-File                        Owner       Contents
-=========================== =========== ======================================
-flow/setup.tcl              baseline    Don't-use list, Vt list and limit,
-                                        layer R and C, stage margins, written
-                                        to build/setup by `make setup`
-flow/baseline.mk            baseline    Corners, synthesis options, routing
-                                        layers, hook scripts, clock tree cells
-                                        for delay balance and port buffers
-flow/\*.tcl                 baseline    Stage hooks (section 3)
-flow/rex_engine/config.mk   block       Name, SDC, SRAM masters, includes
-flow/rex_engine/synth.mk    block       Clock period for mapping
-flow/rex_engine/floorplan.mk block      Utilization, aspect, margins, halos
-flow/rex_engine/pins.tcl    block       Pin plan by side
-flow/rex_engine/macros.tcl  block       SRAM placement
-flow/rex_engine/place.mk    block       Density, pin spacing, scan chains by
-                                        clock, reset ports
-flow/rex_engine/cts.mk      block       Trunk clock, tap split, trunk and tree
-                                        cells, clustering
-flow/rex_engine/route.mk    block       Layer adjustments, route iterations
-constraints/rex_engine.sdc  block       Clocks, port budgets and exceptions,
-                                        by mode
-=========================== =========== ======================================
+============================ =========== ======================================
+File                         Owner       Contents
+============================ =========== ======================================
+flow/setup.tcl               baseline    Don't-use list, Vt list and limit,
+                                         layer R and C, stage margins, written
+                                         to build/setup by `make setup`
+flow/baseline.mk             baseline    Corners, synthesis options, routing
+                                         layers, hook scripts, clock tree cells
+                                         for delay balance and port buffers
+flow/\*.tcl                  baseline    Stage hooks (section 3)
+flow/rex_engine/config.mk    block       Name, SDC, SRAM masters, includes
+flow/rex_engine/synth.mk     block       Clock period for mapping
+flow/rex_engine/floorplan.mk block       Utilization, aspect, margins, halos
+flow/rex_engine/pins.tcl     block       Pin plan by side
+flow/rex_engine/macros.tcl   block       SRAM placement
+flow/rex_engine/place.mk     block       Density, pin spacing, scan chains by
+                                         clock, reset ports
+flow/rex_engine/cts.mk       block       Trunk clock, tap split, trunk and tree
+                                         cells, clustering
+flow/rex_engine/route.mk     block       Layer adjustments, route iterations
+constraints/rex_engine.sdc   block       Clocks, port budgets and exceptions,
+                                         by mode
+============================ =========== ======================================
 
 The baseline expects the scan ports to be named scan_en, scan_in[i] and
 scan_out[i], with test_mode beside them, and the SRAMs to be the kit's

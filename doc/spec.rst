@@ -501,27 +501,27 @@ and popping goes on, and an alternative entry loads pc and pos. An empty stack
 moves the search to the next start, and after the last start the status is
 NO_MATCH.
 
-====== ========= ========================= ===================================
-Opcode Name      Operands                  Action
-====== ========= ========================= ===================================
-0      FAIL                                fail
-1      CHAR      7:0 byte                  byte at pos equal: pos+1, pc+1;
-                                           else or pos = length: fail
+====== ========= ========================== ===================================
+Opcode Name      Operands                   Action
+====== ========= ========================== ===================================
+0      FAIL                                 fail
+1      CHAR      7:0 byte                   byte at pos equal: pos+1, pc+1;
+                                            else or pos = length: fail
 2      RANGE     7:0 low, 15:8 high, 16 neg byte at pos in low..high, inverted
-                                           by neg: pos+1, pc+1; else or
-                                           pos = length: fail
-3      SPLIT     7:0 x, 15:8 y             push alternative (y, pos); pc = x
-4      JMP       7:0 x                     pc = x
-5      SAVE      2:0 k                     push restore (k, cap[k]);
-                                           cap[k] = pos; pc+1
-6      BACKREF   1:0 g                     a = cap[2g], b = cap[2g+1]; if
-                                           either is 0x3FF or b < a: pc+1;
-                                           else bytes a..b-1 equal the bytes at
-                                           pos and pos+b-a <= length: pos+b-a,
-                                           pc+1; else fail
-7      MATCH                               match at start s, end pos
-8-15   --                                  fail
-====== ========= ========================= ===================================
+                                            by neg: pos+1, pc+1; else or
+                                            pos = length: fail
+3      SPLIT     7:0 x, 15:8 y              push alternative (y, pos); pc = x
+4      JMP       7:0 x                      pc = x
+5      SAVE      2:0 k                      push restore (k, cap[k]);
+                                            cap[k] = pos; pc+1
+6      BACKREF   1:0 g                      a = cap[2g], b = cap[2g+1]; if
+                                            either is 0x3FF or b < a: pc+1;
+                                            else bytes a..b-1 equal the bytes at
+                                            pos and pos+b-a <= length: pos+b-a,
+                                            pc+1; else fail
+7      MATCH                                match at start s, end pos
+8-15   --                                   fail
+====== ========= ========================== ===================================
 
 The opcode is bits 31:28 of the instruction. Stack entries are 32 bits.
 
@@ -551,12 +551,12 @@ are the capture registers and tags 8 to 15 are 0x3FF.
 
 The block has two clocks, asynchronous to each other.
 
-========= ============ ============ ====================== =================
-Clock     func period  shift period Setup, hold uncertainty Domain
-========= ============ ============ ====================== =================
-core_clk  1.25 ns      10 ns        35 ps, 8 ps            all engine logic
-hclk      2.5 ns       10 ns        75 ps, 8 ps            rex_ahb_slave
-========= ============ ============ ====================== =================
+========= ============ ============ ======================= =================
+Clock     func period  shift period Setup, hold uncertainty  Domain
+========= ============ ============ ======================= =================
+core_clk  1.25 ns      10 ns        35 ps, 8 ps             all engine logic
+hclk      2.5 ns       10 ns        75 ps, 8 ps             rex_ahb_slave
+========= ============ ============ ======================= =================
 
 10.2 Resets
 -----------
