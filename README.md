@@ -156,12 +156,11 @@ CI log names them, and the grid's connection is judged by `make grid-ir`. The
 run ends with a line of passed and failed steps, and its logs are in
 `build/ci`.
 
-CI aims at 20 minutes. From a fresh clone of commit 75b48bd, on 15 cores
-beside other flow jobs (load average 4 to 10), it passed in 13 min 35 s:
-11 min 25 s to global placement, then 2 min 5 s for the floorplan check, the
-longest of the checks on the placed database. The signoff steps took
-6 min 11 s beside the flow, the mutants 4 min 59 s of it. The grid drop step
-was added afterwards and takes about a minute beside the floorplan check.
+CI aims at 20 minutes. From a fresh clone of commit 3bd00b3, with an empty
+HOME, on 15 cores with no other job (load average 2.7 at the end), it passed
+in 14 min 27 s: 11 passed, 0 failed. Global placement took 12 min beside the
+signoff steps (the mutants 5 min 15 s of them), and the floorplan check,
+the longest of the four checks that follow it, 2 min 28 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
