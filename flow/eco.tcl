@@ -296,6 +296,8 @@ write_db $::env(RESULTS_DIR)/$output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
 file copy -force $::env(RESULTS_DIR)/$output.sdc $::env(RESULTS_DIR)/6_final.sdc
 
+source $::env(FLOW_DIR)/kit_cuts.tcl
+set_kit_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$output.spef

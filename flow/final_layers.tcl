@@ -1,6 +1,9 @@
 # ==============================================================================
-# final_layers.tcl : M8 and M9 resistance for the drop analysis
+# final_layers.tcl : layer values for the final extraction and drop analysis
 # ==============================================================================
+
+source $::env(FLOW_DIR)/kit_cuts.tcl
+set_kit_cut_resistance
 
 # The kit gives the mesh layers no resistance, which stops the drop analysis
 # (PSM-0021). Both take their value from the extraction rules.

@@ -38,7 +38,7 @@ if {$step eq "layout"} {
     }
     append obstructions "  END\nEND rex_engine"
     if {![regsub {  OBS\n.*?\n  END\nEND rex_engine} $abstract $obstructions abstract]} {
-        utl::error FLW 980 "No obstructions in the abstract written by write_abstract_lef."
+        utl::error FLW 988 "No obstructions in the abstract written by write_abstract_lef."
     }
     set channel [open $output_dir/rex_engine.lef w]
     puts -nonewline $channel $abstract

@@ -4,8 +4,10 @@
 #
 # openroad -exit -no_init scripts/wire_correlation.tcl, with ODB (routed) and
 # SDC in the environment. SPEF, ESTIMATE (global_routing or placement),
-# LIBERTY, RC_TCL, PLATFORM_DIR, MIN_LENGTH_UM and ROWS_CSV (every net's
-# figures) are optional.
+# LIBERTY, RC_TCL, KIT_RC_TCL, PLATFORM_DIR, MIN_LENGTH_UM and ROWS_CSV (every
+# net's figures) are optional. SPEF is sign-off's extraction; without it the
+# script extracts with the kit's rules and cut resistance, and keeps that
+# extraction at SPEF_OUT if it is set.
 
 proc fail {message} {
   puts "FAIL wire_correlation: $message"
@@ -227,12 +229,40 @@ if {$spef_file eq ""} {
   }
   set spef_channel [file tempfile spef_file wire_correlation.spef]
   close $spef_channel
+  # The extraction takes each cut's resistance from the database, where the
+  # flow's set-up values stand; sign-off extracts with the kit's, so they are
+  # set here as it does.
+  set kit_rc [setting KIT_RC_TCL $platform_dir/setRC.tcl]
+  if {![file readable $kit_rc]} {
+    fail "missing the kit's RC settings $kit_rc"
+  }
+  set channel [open $kit_rc]
+  set cuts 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL"} {
+        fail "no cut layer $via in the database"
+      }
+      $layer setResistance [expr {$resistance * 1e3}]
+      incr cuts
+    }
+  }
+  close $channel
+  if {$cuts == 0} {
+    fail "no via resistance in $kit_rc"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $spef_file
   read_spef $spef_file
-  file delete $spef_file
-  set source "extraction with [file tail $rules]"
+  set kept [setting SPEF_OUT]
+  if {$kept ne ""} {
+    file rename -force $spef_file $kept
+  } else {
+    file delete $spef_file
+  }
+  set source "extraction with [file tail $rules] and the kit's cut resistance"
 } else {
   read_spef $spef_file
   set source "SPEF [file tail $spef_file]"
