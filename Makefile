@@ -3,7 +3,8 @@
 # ==============================================================================
 #
 # make setup | synth | floorplan | place-gp | place | cts | grt | route | final |
-#      eco | signoff | own-checks-bad | handoff | check | synth-modules | clean
+#      eco | signoff | own-checks-bad | correlation-split | handoff | check |
+#      synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
 # under build/flow/stamps holds their checksums and is rewritten only when one
@@ -40,6 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(NUM_CORES) SETUP_DIR=$(SETUP_DIR) VERILOG_FILES="$(VERILOG_FILES)"
 
 .PHONY: all setup synth synth-modules floorplan place-gp place check grid-ir clean FORCE
+OWN_CHECKS_DIR := build/own_checks
 all: place
 
 # ------------------------------------------------------------------------------
@@ -171,7 +173,7 @@ $(eval $(call flow_stage,route,5_route.odb,do-5_2_route do-5_3_fillcell do-5_rou
 # ------------------------------------------------------------------------------
 
 FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc $(FLOW_CONFIG) \
-    flow/final_layers.tcl flow/final_timing.tcl $(call ORFS_SCRIPTS,density_fill.tcl final_report.tcl)
+    flow/final_layers.tcl flow/kit_cuts.tcl flow/final_timing.tcl $(call ORFS_SCRIPTS,density_fill.tcl final_report.tcl)
 
 $(RESULTS_DIR)/5_route.sdc: $(RESULTS_DIR)/5_route.odb
 
@@ -190,7 +192,7 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sd
 # slews ran 6 % higher on run R08, with some room.
 ECO_DIR    := $(WORK_DIR)/results/asap7/rex_engine/eco
 ECO_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
-    $(FLOW_CONFIG) flow/eco.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+    $(FLOW_CONFIG) flow/eco.tcl flow/kit_cuts.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
@@ -276,6 +278,24 @@ signoff: $(ECO_DIR)/6_final.gds
 .PHONY: own-checks-bad
 own-checks-bad: $(ECO_DIR)/6_final.gds
 	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO_DIR)
+
+# The correlation record's split of the wire-delay error (doc/correlation.rst),
+# on the ECO's layout and the rows that the own check wire_correlation wrote
+SPLIT_DIR := build/correlation
+.PHONY: correlation-split
+correlation-split: $(ECO_DIR)/6_final.gds
+	@test -s $(OWN_CHECKS_DIR)/wire_correlation.csv || \
+	    { echo "FAIL correlation-split: no $(OWN_CHECKS_DIR)/wire_correlation.csv (run make signoff)"; exit 1; }
+	mkdir -p $(SPLIT_DIR)
+	REX_MODE=func ODB=$(ECO_DIR)/6_final.odb ROWS_CSV=$(OWN_CHECKS_DIR)/wire_correlation.csv \
+	    OUT=$(SPLIT_DIR)/geometry.txt ESTIMATE_SPEF=$(SPLIT_DIR)/estimate.spef SDC=constraints/rex_engine.sdc \
+	    RC_TCL=$(SETUP_DIR)/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout 1800 openroad -no_init -no_splash -threads 2 -exit scripts/correlation_split.tcl \
+	    > $(SPLIT_DIR)/correlation_split_tcl.log 2>&1 || { tail -n 5 $(SPLIT_DIR)/correlation_split_tcl.log; exit 1; }
+	cp $(OWN_CHECKS_DIR)/wire_correlation.csv $(SPLIT_DIR)/rows.csv
+	python3 scripts/correlation_split.py $(SPLIT_DIR)/geometry.txt $(SPLIT_DIR)/rows.csv \
+	    $(SPLIT_DIR)/estimate.spef $(ECO_DIR)/6_final.spef $(SETUP_DIR)/layer_rc.tcl \
+	    | tee $(SPLIT_DIR)/split.txt
 
 # ------------------------------------------------------------------------------
 # Verification
