@@ -270,15 +270,52 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+
+# The router can stop on a pin of a net that the ECO did not touch, for which
+# it finds no access point next to the new cells (DRT-1231). The nets of
+# those pins lose their wires too, keep their guides, and the route runs
+# again, up to three times.
+proc eco_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set ::eco_route_log {}
+        if {![catch {tee -variable ::eco_route_log [list detailed_route {*}$route_args]} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log]
+        if {$message ne "DRT-1231" || [llength $pins] == 0} {
+            error $message
+        }
+        set nets {}
+        foreach {match pin_name} $pins {
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 996 "No instance for pin $pin_name of the router's DRT-1231."
+            }
+            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 995 "Route $attempt stopped on [expr {[llength $pins] / 2}] pins without access\
+            point: [dict size $nets] more nets rerouted."
+    }
+    utl::error FLW 991 "The ECO's detailed route stopped on pins without access point three times."
+}
+
 if {[dict size $touched]} {
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
 
     # Rerouted long nets can break the antenna rules again: diodes and another
     # detailed route, as many rounds as the flow's own detailed route allows.
     set round 0
     while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        detailed_route {*}$route_args
+        eco_detailed_route $route_args
         incr round
     }
     utl::info FLW 994 "$round antenna repair rounds after the ECO's route."
