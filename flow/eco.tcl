@@ -218,7 +218,7 @@ repair_timing -hold {*}$margins -verbose
 # ------------------------------------------------------------------------------
 
 # Cells that the repair left alone are locked, so that only new and resized
-# cells move; the router then has to redo only their nets.
+# cells move, and only their nets need a new global route.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -239,7 +239,7 @@ check_placement -verbose
 # Wires of touched nets
 # ------------------------------------------------------------------------------
 
-# A net is rerouted when one of its cells is new, moved or resized, or when
+# A net is touched when one of its cells is new, moved or resized, or when
 # one of its pins came from another net (a removed buffer joins two nets).
 set touched {}
 foreach inst [$block getInsts] {
@@ -256,14 +256,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-utl::info FLW 992 "[dict size $touched] nets rerouted."
-
+utl::info FLW 992 "[dict size $touched] nets with new or changed pins."
 global_route -end_incremental
+
 
 # ------------------------------------------------------------------------------
 # Detailed route, fill and supplies
@@ -271,51 +266,28 @@ global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 
-# The router can stop on a pin of a net that the ECO did not touch, for which
-# it finds no access point next to the new cells (DRT-1231). The nets of
-# those pins lose their wires too, keep their guides, and the route runs
-# again, up to three times.
-proc eco_detailed_route {route_args} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set ::eco_route_log {}
-        if {![catch {tee -variable ::eco_route_log [list detailed_route {*}$route_args]} message]} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log]
-        if {$message ne "DRT-1231" || [llength $pins] == 0} {
-            error $message
-        }
-        set nets {}
-        foreach {match pin_name} $pins {
-            set split [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 996 "No instance for pin $pin_name of the router's DRT-1231."
-            }
-            set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-        dict for {name net} $nets {
-            odb::dbWire_destroy [$net getWire]
-        }
-        utl::info FLW 995 "Route $attempt stopped on [expr {[llength $pins] / 2}] pins without access\
-            point: [dict size $nets] more nets rerouted."
-    }
-    utl::error FLW 991 "The ECO's detailed route stopped on pins without access point three times."
-}
-
+# Every net is routed again on its guides: the touched nets on those of the
+# incremental global route, the others on their own. Routing only the
+# touched nets stopped on run R12 with DRT-1231 on pins of untouched nets
+# next to new cells, and a second route in the same session left shorts.
+set rerouted 0
 if {[dict size $touched]} {
-    eco_detailed_route $route_args
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    utl::info FLW 991 "$rerouted nets routed again on their guides."
+    detailed_route {*}$route_args
 
     # Rerouted long nets can break the antenna rules again: diodes and another
     # detailed route, as many rounds as the flow's own detailed route allows.
     set round 0
     while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        eco_detailed_route $route_args
+        detailed_route {*}$route_args
         incr round
     }
     utl::info FLW 994 "$round antenna repair rounds after the ECO's route."
@@ -348,6 +320,7 @@ puts $report "Before the ECO, from [file tail $pattern]"
 foreach line $before { puts $report "  $line" }
 puts $report "After, extracted again"
 foreach line $after { puts $report "  $line" }
-puts $report [format "%-28s %6d" "Nets rerouted" [dict size $touched]]
+puts $report [format "%-28s %6d" "Nets with changed pins" [dict size $touched]]
+puts $report [format "%-28s %6d" "Nets routed again" $rerouted]
 close $report
 foreach line $after { utl::info FLW 993 $line }
