@@ -8,9 +8,9 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise; R07's and R08's are sign-off's. A dash marks a
-stage the run did not reach. The DRC column counts router violations, and for
-R07 and R08 the judged markers of sign-off's DRC deck (the router left
+in func unless a column says otherwise; R07's, R08's and R12's are
+sign-off's. A dash marks a stage the run did not reach. The DRC column counts router violations, and for
+R07, R08 and R12 the judged markers of sign-off's DRC deck (the router left
 none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
@@ -35,4 +35,12 @@ R08   8fcb6a0   sign-off     +53.4      0         +23.3 SS  0          0     10,
                 e5844ea)     ECO
 R09   be9aac3   final        +51.8      0         +8.6 SS   0          0     trial of the
                 (stopped)    report               -0.2 FF                    clock tree
+R10   f1db500   sign-off     as R08     0         as R08    0          0     clean rebuild
+                                                                             of release 1.0
+R11   trials    route        +61.3 at   0         +10.1 FF  0          0     G2 of five
+      on R08's  (G2, G5)     global                                          layer plans
+      tree                   route (G2)
+R12   86327c4   sign-off     +76.6      0         +21.7 SS  0          0     10,692 um2
+                             after the            +7.2 FF                    placed cells
+                             ECO
 ===== ========= ============ ========== ========= ========= ========== ===== =============
