@@ -7,148 +7,177 @@
 Correlation record
 ===================
 
-1. Method
-=========
+1. The figure
+=============
 
-The flow estimates wires from layer R and C before routing, and sign-off
-extracts them with the kit's rules (rcx_patterns.rules) after it. Two figures
-measure how far apart the two are. The wire-delay figure
-(scripts/wire_correlation.tcl) takes every signal net longer than 50 um on
-the final layout and compares the delay from its driver to its latest load,
-estimated on the router's own guides, with the same delay on the extracted
-SPEF. The target is 95 % of the nets within 10 %. Both sides use one
-session, the same Liberty views, delay calculator and derates, and coupling
-capacitance grounded at its full value. The slack-drop figure
-(scripts/cts_route_slack.tcl) takes the 500 worst setup endpoints at CTS,
-timed on the placement estimate, and their slack on the extracted layout.
-The drop must stay within the setup margin that repair keeps at CTS.
+scripts/wire_correlation.tcl takes every routed signal net longer than
+50 um (clock nets have their own wire values) and compares the delay from
+its driver to its latest load, estimated and extracted, in one session with
+the same SS Liberty views, delay calculator and derates, and coupling
+grounded at its full value. The target is 95 % of the nets within 10 %.
 
-2. Fitted values
-================
+- Estimate: ``estimate_parasitics -global_routing`` on the guides stored in
+  the database and the set-up's layer values (build/setup/layer_rc.tcl).
+  The detailed router runs without ``-save_guide_updates``, so the guides
+  are those of global route. A net that the ECO creates or whose pins it
+  changes has the guides of the ECO's incremental global route, every other
+  net keeps its own, and the ECO's detailed route follows both; each counts
+  like any other. No routed length or via count enters the estimate.
+- Extraction: the kit's rules (rcx_patterns.rules) with the kit's cut
+  resistance, as sign-off extracts. set_layer_rc -via writes the flow's
+  estimate values into the database's cut layers, where the extractor reads
+  them; up to release 1.0 the flow's SPEF therefore carried 19.1 ohm per
+  V1 to V3 cut against the kit's 17.2, and the figure was taken against it
+  (43.4 % on R08's layout). flow/kit_cuts.tcl now restores the kit's values
+  before every flow extraction, and on R08's layout the figure reads 47.4 %
+  against sign-off's SPEF and the same against the script's own extraction.
 
-flow/setup.tcl writes the values below (build/setup/layer_rc.tcl), beside the
-kit's setRC values and the extraction rules' values for a wire with one
-neighbour at minimum spacing. R is in ohm/um, C in fF/um.
+2. Split of the error
+=====================
 
-===== ======= ====== ======== ======= ====== ========
-Layer Kit R   Rules  Flow R   Kit C   Rules  Flow C
-              R                       C
-===== ======= ====== ======== ======= ====== ========
-M2    46.2    29.7   51.3     0.185   0.135  0.185
-M3    36.3    31.3   40.3     0.154   0.141  0.154
-M4    20.3    18.0   22.5     0.189   0.166  0.189
-M5    19.3    19.0   21.4     0.172   0.167  0.172
-M6    11.9    11.9   13.2     0.176   0.156  0.176
-M7    12.5    12.5   13.9     0.147   0.172  0.172
-===== ======= ====== ======== ======= ====== ========
+make correlation-split (scripts/correlation_split.tcl and .py) reads each
+long net's routed segments and vias, its guides and its pins, builds Elmore
+trees from them, and changes one thing at a time. On the routed tree, guide
+length means each layer's segments scaled to the guides' length on that
+layer, and guide vias each cut layer's vias scaled to the guides' count
+(a via where guide boxes of adjacent layers overlap). The extraction's R
+rows take the rules' R per layer and the kit's cut resistance with the
+set-up's layer C. The table is that of R08's layout (2,933 nets, against
+sign-off's extraction). The Elmore model reads a median 1.04 (estimate) and
+1.06 (extraction) of the timing engine's delays, so the model rows are
+compared with each other, not with the first.
 
-Via resistance is the kit's times 1.11 (19.1 ohm for V1 to V3). The
-placement estimate takes the mean of the layers: signal wires R 42.3 and
-36.8 ohm/um (horizontal and vertical) with C 0.196 and 0.178 fF/um, clock
-wires R 24.2 and 32.5 ohm/um with the layers' own C.
+============================================================= ==========
+Estimate built from                                           Within 10 %
+============================================================= ==========
+Guides, flow's values (timing engine, the figure)             47.4 %
+Guides, flow's values (model)                                 43.7 %
+Routed tree, guide length and vias, flow's values             40.0 %
+Routed tree, routed vias, guide length, flow's values         32.9 %
+Routed tree, routed length, guide vias, flow's values         45.6 %
+Routed tree, routed length and vias, flow's values            21.8 %
+Routed tree, guide length and vias, extraction's R            11.5 %
+Routed tree, routed vias, guide length, extraction's R        43.2 %
+Routed tree, routed length, guide vias, extraction's R        12.2 %
+Routed tree, routed length and vias, extraction's R           63.6 %
+Same, with each net's own extracted C per um                  73.3 %
+============================================================= ==========
 
-3. How the values were found
-============================
+Per net, at the median (5th and 95th percentile): routed over guide length
+1.029 (0.995, 1.118), routed over guide vias 1.93 (1.00, 2.84), extracted C
+per um over the layer value 1.035 (0.727, 1.194). Over all long nets the
+router made 2.52 V2 cuts, 3.49 V3 cuts and 2.64 V4 cuts for each cut of the
+guides, and moved a fifth of the guides' M2 wire to M3 and M4.
 
-Each fit was judged on the routed database of run R07 and its extraction
-before any new route.
+- With the extraction's per-layer R, the router's vias take the share from
+  11.5 % to 43.2 % and its length adds little: the vias set the level. The
+  flow's layer R (the larger of kit and rules, times 1.11) carries that
+  level on average, which is why the flow's values beat the physical ones.
+- The spread is the capacitance. A least-squares fit of log(estimated over
+  extracted delay) explains 62.4 % of its variance by each net's extracted
+  C per um over the layer value, 11.8 % by its routed over guide length and
+  3.5 % by its routed over guide vias (63.8 % by the three).
+- The C per um depends on the wiring around each net. Nets with half their
+  wire or more on M2 to M4 are 54.0 % within 10 % (2,111 nets); nets mostly
+  on M5 to M7 34.4 % (622), and those with 30 % or more of their wire over
+  the SRAMs, whose obstructions leave nothing below M5, 17.2 % at a median
+  C of 0.740 of the layer value (192).
+- The bound: even the router's own tree with the extraction's R and each
+  net's own mean C per um reaches 73.3 %. A per-layer value puts C evenly
+  along a layer, so no set of them can reach 95 % on this layout.
 
-The extracted resistance of the long nets of R07 equals the rules'
-resistance per layer at routed length, and a cut adds 17.7 ohm (V1 to V3),
-12.2 ohm (V4, V5) or 8.5 ohm (V6). Vias are 43 % of a long net's resistance
-at the median, since the router leaves 0.56 V2 cuts per um of routed wire.
-The extracted capacitance per um of routed length, fitted by least squares
-over the 2,543 long nets of R07, is 0.180 (M2), 0.169 (M3), 0.197 (M4),
-0.152 (M5), 0.169 (M6) and 0.148 fF/um (M7). These lie near the kit's values
-and above the rules' one-neighbour values.
+3. Attempts
+===========
 
-The attempts are listed below, with the share of R07's 2,865 nets over
-50 um whose estimate falls within 10 %.
+=========================================================== ========= ===========
+Attempt (cause)                                             Layout    Within 10 %
+=========================================================== ========= ===========
+Rules' C at the track occupancy (coupling)                  R07       4.2 %
+C fitted to the extraction, via R folded into layer R       R07       23.9 %
+Kit or rules R times 1.11 (via level), the flow's values    R07       46.5 %
+Extraction R, cut R times routed/guide vias (vias)          R08       39.0 %
+Same, R and C times routed/guide length per layer (length)  R08       35.7 %
+Layer plan G2: long nets on M4 to M7 (router's vias)        R11 G2    47.0 %
+Fitted C and cut R on G2's routing (values after the move)  R11 G2    37.9 to
+                                                                      46.5 %
+Layer plan G5: long nets on M3 and M4 (C of M5 to M7)       R11 G5    45.4 %
+=========================================================== ========= ===========
 
-======================================================== ==========
-Layer R and C                                            Within 10 %
-======================================================== ==========
-Larger of kit and rules, as in run R07                   37.0 %
-Rules' C at the track occupancy of R07's global route    4.2 %
-(M2 40 %, M3 34 %, M4 30 %, M5 13 %, M6 14 %, M7 1.3 %)
-C fitted to R07's extraction, via R folded into layer R  23.9 %
-Larger of kit and rules, R and via R times 1.11          46.5 %
-======================================================== ==========
+The R07 rows were taken against the flow's own SPEF, the others against the
+kit's cut resistance. G2 did what it aimed at: its long nets routed 1.47
+vias for each guide via at the median instead of 1.93, and on M2 the router
+kept the guides' length (17,868 um routed against 17,969 um of guide), with
+5.4 % fewer vias in all. The figure stayed, since the vias were not the
+spread. G5 kept the long nets on M3 and M4, where R08's nets correlated
+best, but the denser layers then spread their C as well (48.9 % within
+10 % on those nets, against 54.0 %), and the figure fell. Run R11 has the
+trials' figures.
 
-The occupancy model takes the rules' coupling to the nearest neighbour on
-each side, each track taken with the layer's occupancy, between full layers
-above and below. It gives 0.078 to 0.130 fF/um, well below what this
-block's extraction finds, since the extraction also counts crossing wires,
-pins and rails. Folding the vias into the layer R raised every estimate, as
-the estimate counts the vias of its own guides already. The last row scales
-R by the median ratio of extracted to estimated delay of R07 (0.90), and is
-the flow's setting.
+The set-up's values stay, beside the kit's, the rules' (one neighbour at
+minimum spacing) and the C fitted by least squares to the long nets'
+extracted C. R in ohm/um, C in fF/um; the flow's cut resistance is the
+kit's times 1.11 (19.1 ohm for V1 to V3).
 
-On R07, estimated over extracted delay spread from 0.67 to 1.27 between the
-5th and the 95th percentile, and no single scale brings more than 46.9 % of
-the nets within 10 %. The spread comes from nets whose routed path differs
-from their guides (detours, pin access and the vias the router adds), which
-no per-layer value can follow. The 95 % target is therefore not met, and the
-item stands in signoff/pending with the best figure.
+===== ====== ====== ====== ====== ====== ====== ========== ==========
+Layer Kit R  Rules  Flow R Kit C  Rules  Flow C Fitted C   Fitted C
+             R                    C             R08        R11 G2
+===== ====== ====== ====== ====== ====== ====== ========== ==========
+M2    46.2   29.7   51.3   0.185  0.135  0.185  0.188      0.153
+M3    36.3   31.3   40.3   0.154  0.141  0.154  0.164      0.167
+M4    20.3   18.0   22.5   0.189  0.166  0.189  0.195      0.184
+M5    19.3   19.0   21.4   0.172  0.167  0.172  0.159      0.165
+M6    11.9   11.9   13.2   0.176  0.156  0.176  0.166      0.183
+M7    12.5   12.5   13.9   0.147  0.172  0.172  0.151      0.172
+===== ====== ====== ====== ====== ====== ====== ========== ==========
 
-The placement estimate read 0.62 of the extracted net resistance and 0.93 of
-the capacitance on R07's signal nets (medians over nets of 2 fF or more),
-and 0.49 and 1.06 on its clock nets, because it sees no vias or detours.
-Its factors (section 2) are the inverse ratios, with clock C left at the
-layers' value. With the kit's clock values, the latest core_clk sink of R07
-read 321.6 ps at placement and 353.8 ps extracted.
+The placement estimate (signal R times 1.62 and C times 1.07, clock R times
+2.04, over the mean of the layers) read 0.943 of the extracted R and 0.971
+of the C of R08's signal nets, 1.098 and 1.007 on G2's routing, and 0.70 of
+the clock nets' R on both (medians over nets of 2 fF or more). Its factors
+stay, since the CTS margin rests on them; section 4 gives the drop that the
+release run measured.
 
-4. Results of the release run
-=============================
+4. Release figures
+==================
 
-On the ECO's layout of run R08, built with the values of section 2, 43.4 %
-of the 2,933 nets over 50 um have their estimate within 10 % of the
-extracted wire delay, against 37.0 % on R07. The ratio of estimated to
-extracted delay is spread as below.
+On the ECO's layout of run R12 (the flow with G2's layer plan and the
+flow's set-up values), 48.0 % of the 2,921 nets over 50 um have their
+estimate within 10 % of the extracted wire delay. The split on that layout
+(make correlation-split):
 
-=================== ======
-Estimated/extracted Nets
-=================== ======
-below 0.7           127
-0.7 to 0.8          281
-0.8 to 0.9          640
-0.9 to 1.0          745
-1.0 to 1.1          527
-1.1 to 1.2          267
-1.2 to 1.3          142
-1.3 and above       204
-=================== ======
+============================================================= ==========
+Estimate built from                                           Within 10 %
+============================================================= ==========
+Guides, flow's values (timing engine, the figure)             48.0 %
+Routed tree, routed length and vias, flow's values            25.5 %
+Routed tree, routed length and vias, extraction's R           65.6 %
+Same, with each net's own extracted C per um                  73.0 %
+============================================================= ==========
 
-The median ratio is 0.956, and the 5th and 95th percentiles are 0.71 and
-1.35. The share within 10 % is 42.5 % for nets of 50 to 75 um (1,677 nets),
-44.3 % from 75 to 100 um, 44.8 % from 100 to 150 um and 50.0 % above
-(24 nets). No single scale of R08's estimate brings more than 46.5 % within
-10 %.
+Routed over guide vias is 1.48 at the median (1.93 on R08), routed over
+guide length 1.02, and extracted C per um spreads from 0.72 to 1.21 of the
+layer value, explaining 64.3 % of the variance of the error. The detailed
+router's guide coverage, averaged over the long nets, is 90.2 % on M2,
+90.7 % on M3, 90.0 % on M4, 80.7 % on M5, 92.2 % on M6 and 65.3 % on M7.
 
 The drop of the 500 worst setup endpoints from CTS, on the calibrated
-placement estimate, to the extracted layout is given below.
+placement estimate, to R12's extracted layout:
 
 ================== ==========
 Point              Drop
 ================== ==========
-Median             -28.9 ps
-90th percentile    10.3 ps
-99th percentile    27.5 ps
-Worst              33.3 ps
+Median             -19.2 ps
+90th percentile    -9.0 ps
+99th percentile    -0.0 ps
+Worst              10.7 ps
 ================== ==========
 
-The worst endpoints are res_data registers of the result unit and request
-registers of the dispatch unit. Their capture clock arrived about 30 ps
-earlier on the extraction, and their data wire delay grew by up to 27 ps,
-while the cells of their paths are those of CTS. The CTS margin of 40 ps
-covers the distribution (specification, section 13.6), and the check passes.
+The 40 ps CTS margin covers it (R08: 33.3 ps at worst).
 
 5. Open
 =======
 
-The wire-delay target stays open in signoff/pending at 43.4 %. What limits
-it is the difference between a net's guides and its routed path, which a
-per-layer estimate cannot follow. The clock tree is balanced on the
-placement estimate, which reads the trunk at about twice its extracted RC;
-on R08 it read the latest sink 34 ps later than the extraction, so the
-insertion limit is met with room that the estimate does not show.
+The wire-delay target stays open in signoff/pending at its best figure.
+What limits it is the extracted capacitance per um of each net, set by the
+wiring around it (section 2); the guides now hold the router's layers, and
+the vias the router adds are carried by the layer values on average.

@@ -79,20 +79,23 @@ cts       cts_trunk.tcl, post_cts.tcl  Trunk and taps, SRAM clocks,      4_cts.o
                                        branch balance, repair
 grt       route_global.tcl,            Layers and adjustments, slack     5_1_grt.odb
           route_report.tcl             report
-route     none                         ORFS detailed route and fill      5_route.odb
-                                       cells
-final     final_layers.tcl,            M8 and M9 resistance, slack by    6_final.odb
-          final_timing.tcl             corner from the SPEF
-eco       eco.tcl, port_buffers.tcl    SPEF per corner, clock leaf       eco/6_final.odb
-                                       split, port buffers, slew, setup
-                                       and hold repair, reroute,
-                                       antennas, fill
+route     none                         ORFS detailed route, guide        5_route.odb
+                                       coverage, fill cells
+final     final_layers.tcl,            Kit's cut resistance, M8 and M9   6_final.odb
+          kit_cuts.tcl,                resistance, slack by corner
+          final_timing.tcl             from the SPEF
+eco       eco.tcl, port_buffers.tcl,   SPEF per corner, clock leaf       eco/6_final.odb
+          kit_cuts.tcl                 split, port buffers, slew, setup
+                                       and hold repair, every net
+                                       routed again, antennas, fill
 handoff   handoff.tcl                  Views for chip integration        build/handoff
 ========= ============================ ================================= ====================
 
 The checks that the flow gives a stage are `make check` (floorplan, pins,
 scan and routing layers on the placed database), `make grid-ir` (static drop
-of the floorplan's grid), `make signoff-early` and `make signoff`.
+of the floorplan's grid), `make signoff-early` and `make signoff`. After
+`make signoff`, `make correlation-split` writes the correlation record's
+split of the wire-delay error to build/correlation/split.txt.
 
 4. Set-up values
 ================
@@ -104,7 +107,7 @@ value that either sets beside the kit's is listed below, with the kit's own.
 ============================ ============================= =============================
 Value                        Kit                           Set-up
 ============================ ============================= =============================
-DONT_USE_CELLS               \*x1p\*, \*xp\*, SDF\*, ICG\*     Kit's list, and the flops with
+DONT_USE_CELLS               \*x1p\*, \*xp\*, SDF\*, ICG\* Kit's list, and the flops with
                                                            no scan twin (DFFHQx4,
                                                            DFFLQx4)
 ASAP7_USE_VT                 RVT                           LVT RVT SLVT, LVT first for
@@ -120,6 +123,10 @@ Hold margin, global route    0 ps                          10 ps
 Setup and hold margin, ECO   0 ps                          10 ps and 5 ps
 Clock pin slew, ECO          none                          55 ps at SS, for sign-off's
                                                            60 ps at TT
+Global route adjustments     0.25 on every layer           M2 0.60, M3 0.50, M4 0.30,
+                             (fastroute.tcl)               M5 to M7 0.10
+Cut R, extraction            database value                setRC.tcl's, restored before
+                                                           each extraction
 Layer R, global route        setRC.tcl                     Larger of setRC.tcl and the
                                                            extraction rules, times 1.11
 Via R, global route          setRC.tcl                     setRC.tcl times 1.11
@@ -133,9 +140,13 @@ Clock R and C, placement     setRC.tcl                     Mean of the layers M5
 ============================ ============================= =============================
 
 Each value either removes cells or layers from what the kit allows or makes
-an estimate more pessimistic, with one exception. The Vt list adds LVT and
+an estimate more pessimistic, with two exceptions besides the layer
+adjustments, which only weigh the layers against each other for the global
+router (the correlation record, section 3, gives their reason). The Vt list adds LVT and
 SLVT to the kit's RVT, because RVT alone does not close 800 MHz, and the
-project's own Vt check holds SLVT to its limit on the final layout. The calibration factors come from the correlation record and are
+project's own Vt check holds SLVT to its limit on the final layout. The cut
+resistance of the extraction is the kit's own, which the set-up's estimate
+values would otherwise replace in the database. The calibration factors come from the correlation record and are
 the block's measured figures. A new block starts from them and measures its
 own on its first routed database.
 

@@ -821,4 +821,6 @@ at the median and dropped by 27.5 ps at the 99th percentile and 33.3 ps at
 most, so 40 ps covers the distribution and is kept. Capture clocks arrived
 about 30 ps earlier on the extraction than on the estimate, which costs the
 paths that start at ports, and the data wire delay of those paths grew by up
-to 27 ps.
+to 27 ps. On run R12, with the long nets on M4 to M7 and the kit's cut
+resistance in the extraction, the same endpoints gained 19.2 ps at the
+median, and dropped by 10.7 ps at most.
