@@ -177,7 +177,8 @@ is -19.2 ps at the median, -9.0 ps at the 90th percentile, -0.0 ps at the
 5. Wire-delay correlation
 =========================
 
-``make correlation-split`` on R12's layout (build/correlation/split.txt):
+``make correlation-split`` on the second clone's copy of R12's layout
+(build/correlation/split.txt), whose wire_correlation rows equal R12's:
 
 ============================================================= ==========
 Estimate built from                                           Within 10 %
