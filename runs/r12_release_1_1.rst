@@ -17,24 +17,25 @@ resistance (09d3ba0), the split of the wire-delay error (9405d63), the layer
 adjustments that put the long nets on M4 to M7 and the router's guide
 coverage (3508366), and an ECO that routes every net again (86327c4).
 
-Two clones before it stopped in the ECO:
+Two clones came before it:
 
-- At d09f0e7, the ECO's detailed route of its 27 touched nets stopped with
-  DRT-1231: two D pins of configuration flops
+- The first, at d09f0e7, stopped in the ECO's detailed route of its 27
+  touched nets with DRT-1231: two D pins of configuration flops
   (``u_cfg.g_rule[31].low_word[24]``, ``u_cfg.g_rule[13].high_word[9]``)
-  had no access point, on nets the ECO had not touched.
-- At eff2bc2, the ECO took those two nets' wires too and routed again in the
-  same session. The route ended with 18 faults that 64 iterations left,
-  shorts and end-of-line spacing of the split clock leaf against its
-  neighbours.
+  had no access point, on nets the ECO had not touched. With eff2bc2
+  pulled into it, its ECO ran again, took those two nets' wires too and
+  routed again in the same session. That route ended with 18 faults that
+  64 iterations left, shorts and end-of-line spacing of the split clock leaf
+  against its neighbours, and its sign-off was stopped.
+- The second, made at eff2bc2, was brought to 86327c4 during its detailed
+  route, before its ECO began. Its layout equals R12's: the DEF is the same
+  line for line past its header, the GDS differs only in its time stamp,
+  and the ECO's report, its log lines and the own checks' figures are the
+  same. The release sign-off, the hand-off views, the further DRC draws and
+  the split below were run on that copy while R12's own sign-off ran.
 
 86327c4 routes every signal and clock net again on its guides once the ECO's
-incremental global route is done. The second clone was brought to 86327c4
-before its ECO began, and its layout equals R12's: the DEF is the same line
-for line past its header, the GDS differs only in its time stamp, and the
-ECO's report and log lines are the same. The release sign-off, the hand-off
-views and the further DRC draws below were run on that copy while R12's own
-sign-off ran.
+incremental global route is done.
 
 The whole run took 1 h 40 min. Stage times, from R12's logs:
 
