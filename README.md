@@ -177,13 +177,12 @@ CI log names them, and the grid's connection is judged by `make grid-ir`. The
 run ends with a line of passed and failed steps, and its logs are in
 `build/ci`.
 
-CI aims at 20 minutes. From a fresh clone of commit 3bd00b3, with an empty
-HOME, on 15 cores with no other job (load average 2.7 at the end), it passed
-in 14 min 27 s: 11 passed, 0 failed. Global placement took 12 min beside the
-signoff steps (the mutants 5 min 15 s of them), and the floorplan check,
-the longest of the four checks that follow it, 2 min 28 s. CI's own run on a
-clean checkout of f1db500 passed in 843 s. Release 1.1 changes no input of
-the CI steps but the Makefile, whose new target CI does not call.
+CI aims at 20 minutes. From a fresh clone of commit b79f7e8, with an empty
+HOME, on 15 cores with no other job (load average 3.41 at the end), it
+passed in 491 s by its own count: 11 passed, 0 failed. Global placement
+took 413 s beside the signoff steps (the mutants 207 s of them), and the
+floorplan check, the longest of the checks that follow it, 78 s. CI's own
+run on a clean checkout of f1db500 passed in 843 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
