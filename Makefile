@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # make setup | synth | floorplan | place-gp | place | cts | grt | route | final |
-#      eco | signoff | own-checks-bad | correlation-split | handoff | check |
+#      eco | eco1 | signoff | own-checks-bad | correlation-split | handoff | check |
 #      synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp
@@ -207,6 +207,69 @@ $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
 
 
 # ------------------------------------------------------------------------------
+# Functional ECO 1 on the released layout
+# ------------------------------------------------------------------------------
+
+# The patched copy of the sources, resynthesized with the base settings, is
+# what sign-off proves the ECO's layout against. The gate patch of eco/eco1
+# is synthesized alike and joined to the released layout by flow/eco1.tcl.
+ECO1_SRC       := build/eco1/src
+ECO1_PATCHES   := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch
+ECO1_DIR       := $(WORK_DIR)/results/asap7/rex_engine/eco1
+ECO1_PATCH_DIR := build/eco1/patch
+ECO1_PATCH_V   := $(ECO1_PATCH_DIR)/results/asap7/rex_eco1_patch/base/1_2_yosys.v
+ECO1_SOURCES   := $(shell git ls-files rtl tb model tests doc design.json 2>/dev/null)
+
+$(eval $(call content_stamp,eco1-src,$(ECO1_PATCHES) $(ECO1_SOURCES) scripts/design_copy.py))
+
+.PHONY: eco1-src eco1-synth eco1
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(STAMP_DIR)/eco1-src
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@tar -cf - $(ECO1_SOURCES) | tar -xf - -C $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 scripts/design_copy.py $(ECO1_SRC)/design.json $(ECO1_SRC)
+
+# The patch changes no file list, so the copy's sources are the base's.
+ECO1_VERILOG := $(addprefix $(ECO1_SRC)/,$(VERILOG_FILES))
+
+ECO1_SYNTH_INPUTS = $(ECO1_SRC)/design.json $(ECO1_VERILOG) $(SETUP_DIR)/platform.mk $(FLOW_CONFIG) \
+    $(BLOCK_DIR)/synth.mk $(wildcard constraints/*.sdc) \
+    $(call ORFS_SCRIPTS,synth.tcl synth_canonicalize.tcl synth_preamble.tcl synth_odb.tcl)
+
+$(eval $(call content_stamp,eco1-synth,$(ECO1_SYNTH_INPUTS)))
+
+eco1-synth: $(ECO1_DIR)/1_2_yosys.v
+
+$(ECO1_VERILOG): $(ECO1_SRC)/design.json
+
+$(ECO1_DIR)/1_2_yosys.v: $(STAMP_DIR)/eco1-synth
+	$(ORFS) FLOW_VARIANT=eco1 VERILOG_FILES="$(ECO1_VERILOG)" do-yosys-canonicalize do-yosys
+
+$(eval $(call content_stamp,eco1-patch,eco/eco1/rex_eco1_patch.sv $(SETUP_DIR)/platform.mk $(FLOW_CONFIG)))
+
+$(ECO1_PATCH_V): $(STAMP_DIR)/eco1-patch
+	$(ORFS) WORK_HOME=$(ECO1_PATCH_DIR) DESIGN_NAME=rex_eco1_patch VERILOG_FILES=eco/eco1/rex_eco1_patch.sv \
+	    do-yosys-canonicalize do-yosys
+
+ECO1_INPUTS = $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.sdc $(ECO_DIR)/6_final.spef $(RESULTS_DIR)/scan_chains.txt \
+    $(ECO1_DIR)/1_2_yosys.v $(ECO1_PATCH_V) $(FLOW_CONFIG) flow/eco1.tcl flow/scan_twins.tcl flow/kit_cuts.tcl \
+    flow/final_layers.tcl flow/final_timing.tcl \
+    flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+
+$(eval $(call content_stamp,eco1,$(ECO1_INPUTS)))
+
+eco1: $(ECO1_DIR)/6_final.gds
+
+$(ECO1_DIR)/6_final.gds: $(STAMP_DIR)/eco1
+	$(ORFS) FLOW_VARIANT=eco1 ECO_INPUT=../eco/6_final SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 \
+	    ECO1_PATCH_NETLIST=$(ECO1_PATCH_V) ECO1_SYNTH_NETLIST=$(ECO1_DIR)/1_2_yosys.v \
+	    ECO1_CHAINS_IN=$(RESULTS_DIR)/scan_chains.txt RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 run
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -236,21 +299,21 @@ clean:
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES   := func shift
-HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco
-HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco1
+HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco1 HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
     HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RUN_SCRIPT=flow/handoff.tcl
 
 # Every view is read back into OpenROAD, and a view that is missing, fails to
 # load or lacks a port fails the target.
 HANDOFF_CHECK   = mkdir -p $(HANDOFF_LOG_DIR) && \
-    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO1_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
     bash scripts/handoff_check.sh 2>&1 | tee $(HANDOFF_LOG_DIR)/8_handoff_check.log
 
 .PHONY: handoff handoff-check
-handoff: $(ECO_DIR)/6_final.gds
+handoff: $(ECO1_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ECO_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	cp $(ECO1_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
 	$(HANDOFF_RUN) HANDOFF_STEP=layout RUN_LOG_NAME_STEM=8_handoff_layout run
 	for mode in $(HANDOFF_MODES); do \
 	    $(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=8_handoff_sdc_$$mode run || exit 1; \
@@ -269,32 +332,33 @@ handoff-check:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off run and the own checks on the ECO's layout
+# Sign-off of the released layout and of ECO 1, and the own checks on ECO 1's
+# layout
 .PHONY: signoff
-signoff: $(ECO_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO_DIR)
+signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO1_DIR)
 
-# Each own layout check once on a faulty copy of the ECO's layout
+# Each own layout check once on a faulty copy of ECO 1's layout
 .PHONY: own-checks-bad
-own-checks-bad: $(ECO_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO_DIR)
+own-checks-bad: $(ECO1_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO1_DIR)
 
 # The correlation record's split of the wire-delay error (doc/correlation.rst),
 # on the ECO's layout and the rows that the own check wire_correlation wrote
 SPLIT_DIR := build/correlation
 .PHONY: correlation-split
-correlation-split: $(ECO_DIR)/6_final.gds
+correlation-split: $(ECO1_DIR)/6_final.gds
 	@test -s $(OWN_CHECKS_DIR)/wire_correlation.csv || \
 	    { echo "FAIL correlation-split: no $(OWN_CHECKS_DIR)/wire_correlation.csv (run make signoff)"; exit 1; }
 	mkdir -p $(SPLIT_DIR)
-	REX_MODE=func ODB=$(ECO_DIR)/6_final.odb ROWS_CSV=$(OWN_CHECKS_DIR)/wire_correlation.csv \
+	REX_MODE=func ODB=$(ECO1_DIR)/6_final.odb ROWS_CSV=$(OWN_CHECKS_DIR)/wire_correlation.csv \
 	    OUT=$(SPLIT_DIR)/geometry.txt ESTIMATE_SPEF=$(SPLIT_DIR)/estimate.spef SDC=constraints/rex_engine.sdc \
 	    RC_TCL=$(SETUP_DIR)/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	    timeout 1800 openroad -no_init -no_splash -threads 2 -exit scripts/correlation_split.tcl \
 	    > $(SPLIT_DIR)/correlation_split_tcl.log 2>&1 || { tail -n 5 $(SPLIT_DIR)/correlation_split_tcl.log; exit 1; }
 	cp $(OWN_CHECKS_DIR)/wire_correlation.csv $(SPLIT_DIR)/rows.csv
 	python3 scripts/correlation_split.py $(SPLIT_DIR)/geometry.txt $(SPLIT_DIR)/rows.csv \
-	    $(SPLIT_DIR)/estimate.spef $(ECO_DIR)/6_final.spef $(SETUP_DIR)/layer_rc.tcl \
+	    $(SPLIT_DIR)/estimate.spef $(ECO1_DIR)/6_final.spef $(SETUP_DIR)/layer_rc.tcl \
 	    | tee $(SPLIT_DIR)/split.txt
 
 # ------------------------------------------------------------------------------

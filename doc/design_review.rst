@@ -271,3 +271,79 @@ Mutant   Change                                           Reason
 107      rex_cfg: bit 29 of the JOB_COUNT adder stuck     Shows only after 2^29 records
          at 0
 ======== ================================================ ======================================
+
+5. Review of ECO 1
+==================
+
+The plan of functional ECO 1 (the ERR_COUNT register of the specification,
+section 5.3) was reviewed before its patch was written, by a reviewer who had
+only the requirements, the specification and the ECO's plan. The findings are
+E1 to E6. Their coverage on the ECO's layout is given in the run record of
+ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One error flag loaded when a record starts is read when the previous
+       record's last beat is taken, if the next record starts while that beat
+       is held. A NO_MATCH record followed by a BAD_RULE record then counts
+       two errors. A flag taken from the job table before the SHORT and LONG
+       override misses a SHORT job whose scan matched.
+     - high
+     - The flag is loaded from the status field of the first beat while that
+       beat is on the stream, and error_sent is loaded from it together with
+       record_sent when the last beat is taken.
+     - ``+test=err_count`` (held first beat, mixed statuses with result
+       stalls); equivalence of the layout with the patched RTL
+   * - E2
+     - A new flop hung on the nearest clock leaf can sit behind a table
+       word's clock gate, which runs only while the tables are loaded, and
+       32 flops on one leaf add about 8 ps there.
+     - high
+     - Each new flop takes an ungated core_clk leaf of a released flop of its
+       unit, found by tracing the leaf to the clock port through buffers
+       only, with at most two new sinks on one leaf.
+     - flow/eco1.tcl (FLW-0967 names each leaf); clock_tree_check.tcl and
+       sign-off's clocks check on the ECO's layout
+   * - E3
+     - The flag crosses about 160 um from the result unit to the counter. An
+       unbuffered net there reaches about 500 ps of slew against the 320 ps
+       limit while setup still passes, so a setup repair adds no buffer.
+     - medium
+     - Slew, capacitance and fanout are repaired on every new net before
+       setup and hold.
+     - sign-off's electrical check and slack at SS and FF on the ECO's layout
+   * - E4
+     - Stitched into one chain, the two groups of new flops need scan hops
+       of up to 200 um, the nearest chain to the counter can be the hclk
+       chain, and an unconnected scan enable stops the shift.
+     - medium
+     - The counter and error_sent are spliced into core_clk chain 2 in front
+       of job_count[0], the flag into core_clk chain 6 in front of
+       res_data[63], each with the scan enable of its neighbour.
+     - scan_shift_sim.sh through every chain at its new length; shift-mode
+       hold at FF in sign-off
+   * - E5
+     - "ERR_COUNT never exceeds JOB_COUNT" fails for two reads taken apart
+       while records are sent, and after JOB_COUNT wraps.
+     - medium
+     - The specification states that the two counts differ by the records
+       with status 0 or 1, modulo 2^32 (section 5.3).
+     - ``+test=err_count`` (JOB_COUNT read after ERR_COUNT, difference
+       against MATCH and NO_MATCH records received)
+   * - E6
+     - The plan named no functional test, equivalence run or sign-off of its
+       own, and a bench that expects the base behaviour at 0x1C fails on the
+       ECO's netlist.
+     - medium
+     - The patch carries ``+test=err_count`` and the testbench's ERR_COUNT
+       checks, and signoff/rex_engine_eco1.toml judges the ECO's layout
+       against the patched sources.
+     - sign-off of rex_engine_eco1 (bench, equiv, frozen, goals)

@@ -215,6 +215,9 @@ Write of a size other than a word              ERROR    none
 Write to an address not aligned to 4           ERROR    none
 Address outside the map                        ERROR    none
 Write to STATUS, JOB_COUNT, SCAN_STEPS, CONFIG ERROR    none
+Write to ERR_COUNT (from ECO 1)                ERROR    none
+Write to 0x1C before ECO 1, or to an unused    OKAY     none, and a read
+register offset (0x20 to 0xFC)                          returns zero
 Write to the window region                     ERROR    none
 Table region while RUN is 1 or IDLE is 0       ERROR    none
 Read of any size                               OKAY     whole word returned
@@ -258,8 +261,17 @@ hresetn rises                              acknowledge has been seen low
 Job beat in the first core_clk cycle after taken only when job_ready is high;
 core_rst_n rises                           job_ready rises one cycle after
                                            the synchronized reset falls
-SCAN_STEPS or JOB_COUNT read while running value at the core-side read, modulo
-                                           2^32
+SCAN_STEPS, JOB_COUNT or ERR_COUNT read    value at the core-side read, modulo
+while running                              2^32, which counts every record
+                                           whose last beat was taken before
+                                           the address phase and none taken
+                                           after the response
+Counter read by the core at the edge at    the value before the step
+which it steps
+Core reset while a record is being sent    the record is counted by neither
+                                           JOB_COUNT nor ERR_COUNT; both read
+                                           zero until records are sent after
+                                           CTRL.RUN is set again
 ========================================== ==================================
 
 7. Resets at the ports

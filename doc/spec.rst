@@ -276,7 +276,18 @@ Offset Name        Acc  Reset  Fields
 0x10   JOB_COUNT   RO   0      records sent, modulo 2^32
 0x14   SCAN_STEPS  RO   0      DFA steps of all lanes, both passes, modulo 2^32
 0x18   CONFIG      RO   --     bits 3:0: LANES
+0x1C   ERR_COUNT   RO   0      from ECO 1: records sent with status 2 to 7,
+                                modulo 2^32
 ====== =========== ==== ====== ============================================
+
+ERR_COUNT counts the records whose status is BAD_LENGTH, BAD_RULE, SHORT,
+LONG, STACK_OVERFLOW or STEP_LIMIT (section 4.2), as the first beat carries
+it. JOB_COUNT and ERR_COUNT both step at the core_clk edge that follows the
+edge at which a record's last beat is taken, so between core resets they
+differ by the number of records with status 0 or 1, modulo 2^32. A record cut
+short by a core reset is counted by neither. Before ECO 1, offset 0x1C reads
+zero, and a write to it is answered OKAY and changes nothing, as at the
+unused offsets 0x20 to 0xFC.
 
 Clearing RUN stops intake before the next header. Jobs already accepted run to
 completion and return their records, and STATUS.IDLE is then 1. IDLE is 1 when

@@ -88,6 +88,14 @@ step signoff_function signoff run signoff/rex_engine.toml --only lock,design,ben
 step signoff_mutants  signoff run signoff/rex_engine.toml --only mutants --out build/signoff/ci_mutants -j $jobs
 step signoff_coverage signoff run signoff/rex_engine.toml --only coverage --out build/signoff/ci_coverage -j $jobs
 
+# ECO 1 on its patched copy of the sources
+step eco1_sources     make eco1-src
+step eco1_model       bash -c 'cd build/eco1/src && python3 model/test_model.py'
+step eco1_function    signoff run signoff/rex_engine_eco1.toml --only lock,design,bench \
+                              --out build/signoff/ci_eco1_function -j $jobs
+step eco1_mutants     signoff run signoff/rex_engine_eco1.toml --only mutants --out build/signoff/ci_eco1_mutants -j $jobs
+step eco1_coverage    signoff run signoff/rex_engine_eco1.toml --only coverage --out build/signoff/ci_eco1_coverage -j $jobs
+
 # The database is built by then; -o keeps the three makes below from
 # rewriting its stamp at the same time.
 if wait "$flow_pid"; then

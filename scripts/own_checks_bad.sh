@@ -10,8 +10,10 @@
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco}
+results=${1:-build/flow/results/asap7/rex_engine/eco1}
 base=build/flow/results/asap7/rex_engine/base
+chains=$results/scan_chains.txt
+[[ -f $chains ]] || chains=$base/scan_chains.txt
 out=${OWN_CHECKS_BAD_DIR:-build/own_checks_bad}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
@@ -23,7 +25,7 @@ export SDC=constraints/rex_engine.sdc
 export REX_MODE=func
 
 for file in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" \
-    "$base/4_cts.odb" "$base/2_floorplan.odb" "$base/scan_chains.txt"; do
+    "$base/4_cts.odb" "$base/2_floorplan.odb" "$chains"; do
   if [[ ! -r $file ]]; then
     echo "FAIL own_checks_bad: missing $file"
     exit 1
@@ -85,7 +87,7 @@ scale_spef RES 2 > "$out/res_x2.spef"
 scale_spef CAP 3 > "$out/cap_x3.spef"
 
 # The netlist with the scan input of one chain's second flop tied low
-python3 - "$results/6_final.v" "$base/scan_chains.txt" "$out/scan_cut.v" <<'PYTHON' || exit 1
+python3 - "$results/6_final.v" "$chains" "$out/scan_cut.v" <<'PYTHON' || exit 1
 import re
 import sys
 
@@ -158,7 +160,7 @@ ODB=$base/3_place.odb SDC=$out/free_resets.sdc REX_MODE=shift \
 
 BUILD_DIR=$out/scan_shift \
   expect_fail scan_shift_sim "one scan input tied low" \
-  '^FAIL scan_shift_sim: (chain|chains) ' bash scripts/scan_shift_sim.sh "$out/scan_cut.v" "$base/scan_chains.txt"
+  '^FAIL scan_shift_sim: (chain|chains) ' bash scripts/scan_shift_sim.sh "$out/scan_cut.v" "$chains"
 
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
 echo "$caught caught, $missed missed" | tee -a "$out/summary.txt"

@@ -4,14 +4,15 @@
 # ==============================================================================
 #
 # scripts/signoff.sh [RESULTS_DIR], from the project's root, once the final
-# layout is built. Exits 0 only on SIGNOFF PASS with every own check passing.
+# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout and
+# for ECO 1, with every own check passing on ECO 1's layout.
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco}
+results=${1:-build/flow/results/asap7/rex_engine/eco1}
 base=build/flow/results/asap7/rex_engine/base
 out=${OWN_CHECKS_DIR:-build/own_checks}
-config=signoff/rex_engine.toml
+configs=(signoff/rex_engine.toml signoff/rex_engine_eco1.toml)
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
 
@@ -32,14 +33,22 @@ summary=()
 # Sign-off command
 # ------------------------------------------------------------------------------
 
-signoff run "$config" -j "$threads" --record > "$out/signoff.log" 2>&1
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff.log" | tail -n 1)
-if [[ $verdict == "SIGNOFF PASS "* ]]; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
-summary+=("signoff             ${verdict:-no verdict}")
+# Both layouts are judged side by side, each with half the threads.
+for config in "${configs[@]}"; do
+  name=$(basename "$config" .toml)
+  signoff run "$config" -j $(( (threads + 1) / 2 )) --record > "$out/signoff_$name.log" 2>&1 &
+done
+wait
+for config in "${configs[@]}"; do
+  name=$(basename "$config" .toml)
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff_$name.log" | tail -n 1)
+  if [[ $verdict == "SIGNOFF PASS "* ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  summary+=("$(printf '%-19s %s' "signoff $name" "${verdict:-no verdict}")")
+done
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -84,7 +93,9 @@ FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/rex_engine/con
 REX_MODE=func openroad_check reset_paths 900 scripts/reset_paths.tcl
 REX_MODE=shift openroad_check reset_paths_shift 900 scripts/reset_paths.tcl
 
-own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$base/scan_chains.txt"
+chains=$results/scan_chains.txt
+[[ -f $chains ]] || chains=$base/scan_chains.txt
+own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$chains"
 
 # ------------------------------------------------------------------------------
 # Summary

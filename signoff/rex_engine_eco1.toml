@@ -1,0 +1,54 @@
+# ===========================================================================
+# rex_engine_eco1.toml
+# Sign-off configuration of functional ECO 1
+# ===========================================================================
+
+include = [
+    "signoff/rex_engine.limits.toml",
+    "signoff/coverage_exclusions.toml",
+    "signoff/rex_engine.common.toml",
+]
+design   = "build/eco1/src/design.json"
+patience = 4
+
+# The netlist is the patched sources' own synthesis, so that equivalence
+# proves the layout against the new RTL.
+[files]
+synth = "build/flow/results/asap7/rex_engine/eco1/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rex_engine/eco1/6_final.odb"
+gds   = "build/flow/results/asap7/rex_engine/eco1/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Released layout
+# ---------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/asap7/rex_engine/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_cfg.err_count*",
+    "u_result.error_sent*",
+    "u_result.record_error*",
+    "FILLER_*",
+]
+reason = "the 34 new flops of ERR_COUNT hang on released clock leaves, and fill cells under the new cells give way to them; every released logic cell keeps its place"
+
+# ---------------------------------------------------------------------------
+# ECO targets
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+min = 223
+max = 263
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
