@@ -222,7 +222,7 @@ ECO1_SOURCES   := $(shell git ls-files rtl tb model tests doc design.json 2>/dev
 
 $(eval $(call content_stamp,eco1-src,$(ECO1_PATCHES) $(ECO1_SOURCES) scripts/design_copy.py))
 
-.PHONY: eco1-src eco1-synth eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-images
 eco1-src: $(ECO1_SRC)/design.json
 
 $(ECO1_SRC)/design.json: $(STAMP_DIR)/eco1-src
@@ -328,6 +328,12 @@ handoff: $(ECO1_DIR)/6_final.gds
 handoff-check:
 	$(HANDOFF_CHECK)
 
+# The new LEF's pins and size against an earlier release's LEF
+.PHONY: handoff-compare
+handoff-compare:
+	@test -n "$(REFERENCE_LEF)" || { echo "FAIL handoff-compare: set REFERENCE_LEF"; exit 1; }
+	python3 scripts/lef_pins_compare.py $(REFERENCE_LEF) $(HANDOFF_DIR)/rex_engine.lef
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -423,11 +429,20 @@ signoff-early: $(PLACED_DB)
 LAYOUT_DB  ?= $(RESULTS_DIR)/3_place.odb
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# Small picture of the latest layout for the README, flops coloured by unit
+# Small picture of the latest layout for the README, cells coloured by unit
 layout-image: $(LAYOUT_DB)
 	ODB=$(LAYOUT_DB) BOXES=$(REPORTS_DIR)/layout_boxes.txt \
 	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS_DIR)/layout_boxes.txt runs/layout.png
+
+# The README picture from ECO 1's layout with its new cells in black, and the
+# region beside rex_cfg where most of them stand
+ECO1_REGION := 22 38 82 84
+eco1-images: $(ECO1_DIR)/6_final.gds
+	ODB=$(ECO1_DIR)/6_final.odb BOXES=$(ECO1_DIR)/layout_boxes.txt NEW_CELLS=$(ECO1_DIR)/eco1_cells.txt \
+	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/eco1_region.png $(ECO1_REGION)
 
 # Bank net lengths and the worst paths through the banks
 bank-paths: $(LAYOUT_DB)

@@ -620,8 +620,20 @@ shift 1        1         core_clk and hclk at 100 MHz
 ===== ======== ========= ==================================================
 
 Scan flops are inserted after synthesis. Chains 0 to 6 are on core_clk and
-chain 7 on hclk, balanced in length, and no chain ends on a synchronizer's
-first stage. In the RTL scan_out is tied low.
+chain 7 on hclk, and no chain ends on a synchronizer's first stage. In the
+RTL scan_out is tied low. The chain lengths are listed below. ECO 1 splices
+its 34 new flops into two chains beside the cells they sit by.
+
+===== ======== ============== ==============
+Chain Clock    Before ECO 1   From ECO 1
+===== ======== ============== ==============
+0, 1  core_clk 1,711 each     1,711 each
+2     core_clk 1,711          1,744
+3     core_clk 1,710          1,710
+4, 5  core_clk 1,711 each     1,711 each
+6     core_clk 1,711          1,712
+7     hclk     97             97
+===== ======== ============== ==============
 
 11. Floorplan and clocking
 ==========================
@@ -761,6 +773,10 @@ SRAM clock pins                 one BUFx16f each, fed from the register tree
 Balance                         104 BUFx4 delay cells at branch entries
 Insertion and skew, extracted   333.3 ps and 55.9 ps at SS
 =============================== ==============================================
+
+ECO 1 hangs each of its 34 new flops on an ungated leaf of the register
+tree, beside the released flop nearest to it, with at most two new sinks on
+one leaf. Those leaves then carry up to 32 sinks.
 
 The branches are balanced on the calibrated placement estimate, which gives
 every clock net the leaf nets' resistance and reads the trunk at about twice

@@ -316,17 +316,17 @@ proc ungated {net} {
 }
 
 # Each new flop takes the clock leaf and scan enable of the nearest released
-# flop of its unit on an ungated core_clk leaf, with at most two new sinks on
-# one leaf.
+# flop on an ungated core_clk leaf, with at most two new sinks on one leaf.
+# The nearest flop of its own unit can hang on the far tap: error_sent,
+# beside rex_cfg, then reached 349 ps on a leaf of the east tap.
 set leaf_added {}
 set leaf_ungated {}
 foreach inst $new_flops {
-    regexp {^(u_\w+)\.} [$inst getName] -> unit
     lassign [centre_of $inst] x y
     set best ""
     set best_distance 0
     foreach other [$block getInsts] {
-        if {![string match "$unit.*" [$other getName]] || ![dict exists $released [$other getName]]} continue
+        if {![dict exists $released [$other getName]]} continue
         if {![is_scan_flop [$other getMaster]]} continue
         set clock [[$other findITerm CLK] getNet]
         if {$clock eq "NULL" || ![string match clknet_leaf_* [$clock getName]]} continue
@@ -454,40 +454,74 @@ foreach net [$block getNets] {
 }
 check_placement -verbose
 
-# Released fill cells outside the new cells
+# Released fill cells that no new cell covers go back under their own names.
+# The sites that the others leave free around the new cells are filled from
+# the widest fill cell down.
 set new_boxes {}
 foreach inst [$block getInsts] {
     if {![dict exists $released [$inst getName]]} {
         lappend new_boxes [$inst getBBox]
     }
 }
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+    set master [$tech_db findMaster $name]
+    if {$master ne "NULL"} { lappend fill_masters [list $master [$master getWidth]] }
+}
+set fill_masters [lsort -integer -decreasing -index 1 $fill_masters]
+set site_width [lindex [lsort -integer -index 1 $fill_masters] 0 1]
+
 set restored 0
 set dropped {}
+set added_fill 0
 foreach entry $fill {
     lassign $entry name master_name location orient
     set master [$tech_db findMaster $master_name]
     lassign $location x y
     set x_end [expr {$x + [$master getWidth]}]
     set y_end [expr {$y + [$master getHeight]}]
-    set covered 0
+    set covering {}
     foreach box $new_boxes {
         if {$x < [$box xMax] && [$box xMin] < $x_end && $y < [$box yMax] && [$box yMin] < $y_end} {
-            set covered 1
-            break
+            lappend covering [list [$box xMin] [$box xMax]]
         }
     }
-    if {$covered} {
-        lappend dropped $name
+    if {![llength $covering]} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
         continue
     }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
+    lappend dropped $name
+
+    # Free stretches of the dropped cell's sites
+    set free {}
+    set start $x
+    foreach span [lsort -integer -index 0 $covering] {
+        lassign $span covered_start covered_end
+        if {$covered_start > $start} { lappend free [list $start [expr {min($covered_start, $x_end)}]] }
+        set start [expr {max($start, $covered_end)}]
+    }
+    if {$start < $x_end} { lappend free [list $start $x_end] }
+    foreach stretch $free {
+        lassign $stretch position end
+        while {$end - $position >= $site_width} {
+            foreach candidate $fill_masters {
+                lassign $candidate fill_master width
+                if {$width <= $end - $position} break
+            }
+            set inst [odb::dbInst_create $block $fill_master "ECO1_FILL_$added_fill"]
+            $inst setOrient $orient
+            $inst setLocation $position $y
+            $inst setPlacementStatus PLACED
+            incr position $width
+            incr added_fill
+        }
+    }
 }
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
-utl::info FLW 970 "$restored fill cells restored, [llength $dropped] under new cells."
+utl::info FLW 970 "$restored fill cells restored, [llength $dropped] under new cells, $added_fill new ones in their free sites."
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
@@ -565,12 +599,16 @@ foreach net [$block getNets] {
     }
 }
 
+# New cells, fill aside, for the run record and the layout picture
 set added 0
+set channel [open $::env(RESULTS_DIR)/eco1_cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $released [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $channel [$inst getName]
         incr added
     }
 }
+close $channel
 set report [open $::env(REPORTS_DIR)/7_eco1.rpt w]
 puts $report "Released layout, with its own parasitics"
 foreach line $before { puts $report "  $line" }

@@ -5,6 +5,9 @@
 # openroad -exit -no_init scripts/cts_route_slack.tcl, with CTS_ODB, ROUTE_ODB
 # and SDC in the environment, and the CTS margin as MARGIN_PS or in the flow
 # settings (FLOW_CONFIG). SPEF, LIBERTY, RC_TCL and PLATFORM_DIR are optional.
+# NEW_CELLS names a file of cells that an ECO added after the tree: an
+# endpoint whose routed worst path runs through one of them carries logic
+# that the CTS database never timed, and is listed apart instead of judged.
 
 proc fail {message} {
   puts "FAIL cts_route_slack: $message"
@@ -288,6 +291,40 @@ dict for {name cts_slack} $cts_slacks {
   lappend rows [list $name $cts_slack $route_slack [expr {$cts_slack - $route_slack}]]
 }
 set rows [lsort -real -decreasing -index 3 $rows]
+
+set new_cells [dict create]
+set new_cells_file [setting NEW_CELLS]
+if {$new_cells_file ne ""} {
+  if {![file readable $new_cells_file]} {
+    fail "missing list of new cells '$new_cells_file'"
+  }
+  set channel [open $new_cells_file]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} { dict set new_cells [string map {\\ {}} $name] 1 }
+  }
+  close $channel
+  if {![dict size $new_cells]} {
+    fail "no cell named in '$new_cells_file'"
+  }
+}
+set changed_rows {}
+if {[dict size $new_cells]} {
+  set kept {}
+  foreach row $rows {
+    set through 0
+    foreach instance [lindex [path_profile [lindex $row 0]] 4] {
+      if {[dict exists $new_cells [string map {\\ {}} [lindex [split $instance :] 0]]]} {
+        set through 1
+        break
+      }
+    }
+    if {$through} { lappend changed_rows $row } else { lappend kept $row }
+  }
+  set rows $kept
+  if {![llength $rows]} {
+    fail "every endpoint runs through a new cell"
+  }
+}
 set worst_drop [lindex $rows 0 3]
 
 puts "[llength $rows] worst setup endpoints at CTS (placement estimate) against $source"
@@ -317,6 +354,16 @@ puts ""
 puts [format "drop over the %d endpoints: median %.1f ps, 90th percentile %.1f ps, 99th %.1f ps, worst %.1f ps" \
     [llength $drops] [lindex $drops [expr {$last / 2}]] [lindex $drops [expr {int(0.9 * $last)}]] \
     [lindex $drops [expr {int(0.99 * $last)}]] [lindex $drops end]]
+if {[dict size $new_cells]} {
+  puts ""
+  puts [format "%d endpoints run through the %d new cells of %s and are not judged:" \
+      [llength $changed_rows] [dict size $new_cells] [file tail $new_cells_file]]
+  foreach row $changed_rows {
+    lassign $row name cts_slack route_slack drop
+    puts [format "  %8.1f %8.1f %7.1f  %s" $cts_slack $route_slack $drop $name]
+  }
+  puts [format "FIGURE cts_route_endpoints_through_new_cells %d" [llength $changed_rows]]
+}
 puts ""
 puts "margin from $margin_origin"
 puts [format "FIGURE cts_route_worst_drop_ps %.1f" $worst_drop]

@@ -2,11 +2,25 @@
 # layout_boxes.tcl
 # Instance outlines by unit, for the layout picture
 # ===========================================================================
-# Environment: ODB (database), BOXES (output text file).
+# Environment: ODB (database), BOXES (output text file), and NEW_CELLS, a
+# file of instance names drawn as the ECO's own.
 
 foreach name {ODB BOXES} {
   if {![info exists ::env($name)]} {
     puts "layout_boxes: set $name"
+    exit 1
+  }
+}
+
+set new_cells {}
+if {[info exists ::env(NEW_CELLS)] && $::env(NEW_CELLS) ne ""} {
+  set channel [open $::env(NEW_CELLS)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} { dict set new_cells $name 1 }
+  }
+  close $channel
+  if {![dict size $new_cells]} {
+    puts "layout_boxes: no name in $::env(NEW_CELLS)"
     exit 1
   }
 }
@@ -26,7 +40,9 @@ puts $out [format "die die %.3f %.3f %.3f %.3f" \
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[dict exists $new_cells [$inst getName]]} {
+    set group eco
+  } elseif {[$master isBlock]} {
     set group macro
   } elseif {[string match "*TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
     continue

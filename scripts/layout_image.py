@@ -3,10 +3,11 @@
 # layout_image.py
 # Small PNG of a layout, flops coloured by unit
 # ===========================================================================
-"""Usage: layout_image.py BOXES PNG
+"""Usage: layout_image.py BOXES PNG [X0 Y0 X1 Y1]
 
-BOXES is the file that scripts/layout_boxes.tcl writes. Run with the Python
-that carries the klayout module ($PYTHON_EXE).
+BOXES is the file that scripts/layout_boxes.tcl writes. A window in um draws
+that region alone. Run with the Python that carries the klayout module
+($PYTHON_EXE).
 """
 
 import re
@@ -29,10 +30,13 @@ COLOURS = [
     ("u_backtrack", 0x8c564b),
     ("u_result", 0xbcbd22),
     ("other", 0xd0d0d0),
+    ("eco", 0x000000),
 ]
 
 
 def group_of(name):
+    if name == "eco":
+        return name
     base = re.sub(r"\\?\[.*", "", name)
     for group, _ in COLOURS:
         if base == group:
@@ -41,9 +45,10 @@ def group_of(name):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) not in (3, 7):
         sys.exit(__doc__)
     boxes_path, png_path = argv[1], argv[2]
+    window = [float(value) for value in argv[3:]]
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -83,7 +88,10 @@ def main(argv):
         view.insert_layer(view.end_layers(), properties)
     view.select_cell(top.cell_index(), index)
     view.max_hier()
-    view.zoom_fit()
+    if window:
+        view.zoom_box(db.DBox(*window))
+    else:
+        view.zoom_fit()
     view.save_image(png_path, 640, 500)
     print(f"layout_image: {count} instances drawn to {png_path}")
 

@@ -143,7 +143,9 @@ FLOORPLAN_DB=$base/2_floorplan.odb LOGIC_POWER_MW=424 \
   expect_fail grid_ir "ten times the logic power" \
   '^FAIL grid_ir: worst drop' "${openroad_run[@]}" scripts/grid_ir.tcl
 
-CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef \
+new_cells=$results/eco1_cells.txt
+[[ -f $new_cells ]] || new_cells=""
+CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef NEW_CELLS=$new_cells \
   expect_fail cts_route_slack "extracted capacitance tripled" \
   '^FAIL cts_route_slack: slack drops' "${openroad_run[@]}" scripts/cts_route_slack.tcl
 

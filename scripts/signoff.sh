@@ -12,7 +12,8 @@ set -uo pipefail
 results=${1:-build/flow/results/asap7/rex_engine/eco1}
 base=build/flow/results/asap7/rex_engine/base
 out=${OWN_CHECKS_DIR:-build/own_checks}
-configs=(signoff/rex_engine.toml signoff/rex_engine_eco1.toml)
+# SIGNOFF_CONFIGS="" runs the own checks alone.
+read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml}"
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
 
@@ -34,12 +35,12 @@ summary=()
 # ------------------------------------------------------------------------------
 
 # Both layouts are judged side by side, each with half the threads.
-for config in "${configs[@]}"; do
+for config in "${configs[@]+"${configs[@]}"}"; do
   name=$(basename "$config" .toml)
   signoff run "$config" -j $(( (threads + 1) / 2 )) --record > "$out/signoff_$name.log" 2>&1 &
 done
 wait
-for config in "${configs[@]}"; do
+for config in "${configs[@]+"${configs[@]}"}"; do
   name=$(basename "$config" .toml)
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff_$name.log" | tail -n 1)
   if [[ $verdict == "SIGNOFF PASS "* ]]; then
@@ -83,7 +84,11 @@ openroad_check vt_share         600  scripts/vt_share.tcl
 ROWS_CSV=$out/wire_correlation.csv \
   openroad_check wire_correlation 3600 scripts/wire_correlation.tcl
 
-CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB \
+# ECO 1's new cells were never timed at CTS, so the endpoints behind them are
+# listed apart.
+new_cells=$results/eco1_cells.txt
+[[ -f $new_cells ]] || new_cells=""
+CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB NEW_CELLS=$new_cells \
   openroad_check cts_route_slack 3600 scripts/cts_route_slack.tcl
 
 FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/rex_engine/config.mk \

@@ -29,9 +29,8 @@ except = [
     "u_cfg.err_count*",
     "u_result.error_sent*",
     "u_result.record_error*",
-    "FILLER_*",
 ]
-reason = "the 34 new flops of ERR_COUNT hang on released clock leaves, and fill cells under the new cells give way to them; every released logic cell keeps its place"
+reason = "the 34 new flops of ERR_COUNT and its error flag hang on released leaves of the core_clk tree"
 
 # ---------------------------------------------------------------------------
 # ECO targets
