@@ -264,7 +264,7 @@ $(eval $(call content_stamp,eco1,$(ECO1_INPUTS)))
 eco1: $(ECO1_DIR)/6_final.gds
 
 $(ECO1_DIR)/6_final.gds: $(STAMP_DIR)/eco1
-	$(ORFS) FLOW_VARIANT=eco1 ECO_INPUT=../eco/6_final SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 \
+	$(ORFS) FLOW_VARIANT=eco1 ECO_INPUT=../eco/6_final SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 ECO1_CLOCK_SLEW_PS=40 \
 	    ECO1_PATCH_NETLIST=$(ECO1_PATCH_V) ECO1_SYNTH_NETLIST=$(ECO1_DIR)/1_2_yosys.v \
 	    ECO1_CHAINS_IN=$(RESULTS_DIR)/scan_chains.txt RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 run
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds

@@ -315,12 +315,28 @@ proc ungated {net} {
     return 0
 }
 
+# Worst clock slew at the leaf's sinks, in ps, on the released parasitics
+proc leaf_slew {net} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew * [sta::time_ui_sta 1] * 1e12)}]
+    }
+    return $worst
+}
+
 # Each new flop takes the clock leaf and scan enable of the nearest released
 # flop on an ungated core_clk leaf, with at most two new sinks on one leaf.
 # The nearest flop of its own unit can hang on the far tap: error_sent,
-# beside rex_cfg, then reached 349 ps on a leaf of the east tap.
+# beside rex_cfg, then reached 349 ps on a leaf of the east tap. A leaf whose
+# far sinks already see ECO1_CLOCK_SLEW_PS at the slow corner takes none: the
+# two slowest leaves of the west tap went from 42.9 and 47.7 ps to 61.9 ps at
+# SS with two counter bits each and their new route, and sign-off allows 60
+# at TT.
 set leaf_added {}
 set leaf_ungated {}
+set leaf_slews {}
+set slew_limit $::env(ECO1_CLOCK_SLEW_PS)
 foreach inst $new_flops {
     lassign [centre_of $inst] x y
     set best ""
@@ -335,6 +351,10 @@ foreach inst $new_flops {
             dict set leaf_ungated [$clock getName] [ungated $clock]
         }
         if {![dict get $leaf_ungated [$clock getName]]} continue
+        if {![dict exists $leaf_slews [$clock getName]]} {
+            dict set leaf_slews [$clock getName] [leaf_slew $clock]
+        }
+        if {[dict get $leaf_slews [$clock getName]] > $slew_limit} continue
         lassign [centre_of $other] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -349,7 +369,8 @@ foreach inst $new_flops {
     [$inst findITerm CLK] connect $clock
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
     dict incr leaf_added [$clock getName]
-    utl::info FLW 967 "[$inst getName] on [$clock getName], beside [$best getName]."
+    utl::info FLW 967 [format "%s on %s (%.1f ps), beside %s." [$inst getName] [$clock getName] \
+        [dict get $leaf_slews [$clock getName]] [$best getName]]
 }
 
 # Chains as the scan stitch wrote them
