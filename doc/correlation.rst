@@ -142,7 +142,9 @@ release run measured.
 
 On the ECO's layout of run R12 (the flow with G2's layer plan and the
 flow's set-up values), 48.0 % of the 2,921 nets over 50 um have their
-estimate within 10 % of the extracted wire delay. The split on that layout
+estimate within 10 % of the extracted wire delay. On ECO 1's layout of run
+R14, which adds 223 cells and routes their nets anew, the figure is 48.5 %
+of 2,924 nets. The split on that layout
 (make correlation-split):
 
 ============================================================= ==========

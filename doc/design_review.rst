@@ -21,8 +21,8 @@ with what result.
 2. Findings
 ===========
 
-The findings of the first review are R1 to R14, and those of the second
-review R15 to R19.
+The findings of the first review are F1 to F14, and those of the second
+review F15 to F19.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ review R15 to R19.
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - F1
      - Bank-mask dispatch with eight windows for eight contexts. With one rule
        in one bank only two contexts run, and with rules in disjoint bank
        pairs a freed context idles while the next job's banks are busy.
@@ -43,21 +43,21 @@ review R15 to R19.
        in the freed context's parity (section 6.5).
      - ``+test=workload`` (scan_bytes_per_kcycle), ``+test=one_bank``, the
        crossbar assertion that no bank is addressed twice in a cycle
-   * - R2
+   * - F2
      - A rule spanning several banks waits while smaller jobs keep taking its
        banks, and can starve.
      - medium
      - Starts of younger jobs are counted against the oldest waiting job, and
        at AGE_LIMIT only that job may start (section 6.5).
      - ``+test=starvation``
-   * - R3
+   * - F3
      - Capture caps the scan rate for tagged jobs, and a capture job holds
        its window.
      - medium
      - Tag words read only for flagged transitions, capture holds only the
        job's half-windows, and the capture rate is stated (section 8).
      - ``+test=workload``, ``+test=long_tagged``
-   * - R4
+   * - F4
      - Intake cannot sustain four bytes a cycle on 64-byte jobs when the
        header takes its own cycle.
      - medium
@@ -65,14 +65,14 @@ review R15 to R19.
        classified, and the last beat looks up only its valid bytes
        (section 6.2).
      - ``+test=intake`` (intake_bytes_per_kcycle)
-   * - R5
+   * - F5
      - Records leave in completion order, so two jobs of one flow tag and
        rule cannot be told apart.
      - medium
      - A 16-bit job number in the header, returned in the record
        (sections 3.1 and 4.1).
      - ``+test=backpressure``
-   * - R6
+   * - F6
      - A core reset during an AHB handshake loses the acknowledge, and the
        write is performed twice after the reset.
      - high
@@ -80,14 +80,14 @@ review R15 to R19.
        while it is asserted, and the core ignores a request until it has
        seen it low (section 10.2).
      - ``+test=reset_core``
-   * - R7
+   * - F7
      - An hclk reset during a handshake changes the held address and data
        under the core, and the next access can take an old acknowledge.
      - medium
      - The held registers have no reset, and no request is raised until the
        acknowledge synchronizer reads low (section 10.2).
      - ``+test=reset_hclk``
-   * - R8
+   * - F8
      - Registered job_ready and res_valid stay high into a core reset, so a
        beat is taken by a domain in reset, and a cut record misaligns the
        receiver.
@@ -95,34 +95,34 @@ review R15 to R19.
      - Both outputs are gated by the synchronized core reset, and the first
        beat of a record is marked (sections 4.1 and 10.2).
      - ``+test=reset_core``
-   * - R9
+   * - F9
      - An early or late job_last, or a length of 0 or above 512, hangs a lane
        or writes into the next window.
      - high
      - Header checks, writes confined to the job's half-windows, dropped beats
        and the SHORT and LONG statuses (section 3.2).
      - ``+test=malformed``
-   * - R10
+   * - F10
      - Five or six lanes cannot be kept busy by eight windows on 512-byte
        jobs.
      - high
      - A lane count is taken only if the workload still gives 950 steps per
        lane per 1,000 cycles with it.
      - first synthesis cell count by module (runs/), ``+test=workload``
-   * - R11
+   * - F11
      - One clock tap in the middle of the east two thirds stretches every
        branch to about 430 um and exceeds the 350 ps insertion cap.
      - medium
      - A trunk to two balanced taps, LVT clock buffers and clock wire RC set
        for the tree's layers (section 11).
      - clock tree run; the project's skew and insertion script
-   * - R12
+   * - F12
      - The macro area was overstated, which put the planned core at 49.5 %
        instead of 52 %.
      - low
      - The floorplan script derives the core from the measured area.
      - the floorplan check's utilization figure
-   * - R13
+   * - F13
      - The DFA loop wires are about 160 um in each cycle of the step, and the
        orientation rule was wrong.
      - low
@@ -130,20 +130,20 @@ review R15 to R19.
        face the band.
      - bank net lengths and paths through the bank outputs after global
        placement
-   * - R14
+   * - F14
      - The macros have no write mask, so a 32-bit write cannot update half
        of a 64-bit table word.
      - low
      - A staged low half written with the high half (section 5.2).
      - ``+test=ahb``
-   * - R15
+   * - F15
      - After a core reset in mid-job, intake takes a payload beat for a
        header and returns a record with an invented flow tag and job number.
      - high
      - A job_first input marks header beats, and after a reset intake drops
        beats until one has job_first high (section 3.3).
      - ``+test=reset_core``, ``+test=malformed``
-   * - R16
+   * - F16
      - Stopping the forward pass at the first accept reports "bc" for the
        rule abcd|bc on the window "abcd" instead of the leftmost match.
      - high
@@ -152,21 +152,21 @@ review R15 to R19.
        (sections 7.2 to 7.4).
      - the model's self-test on abcd|bc; the generator's brute-force check;
        ``+test=capture``
-   * - R17
+   * - F17
      - Nothing defines the tag word that a transition uses, so two tagged
        rules in different banks that share a state number read one word.
      - medium
      - A tag_base field in the descriptor, and the word at
        (tag_base + next) mod 256 (sections 7.1 and 8).
      - ``+test=capture``
-   * - R18
+   * - F18
      - A match record can leave before intake finds that the job is
        malformed, so the job gets a wrong status or two records.
      - high
      - A record is sent only after its job_last has been seen, and SHORT and
        LONG replace the scan result (sections 3.2 and 4.1).
      - ``+test=malformed``
-   * - R19
+   * - F19
      - An asynchronous reset assertion drops res_valid and job_ready between
        clock edges, which can upset the live neighbours.
      - medium
@@ -177,36 +177,43 @@ review R15 to R19.
 3. Status of the coverage
 =========================
 
-The bench runs below are those of the sign-off run of run R08 (its bench
-check, twelve runs of the testbench on the RTL, 16 of 16 items passed) at
-commit e5844ea with LANES 3. Each passed.
+The bench runs below are those of the release run R14 at commit 3c08b15
+with LANES 3, in the sign-off of rex_engine (twelve runs of the testbench on
+the RTL, 16 of 16 items passed). The sign-off of rex_engine_eco1 in the same
+run ran the patched copy's twelve runs, where ``+test=err_count`` takes the
+place of ``+test=malformed`` and runs the malformed case first, with the same
+figures. Each passed.
 
 ======================= ===================== =================================
 Finding                 Run                   Result
 ======================= ===================== =================================
-R1                      +test=workload        2,936 steps per 1,000 cycles,
+F1                      +test=workload        2,936 steps per 1,000 cycles,
                                               979 per lane; crossbar assertion
                                               silent in all runs
-R1                      +test=one_bank        989 steps per 1,000 cycles
-R1, R2                  +test=starvation      every job within the bench's
+F1                      +test=one_bank        989 steps per 1,000 cycles
+F1, F2                  +test=starvation      every job within the bench's
                                               bound; banks case of 220 jobs on
                                               rules of one to eight banks
-R3                      +test=long_tagged     1,970 steps per 1,000 cycles
-R4                      +test=intake          3,974 bytes per 1,000 cycles
-R5                      +test=backpressure    pass
-R6, R8, R15, R19        +test=reset_core      pass
-R19                     reset_paths.tcl       no path from a reset pin to an
+F3                      +test=long_tagged     1,970 steps per 1,000 cycles
+F4                      +test=intake          3,974 bytes per 1,000 cycles
+F5                      +test=backpressure    pass
+F6, F8, F15, F19        +test=reset_core      pass
+F19                     reset_paths.tcl       no path from a reset pin to an
                                               output in func or in shift, on
-                                              the ECO's layout
-R7                      +test=reset_hclk      pass
-R9, R15, R18            +test=malformed       pass
-R10                     run record R01        LANES 3; 979 steps per lane
-R14                     +test=ahb             pass
-R16                     model self-test       abcd|bc on "abcd" gives 0 to 4
-R16, R17                +test=capture         pass, backtracking case included
+                                              ECO 1's layout
+F7                      +test=reset_hclk      pass
+F9, F15, F18            +test=malformed       pass; in the patched copy within
+                                              +test=err_count
+F10                     run record R01        LANES 3; 979 steps per lane
+F14                     +test=ahb             pass
+F16                     model self-test       abcd|bc on "abcd" gives 0 to 4
+F16, F17                +test=capture         pass, backtracking case included
+E1, E5, E6              +test=err_count       pass in the patched copy, on the
+                                              RTL and on ECO 1's netlist
+                                              (gatesim)
 ======================= ===================== =================================
 
-R19 is covered in the bench as far as a two-state simulation shows it:
+F19 is covered in the bench as far as a two-state simulation shows it:
 job_ready and res_valid are checked low from the third core_clk edge after
 core_rst_n falls. That the outputs change only on clock edges is checked by
 scripts/reset_paths.tcl, which finds no timing path from core_rst_n or
@@ -215,38 +222,66 @@ synchronizers, the SDC holds both resets inactive, as the tester does while
 the chains shift, and the script passes; with the resets left free it finds
 the two paths to job_ready and res_valid and fails (scripts/own_checks_bad.sh).
 
-R11, R12 and R13 were checked on the layouts below.
+F11, F12 and F13 were checked on the layouts below.
 
 ======= ========================================= ==============================
 Finding Run                                       Result
 ======= ========================================= ==============================
-R11     R06, scripts/clock_tree_check.tcl on      insertion 359.2 ps, skew
+F11     R06, scripts/clock_tree_check.tcl on      insertion 359.2 ps, skew
         6_final.odb with its extracted SPEF       66.4 ps: over the 350 ps limit
-R11     R07, the same on the ECO's layout         insertion 353.8 ps, skew
-                                                  64.1 ps: over the limit
-R11     R08, the same on the ECO's layout         insertion 333.3 ps, skew
+F11     R08, the same on the ECO's layout         insertion 333.3 ps, skew
                                                   55.9 ps: within both limits
-R12     R08, the floorplan check on the ECO's     core 218.86 x 167.40 um,
+F11     R14, the same on ECO 1's layout, new      insertion 336.1 ps, skew
+        flops included                            56.3 ps: within both limits
+F12     R14, the floorplan check on ECO 1's       core 218.86 x 167.40 um,
         layout                                    1.307:1, 52.0 % utilization
-                                                  at the floorplan; 67 of 67
-                                                  tests pass
-R13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
+                                                  at the floorplan; 66 of 67
+                                                  tests pass, the chain balance
+                                                  fails (signoff/pending)
+F13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
         placement                                 rd_out up to 94.8 um; worst
                                                   path out of a bank +266.5 ps
                                                   at SS, ideal clocks
+F13     ``make bank-paths`` on release 1.1's      addr_in nets up to 104.8 um,
+        routed layout, placement estimate         rd_out up to 85.2 um; worst
+                                                  path out of a bank +234.7 ps
+                                                  at SS, ideal clocks
 ======= ========================================= ==============================
 
-The clock tree uses SLVT buffers, not the LVT of R11's fix: with LVT the
+The clock tree uses SLVT buffers, not the LVT of F11's fix: with LVT the
 latest register was reached at 361 ps at SS on the placement of run R05.
-R11's extracted figure fell from R07 to R08 because the branches are now
+F11's extracted figure fell from R06 to R08 because the branches are now
 balanced on the calibrated placement estimate, and a delay cell that makes
 its branch late is taken out again (correlation record, section 3).
+
+The findings of ECO 1's review were checked on its layout as below (runs
+R13 and R14).
+
+======= ========================================= ==============================
+Finding Run                                       Result
+======= ========================================= ==============================
+E2      flow/eco1.tcl, FLW-0967                   every new flop on an ungated
+                                                  core_clk leaf, at most two a
+                                                  leaf, none on a leaf over
+                                                  40 ps at SS
+E2      clock_tree_check.tcl, sign-off's clocks   see F11 above; clock slew
+                                                  within 60 ps at TT
+E3      sign-off's electrical check               no slew, capacitance or
+                                                  fanout over its limit
+E4      scan_shift_sim.sh                         8 chains shift their lengths,
+                                                  chain 2 1,744 flops and chain
+                                                  6 1,712
+E6      sign-off of rex_engine_eco1               SIGNOFF PASS, equiv against
+                                                  the patched sources
+======= ========================================= ==============================
 
 4. Mutants that survive
 =======================
 
 Sign-off's mutant run of R08 caught 28 of 30 mutants (one more was proved
-equivalent) and 18 of 20 in the control logic. Mutants 25 and 103, which
+equivalent) and 18 of 20 in the control logic, as did those of R12 and of
+rex_engine_eco1 in R13, with the same survivors; no mutant of R13's draw fell
+in ECO 1's logic. Mutants 25 and 103, which
 invert a lane's ready term and cost a step slot per matched job, are caught
 by ``+test=latency`` against the lone-job latency that the interface
 specification gives (section 3.4). The four that survive are listed below

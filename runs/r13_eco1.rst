@@ -58,9 +58,11 @@ The detailed route of the touched nets ended clean after five iterations
 218 of the 225 new cells stand beside rex_cfg, around (49, 61) um, where the
 counter sits by job_count and error_sent by record_sent. The other seven,
 record_error and its status decode, stand by res_data[63] on the east edge,
-and the flag's net crosses the die to error_sent. The picture (runs/eco1_region.png, from ``make
-eco1-images``) shows the region from (22, 38) to (82, 84) um, new cells in
-black, and the README picture marks them on the whole die.
+and the flag's net crosses the die to error_sent. The picture
+(runs/eco1_region.png, from ``make eco1-images``) shows the region from
+(22, 38) to (82, 84) um with the new cells in black. It is drawn from run
+R14's layout, whose new cells were placed by the same steps (R13 had two
+hold buffers more), and the README picture marks them on the whole die.
 
 .. image:: eco1_region.png
 
@@ -165,11 +167,19 @@ signoff/pending.
     which hangs on the east tap: 71.7 ps of clock slew at TT against 60, and
     349.1 ps of insertion. The leaf is now that of the nearest released
     flop of any unit on an ungated core_clk leaf.
+- The leaves' slew passed sign-off but came near its limit: two counter
+  bits on each of the two slowest leaves of the west tap took their far
+  sinks from 42.9 and 47.7 ps to 61.9 ps at SS with the leaves' new route,
+  and sign-off read 59.8 ps at TT against its 60 (release 1.1: 43.3 ps).
+  Commit 3c08b15 keeps new flops off any leaf over 40 ps at SS; run R14 has
+  that fix.
 - In the second trial the script file was edited while it ran, and the
   interpreter read a command from the changed file (``invalid command name
   "set_kit_cut_resistancame]]}"``) after the database was written. Its
   final report ran from that database by hand, and the extraction left the
-  script for the stock final report.
+  script for the stock final report. R13's own run, too, had its results
+  section edited while it ran (the list of new cells), and ran the new
+  text; that text is commit 4e8a216's.
 
 8. Not checked
 ==============

@@ -8,10 +8,10 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise; R07's, R08's and R12's are
-sign-off's. A dash marks a stage the run did not reach. The DRC column counts router violations, and for
-R07, R08 and R12 the judged markers of sign-off's DRC deck (the router left
-none).
+in func unless a column says otherwise; R07's, R08's, R12's, R13's and
+R14's are sign-off's, and R13's and R14's are those of ECO 1's layout. A dash marks a stage the run did not reach. The DRC column counts router violations, and for
+R07, R08 and R12 to R14 the judged markers of sign-off's DRC deck (the
+router left none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 Run   Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Cell area
@@ -43,4 +43,10 @@ R11   trials    route        +61.3 at   0         +10.1 FF  0          0     G2 
 R12   86327c4   sign-off     +76.6      0         +21.7 SS  0          0     10,692 um2
                              after the            +7.2 FF                    placed cells
                              ECO
+R13   4e8a216   sign-off of  +76.7      0         +21.2 SS  0          0     10,721 um2;
+                ECO 1                             +5.0 FF                    225 cells
+                                                                             added
+R14   3c08b15   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+                both                              +4.5 FF                    223 cells
+                layouts                                                      added
 ===== ========= ============ ========== ========= ========= ========== ===== =============

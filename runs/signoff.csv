@@ -25,17 +25,17 @@ rex_engine_eco1,bench_lanes,3
 rex_engine_eco1,bench_long_tagged_bytes_per_kcycle,1970
 rex_engine_eco1,bench_one_bank_bytes_per_kcycle,989
 rex_engine_eco1,bench_scan_bytes_per_kcycle,2936
-rex_engine_eco1,cell_area_um2,10721.1
+rex_engine_eco1,cell_area_um2,10720.9
 rex_engine_eco1,core_area_um2,36637.5
 rex_engine_eco1,die_area_um2,37476.5
 rex_engine_eco1,excepted_endpoints,372
 rex_engine_eco1,exceptions,8
-rex_engine_eco1,hold_slack_ns,0.005017
+rex_engine_eco1,hold_slack_ns,0.004464
 rex_engine_eco1,max_delays_ns,1.25
 rex_engine_eco1,period_ns,1.25
-rex_engine_eco1,power_mw,62.9489
+rex_engine_eco1,power_mw,62.9494
 rex_engine_eco1,scan_bytes_per_kcycle_per_lane,978.667
-rex_engine_eco1,setup_slack_ns,0.076749
+rex_engine_eco1,setup_slack_ns,0.077251
 rex_engine_eco1,synth_cells,68931
 rex_engine_eco1,timed_endpoints,50872
-rex_engine_eco1,wire_length_um,602434
+rex_engine_eco1,wire_length_um,602463

@@ -87,3 +87,9 @@ flow/eco1.tcl then takes these steps on the released routed database:
 7. Puts back every released fill cell that no new cell covers.
 8. Removes the wires of the nets touched by the patch, routes them
    incrementally, and routes again any net whose pin lost its access point.
+
+The patch takes each released next-state net as an input, so every released
+gate keeps its loads, and no gate is left dead to sweep. A new flop hangs
+only on a leaf whose far sinks see at most 40 ps of clock slew at SS on the
+released parasitics, because a slow leaf that takes new sinks and a new
+route can pass sign-off's clock slew limit.
