@@ -342,9 +342,10 @@ ECO 1.
        word's clock gate, which runs only while the tables are loaded, and
        32 flops on one leaf add about 8 ps there.
      - high
-     - Each new flop takes an ungated core_clk leaf of a released flop of its
-       unit, found by tracing the leaf to the clock port through buffers
-       only, with at most two new sinks on one leaf.
+     - Each new flop takes the core_clk leaf of the nearest released flop
+       whose leaf reaches the clock port through buffers only, with at most
+       two new sinks on one leaf and none on a leaf over 40 ps of slew at
+       SS.
      - flow/eco1.tcl (FLW-0967 names each leaf); clock_tree_check.tcl and
        sign-off's clocks check on the ECO's layout
    * - E3

@@ -776,7 +776,8 @@ Insertion and skew, extracted   333.3 ps and 55.9 ps at SS
 
 ECO 1 hangs each of its 34 new flops on an ungated leaf of the register
 tree, beside the released flop nearest to it, with at most two new sinks on
-one leaf. Those leaves then carry up to 32 sinks.
+one leaf and none on a leaf whose sinks see over 40 ps of slew at SS. Those
+leaves then carry up to 32 sinks.
 
 The branches are balanced on the calibrated placement estimate, which gives
 every clock net the leaf nets' resistance and reads the trunk at about twice

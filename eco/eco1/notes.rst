@@ -58,15 +58,15 @@ the patched sources' own synthesis.
 
 The patched sources' whole resynthesis shares little structure with the
 released netlist, because ABC maps the flat design anew. scripts/eco_cones.py
-gives each net a key from its cell functions back to flops, ports and macros.
-Of the resynthesis's 56,654 gates, 29,213 have no twin in the released
-synthesis, and 5,526 registers see an input whose key changed, where only 33
-change their function. The fan-in cones of the 67 changed and new registers,
-cut at nets that have a twin, hold 4,025 cells. The gate patch is therefore
-written as the change itself: its inputs are the QN nets of released flops,
-the next-state nets of rsp_rdata and rsp_error, record_sent's next state and
-the reset's inputs, and it holds the 34 new
-flops. It is synthesized with the base settings.
+gives each net a key from its cell functions back to flops, ports and
+macros. On run R13's netlists, 29,213 of the resynthesis's 56,654 gates have
+no twin in the released synthesis, and 5,526 registers see an input whose
+key changed, where only 33 change their function. The fan-in cones of the 67
+changed and new registers, cut at nets that have a twin, hold 4,025 cells.
+The gate patch is therefore written as the change itself. Its inputs are the
+QN nets of released flops, the next-state nets of rsp_rdata and rsp_error,
+record_sent's next state and the reset's inputs, and it holds the 34 new
+flops. It is synthesized with the base settings, to 223 cells.
 
 flow/eco1.tcl then takes these steps on the released routed database:
 
@@ -78,8 +78,9 @@ flow/eco1.tcl then takes these steps on the released routed database:
    record_error by res_data[63], and each gate at the mean place of its
    nets, then legalizes with every released cell locked. Each new cell keeps
    one free site on either side.
-4. Hangs each new flop on the ungated core_clk leaf of the nearest released
-   flop of its unit, at most two new sinks on one leaf.
+4. Hangs each new flop on the core_clk leaf of the nearest released flop
+   whose leaf reaches the clock port through buffers only and sees at most
+   40 ps of slew at SS, at most two new sinks on one leaf.
 5. Splices the counter and error_sent into chain 2 in front of job_count[0],
    and record_error into chain 6 in front of res_data[63].
 6. Repairs slew, capacitance, setup and hold on the new nets only, with every
