@@ -217,12 +217,13 @@ and grid tests are left to `make check` on `3_place.odb`; the CI log names
 them, and the grid's connection is judged by `make grid-ir`. The run ends
 with a line of passed and failed steps, and its logs are in `build/ci`.
 
-CI aims at 20 minutes. From a fresh clone of commit 4e8a216, whose CI steps
-equal the release commit's, with an empty HOME, on 15 cores shared with two
-flow runs (load average 20.60 at the end), it passed in 688 s by its own
-count: 16 passed, 0 failed. Global placement took 591 s beside the signoff
-steps, of which the two mutant runs took 223 s and 276 s. CI's own run on a
-clean checkout of 4cf065b passed in 513 s.
+CI aims at 20 minutes. From a fresh clone of commit a85f2f8, with an empty
+HOME, on 15 cores with no other job (load average 3.10 at the end), it
+passed in 592 s by its own count: 16 passed, 0 failed. Global placement took
+508 s beside the signoff steps, of which the two mutant runs took 210 s and
+219 s. From a fresh clone of 4e8a216, with two flow runs on the machine
+(load average 20.60 at the end), it passed in 688 s. CI's own run on a clean
+checkout of 4cf065b passed in 513 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
