@@ -50,7 +50,7 @@ run.
 | Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,931 at the patched sources' synthesis by sign-off's count; 61,899 logic cells (buffers and ties aside); 72,088 placed | R14 sign-off |
 | Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R14 sign-off bench |
 | Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R14 sign-off bench |
-| Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | R14 sign-off |
+| Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` after the release caught 25, 26 and 26 of 30 (survivors listed in `doc/design_review.rst`, section 4, still open) | R14 sign-off; probe on R14's sources |
 | RTL coverage, lines and branches, patched copy | 90 % | 100 % of 1,423, 100 % of 640 | R14 sign-off |
 | DRC | no class beyond a stock block's | no judged marker in 17 draws of 79 windows (sign-off's and `--seed 3` to `18`), 249 distinct windows of the die's 391, 142 not checked; markers only in the 18 rules that stock blocks break too | R14 sign-off and draws |
 | LVS, routing, antennas, grid | clean | clean | R14 sign-off |
