@@ -203,6 +203,8 @@ $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
 	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.sdc $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.gds
+
 .PHONY: cts grt route final eco
 
 
@@ -269,6 +271,46 @@ $(ECO1_DIR)/6_final.gds: $(STAMP_DIR)/eco1
 	    ECO1_CHAINS_IN=$(RESULTS_DIR)/scan_chains.txt RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 run
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
+$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.sdc $(ECO1_DIR)/6_final.spef $(ECO1_DIR)/scan_chains.txt \
+    $(ECO1_DIR)/eco1_cells.txt: $(ECO1_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO 2 on ECO 1's layout
+# ------------------------------------------------------------------------------
+
+# eco/eco2/plan.txt, the scan runs that ECO 2 moves, is generated from ECO 1's
+# layout by make eco2-plan and committed. flow/eco2.tcl rewires the plan's
+# hops and the reset's loads, and routes the touched nets alone.
+ECO2_DIR   := $(WORK_DIR)/results/asap7/rex_engine/eco2
+ECO2_PLAN  := eco/eco2/plan.txt
+ECO2_TABLE := $(ECO1_DIR)/scan_table.tsv
+
+.PHONY: eco2-plan eco2 eco2-images
+eco2-plan: $(ECO1_DIR)/6_final.gds
+	$(ORFS) FLOW_VARIANT=eco1 CHAINS_OUT=$(abspath $(ECO2_TABLE)) RUN_SCRIPT=scripts/eco2_chains.tcl \
+	    RUN_LOG_NAME_STEM=8_eco2_chains run
+	python3 scripts/eco2_plan.py candidates $(ECO2_TABLE) $(ECO1_DIR)/scan_hops.txt
+	$(ORFS) FLOW_VARIANT=eco1 HOPS_IN=$(abspath $(ECO1_DIR))/scan_hops.txt WHATIF_OUT=$(abspath $(ECO1_DIR))/scan_whatif.tsv \
+	    RUN_SCRIPT=scripts/eco2_whatif.tcl RUN_LOG_NAME_STEM=8_eco2_whatif run
+	python3 scripts/eco2_plan.py plan $(ECO2_TABLE) $(ECO1_DIR)/scan_whatif.tsv $(ECO2_PLAN)
+
+ECO2_INPUTS = $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.sdc $(ECO1_DIR)/6_final.spef $(ECO1_DIR)/scan_chains.txt \
+    $(ECO2_PLAN) $(FLOW_CONFIG) flow/eco2.tcl flow/kit_cuts.tcl flow/final_layers.tcl flow/final_timing.tcl \
+    flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
+
+$(eval $(call content_stamp,eco2,$(ECO2_INPUTS)))
+
+eco2: $(ECO2_DIR)/6_final.gds
+
+$(ECO2_DIR)/6_final.gds: $(STAMP_DIR)/eco2 $(ECO1_DIR)/eco1_cells.txt
+	$(ORFS) FLOW_VARIANT=eco2 ECO_INPUT=../eco1/6_final ECO2_PLAN=$(abspath $(ECO2_PLAN)) ECO2_NETS=26 \
+	    ECO2_RESET_NET=net10092 ECO2_MIN_HOLD_PS=10 \
+	    ECO2_CHAINS_IN=$(abspath $(ECO1_DIR))/scan_chains.txt RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=7_eco2 run
+	cp $(ECO1_DIR)/eco1_cells.txt $(ECO2_DIR)/eco1_cells.txt
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef $(ECO2_DIR)/scan_chains.txt: $(ECO2_DIR)/6_final.gds
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -299,21 +341,22 @@ clean:
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES   := func shift
-HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco1
-HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco1 HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco2
+HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco2 HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
     HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RUN_SCRIPT=flow/handoff.tcl
 
 # Every view is read back into OpenROAD, and a view that is missing, fails to
 # load or lacks a port fails the target.
 HANDOFF_CHECK   = mkdir -p $(HANDOFF_LOG_DIR) && \
-    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO1_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO2_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt \
     bash scripts/handoff_check.sh 2>&1 | tee $(HANDOFF_LOG_DIR)/8_handoff_check.log
 
 .PHONY: handoff handoff-check
-handoff: $(ECO1_DIR)/6_final.gds
+handoff: $(ECO2_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ECO1_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	cp $(ECO2_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	python3 scripts/scan_order.py write $(ECO2_DIR)/scan_chains.txt $(HANDOFF_DIR)/rex_engine_scan_order.txt
 	$(HANDOFF_RUN) HANDOFF_STEP=layout RUN_LOG_NAME_STEM=8_handoff_layout run
 	for mode in $(HANDOFF_MODES); do \
 	    $(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=8_handoff_sdc_$$mode run || exit 1; \
@@ -328,6 +371,14 @@ handoff: $(ECO1_DIR)/6_final.gds
 handoff-check:
 	$(HANDOFF_CHECK)
 
+# job_ready's clock-to-output at SS, which follows the core reset term,
+# against release 1.1's Liberty view
+RESET_TERM_REFERENCE_PS := 556.6
+.PHONY: reset-term
+reset-term:
+	python3 scripts/reset_term_check.py $(WORK_DIR)/reports/asap7/rex_engine/eco2/8_handoff_ports_ss.rpt \
+	    $(RESET_TERM_REFERENCE_PS) 2.0
+
 # The new LEF's pins and size against an earlier release's LEF
 .PHONY: handoff-compare
 handoff-compare:
@@ -338,33 +389,33 @@ handoff-compare:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Sign-off of the released layout and of ECO 1, and the own checks on ECO 1's
-# layout
+# Sign-off of the released layout, of ECO 1 and of ECO 2, and the own checks
+# on ECO 2's layout
 .PHONY: signoff
-signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO1_DIR)
+signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO2_DIR)
 
-# Each own layout check once on a faulty copy of ECO 1's layout
+# Each own layout check once on a faulty copy of ECO 2's layout
 .PHONY: own-checks-bad
-own-checks-bad: $(ECO1_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO1_DIR)
+own-checks-bad: $(ECO2_DIR)/6_final.gds
+	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO2_DIR)
 
 # The correlation record's split of the wire-delay error (doc/correlation.rst),
-# on the ECO's layout and the rows that the own check wire_correlation wrote
+# on ECO 2's layout and the rows that the own check wire_correlation wrote
 SPLIT_DIR := build/correlation
 .PHONY: correlation-split
-correlation-split: $(ECO1_DIR)/6_final.gds
+correlation-split: $(ECO2_DIR)/6_final.gds
 	@test -s $(OWN_CHECKS_DIR)/wire_correlation.csv || \
 	    { echo "FAIL correlation-split: no $(OWN_CHECKS_DIR)/wire_correlation.csv (run make signoff)"; exit 1; }
 	mkdir -p $(SPLIT_DIR)
-	REX_MODE=func ODB=$(ECO1_DIR)/6_final.odb ROWS_CSV=$(OWN_CHECKS_DIR)/wire_correlation.csv \
+	REX_MODE=func ODB=$(ECO2_DIR)/6_final.odb ROWS_CSV=$(OWN_CHECKS_DIR)/wire_correlation.csv \
 	    OUT=$(SPLIT_DIR)/geometry.txt ESTIMATE_SPEF=$(SPLIT_DIR)/estimate.spef SDC=constraints/rex_engine.sdc \
 	    RC_TCL=$(SETUP_DIR)/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	    timeout 1800 openroad -no_init -no_splash -threads 2 -exit scripts/correlation_split.tcl \
 	    > $(SPLIT_DIR)/correlation_split_tcl.log 2>&1 || { tail -n 5 $(SPLIT_DIR)/correlation_split_tcl.log; exit 1; }
 	cp $(OWN_CHECKS_DIR)/wire_correlation.csv $(SPLIT_DIR)/rows.csv
 	python3 scripts/correlation_split.py $(SPLIT_DIR)/geometry.txt $(SPLIT_DIR)/rows.csv \
-	    $(SPLIT_DIR)/estimate.spef $(ECO1_DIR)/6_final.spef $(SETUP_DIR)/layer_rc.tcl \
+	    $(SPLIT_DIR)/estimate.spef $(ECO2_DIR)/6_final.spef $(SETUP_DIR)/layer_rc.tcl \
 	    | tee $(SPLIT_DIR)/split.txt
 
 # ------------------------------------------------------------------------------

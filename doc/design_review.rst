@@ -415,3 +415,134 @@ ECO 1.
        checks, and signoff/rex_engine_eco1.toml judges the ECO's layout
        against the patched sources.
      - sign-off of rex_engine_eco1 (bench, equiv, frozen, goals)
+
+6. Review of ECO 2
+==================
+
+The plan of metal-only ECO 2 (eco/eco2/notes.rst as first written, sections
+1 to 5) was reviewed before flow/eco2.tcl was run, by a reviewer who had no
+part in it and had the requirements, the specification, the integration
+notes, ECO 1's notes and patch and the project's scan and ECO scripts. The
+findings are G1 to G14. The fixes are in the ECO's notes as they stand, and
+their coverage on ECO 2's layout is given in the run records of ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The detailed router also rips up and reroutes nets that the ECO did
+       not touch (ECO 1 touched 323 nets and sign-off counted 388 rerouted),
+       so one extra net fails the goal of at most 26 rerouted nets, and a
+       moved clock trunk can raise the insertion delay.
+     - high
+     - flow/eco2.tcl writes the DEF before and after the route and stops if
+       any net outside the plan's 26 changed (scripts/def_nets_diff.py).
+     - FLW-1014 in the ECO's log; sign-off's frozen check and
+       nets_rerouted goal; clock_tree_check on ECO 2's layout
+   * - G2
+     - The plan's hold estimate (receiver's slack plus the change of QN
+       arrival) leaves out the common clock path that the timer credits,
+       and five hops lay within 3.5 ps of the 12 ps floor. The first trial
+       confirmed it: one hop estimated at 13.6 ps timed 7.6 ps.
+     - high
+     - Every candidate hop is wired alone on ECO 1's database and timed
+       before the plan is chosen (scripts/eco2_whatif.tcl), and the ECO
+       times all hops again before routing and stops below 10 ps.
+     - FLW-1010 and FLW-1011 in the ECO's log; scan_hops_ff and
+       scan_hops_ss; sign-off's slack check in shift mode
+   * - G3
+     - A hold buffer that drives functional pins as well as the chain would
+       take them along when its input is moved, which changes the function.
+     - medium
+     - Only hops whose buffers each drive one pin are candidates, and the
+       ECO checks the path from each first pin to its SI again.
+     - FLW-1006; sign-off's equiv check
+   * - G4
+     - The order file written by tracing the rewired database is compared
+       with the same netlist, so a hop wired to the wrong QN goes unseen
+       while the chains stay whole.
+     - medium
+     - The ECO applies the plan's moves to ECO 1's order file and stops
+       unless the traced order equals it.
+     - FLW-1015; scan_shift_sim; own-checks-bad with two flops swapped in
+       the order file
+   * - G5
+     - The job_ready target was checked only from the hand-off views, which
+       make signoff does not write, and res_valid was not judged.
+     - medium
+     - make signoff runs reset_term, which times job_ready and res_valid on
+       release 1.1's and on ECO 2's layout and bounds both to 2 ps.
+     - reset_term in make signoff; make reset-term on the hand-off view
+   * - G6
+     - The tree walk could pick the AOI21's own net or a net above the
+       output gates, and equivalence holds test_mode at 0, so the new
+       reset's function in test mode is not proved.
+     - medium
+     - The ECO stops unless the net is net10092, driven by a buffer and on
+       no path to job_ready or res_valid. scripts/eco2_reset_proof.sh proves
+       eco1__109_ equal to net10092 with test_mode free.
+     - FLW-1007 and FLW-1008; reset_proof in make signoff
+   * - G7
+     - The chains' polarities and lengths change for the tester, the
+       integration notes still give 1,711 cycles for the longest chain, and
+       no order file is handed off.
+     - medium
+     - doc/integration.rst and the specification's scan table give the new
+       lengths and polarities, and make handoff writes
+       rex_engine_scan_order.txt with each flop's position and polarity.
+     - handoff_check (scan order against the layout's chains);
+       own-checks-bad with a swapped order file
+   * - G8
+     - Each of the 18 QN nets is rerouted whole, and some are DFA state or
+       class bits on the first-cycle paths, whose setup the plan did not
+       look at.
+     - medium
+     - Drivers need 20 ps of setup slack on their QN paths at SS.
+     - sign-off's slack and electrical checks in both modes
+   * - G9
+     - An antenna stops the ECO with no way out, the tie net crosses 33 to
+       50 um, and a pin that loses access (DRT-1231) is not handled.
+     - medium
+     - A routing failure stops the ECO with its message, and an antenna
+       stops it. The tie net is a constant, so coupling onto it changes no
+       function.
+     - check_antennas in the ECO; sign-off's antenna, DRC and LVS checks
+   * - G10
+     - The synchronizer rule rests on names in the planner alone, so a hop
+       on a first stage's QN would go unseen.
+     - low
+     - check_floorplan.tcl gains scan:synchronizers, which requires each
+       first stage's QN to reach its second stage alone.
+     - floorplan_check; own-checks-bad with a spare joined to a first stage
+   * - G11
+     - Hop lengths were measured between flops, though eight hops start at
+       a hold buffer.
+     - low
+     - Lengths run from the driving flop to the hop's first pin.
+     - eco/eco2/plan.txt; scan_hops tables
+   * - G12
+     - Only the estimates before routing were recorded for the hops.
+     - low
+     - Each hop's length, routed QN wire and extracted hold slack in shift
+       mode at FF and SS are written by scripts/eco2_hops.tcl.
+     - scan_hops_ff and scan_hops_ss in make signoff, and the run record
+   * - G13
+     - The three spare cells are not held, so a later repair could sweep
+       them.
+     - low
+     - The ECO marks them dont_touch.
+     - flow/eco2.tcl
+   * - G14
+     - The notes' tables and figures had errors (a column too narrow, a
+       range of 1,714 to 1,716, run lengths that cannot hold together), and
+       make signoff fell back to the base layout's order file.
+     - low
+     - The notes were corrected, and a missing order file fails
+       scan_shift_sim.
+     - the notes as they stand

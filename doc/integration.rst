@@ -251,25 +251,31 @@ CTRL.RUN, as the rex_engine specification gives in section 5.
 
 Scan flops replace every functional flop after synthesis, and eight chains
 are stitched by location. ECO 1 splices its 34 new flops into chains 2 and
-6. The chains of run R14 are listed below, from ``scan_chains.txt`` beside
-ECO 1's database. Chain n runs from scan_in[n] to scan_out[n].
+6, and ECO 2 moves six runs of 4 to 20 flops between neighbouring core
+chains to balance them again. The chains of run R16 are listed below, from
+``scan_chains.txt`` beside ECO 2's database. Chain n runs from scan_in[n] to
+scan_out[n]. ``make handoff`` writes the tester's order file,
+``rex_engine_scan_order.txt``, with each flop's chain, position from
+scan_in and polarity.
 
 ====== ========= ====== ==================
 Chain  Clock     Flops  Shifted value
 ====== ========= ====== ==================
-0      core_clk  1,711  inverted
-1      core_clk  1,711  inverted
-2      core_clk  1,744  as shifted in
-3      core_clk  1,710  as shifted in
-4      core_clk  1,711  inverted
-5      core_clk  1,711  inverted
-6      core_clk  1,712  as shifted in
+0      core_clk  1,715  inverted
+1      core_clk  1,715  inverted
+2      core_clk  1,716  as shifted in
+3      core_clk  1,716  as shifted in
+4      core_clk  1,716  as shifted in
+5      core_clk  1,716  as shifted in
+6      core_clk  1,716  as shifted in
 7      hclk      97     inverted
 ====== ========= ====== ==================
 
 The SDFH scan flop has only an inverted output, so each stage inverts the
 value it shifts, and a chain of odd length delivers the complement of what
-entered it. The flops behind one clock gate follow each other in their
+entered it. A flop at an odd position holds the complement of the bit that
+entered scan_in, so patterns must be built from the order file of the
+release, not from an earlier one. The flops behind one clock gate follow each other in their
 chain, so that neighbours share their clock path down to the gate.
 
 Shift mode has the settings below, which rex_engine_shift.sdc holds as case
@@ -285,7 +291,7 @@ hresetn        1
 core_clk, hclk 100 MHz
 ============== ===========================================
 
-A full load of the longest chain takes 1,711 cycles, 17.1 us at 100 MHz.
+A full load of the longest chain takes 1,716 cycles, 17.2 us at 100 MHz.
 
 7. Supplies and power
 =====================

@@ -201,6 +201,11 @@ if {$step eq "liberty"} {
         }
         set group [format "%-10s %-8s" "[lindex [split $pin _] 0]_[expr {$type eq "rising_edge" ? "out" : "in"}]" $related]
         dict lappend figures $group $type $value
+
+        # The two outputs that the core reset gates get rows of their own.
+        if {$pin in {job_ready res_valid}} {
+            dict lappend figures [format "%-10s %-8s" $pin $related] $type $value
+        }
     }
     set report [open $::env(REPORTS_DIR)/8_handoff_ports_$tag.rpt w]
     puts $report "rex_engine model figures by interface, $conditions, worst pin, clock to output at 5 fF, ps"

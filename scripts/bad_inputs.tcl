@@ -10,6 +10,8 @@
 #            net, ahead of the trunk (clock_tree_check)
 #   vt       two cells in five swapped to their SLVT flavour (vt_share)
 #   outline  the die widened by a fifth (floorplan_check)
+#   sync     a spare cell's input joined to the core reset synchronizer's
+#            first stage (floorplan_check)
 
 proc fail {message} {
     puts "FAIL bad_inputs: $message"
@@ -55,6 +57,23 @@ proc fault_outline {block} {
     set width [expr {[$die dx] * 6 / 5}]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
     return [format "die %.3f um wide, now %.3f um" [expr {[$die dx] / 1000.0}] [expr {$width / 1000.0}]]
+}
+
+# A second load on the first stage of the core reset synchronizer
+proc fault_sync {block} {
+    set spare [$block findInst eco1__260_]
+    if {$spare eq "NULL"} {
+        fail "no spare cell eco1__260_"
+    }
+    foreach inst [$block getInsts] {
+        if {![string match {u_core_reset_sync.meta_n$*} [$inst getName]]} continue
+        set net [[$inst findITerm QN] getNet]
+        $spare setDoNotTouch 0
+        [$spare findITerm A] disconnect
+        [$spare findITerm A] connect $net
+        return "eco1__260_/A on [$net getName], the QN of [$inst getName]"
+    }
+    fail "no first stage u_core_reset_sync.meta_n"
 }
 
 foreach name {ODB FAULT OUT} {

@@ -705,6 +705,52 @@ if {$complete} {
     }
     report [expr {![llength $bad_ends]}] "scan:ends" \
         "[llength $bad_ends] chains end on a crossing receiver[expr {[llength $bad_ends] ? ": $bad_ends" : ""}]"
+
+    # A synchronizer's first stage captures straight from a reset pin or a
+    # flop of the other clock, and its QN must reach its second stage alone.
+    set first_stages 0
+    set shared {}
+    dict for {inst clock} $scan_flops {
+        set net [[$inst findITerm D] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![is_repeater $driver]} break
+            set net [[lindex [signal_iterms $driver in] 0] getNet]
+        }
+        if {$net eq "NULL"} continue
+        set captures 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in {core_rst_n hresetn}} { set captures 1 }
+        }
+        if {$driver ne "" && [dict exists $scan_flops $driver] && [dict get $scan_flops $driver] ne $clock} {
+            set captures 1
+        }
+        if {!$captures} continue
+        incr first_stages
+        set loads {}
+        set pending [list [[$inst findITerm QN] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            if {$current eq "NULL"} continue
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[is_repeater [$iterm getInst]]} {
+                    lappend pending [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+                } else {
+                    dict set loads [$iterm getInst] 1
+                }
+            }
+        }
+        set second [lindex [dict keys $loads] 0]
+        if {[dict size $loads] != 1 || ![dict exists $scan_flops $second]} {
+            lappend shared [$inst getName]
+        }
+    }
+    report [expr {$first_stages > 0 && ![llength $shared]}] "scan:synchronizers" \
+        "[expr {$first_stages - [llength $shared]}] of $first_stages first stages feed only their second stage[expr {[llength $shared] ? ": [lrange $shared 0 3]" : ""}]"
 } else {
     report 0 "scan:balance" "no stitched chains to judge"
 }

@@ -95,6 +95,7 @@ step eco1_function    signoff run signoff/rex_engine_eco1.toml --only lock,desig
                               --out build/signoff/ci_eco1_function -j $jobs
 step eco1_mutants     signoff run signoff/rex_engine_eco1.toml --only mutants --out build/signoff/ci_eco1_mutants -j $jobs
 step eco1_coverage    signoff run signoff/rex_engine_eco1.toml --only coverage --out build/signoff/ci_eco1_coverage -j $jobs
+step eco2_design      signoff run signoff/rex_engine_eco2.toml --only lock,design --out build/signoff/ci_eco2_design -j $jobs
 
 # The database is built by then; -o keeps the three makes below from
 # rewriting its stamp at the same time.

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 set -u
-: "${HANDOFF_DIR:?set HANDOFF_DIR}" "${ODB:?set ODB}" "${PLATFORM_DIR:?set PLATFORM_DIR}"
+: "${HANDOFF_DIR:?set HANDOFF_DIR}" "${ODB:?set ODB}" "${PLATFORM_DIR:?set PLATFORM_DIR}" "${SCAN_CHAINS:?set SCAN_CHAINS}"
 export HANDOFF_DIR ODB PLATFORM_DIR
 script_dir=$(dirname "$0")
 
@@ -34,6 +34,13 @@ if klayout -b -r "$script_dir/handoff_gds.py" -rd gds="$HANDOFF_DIR/rex_engine.g
     passed=$((passed + 1))
 else
     echo "FAIL handoff_check gds"
+    failed=$((failed + 1))
+fi
+
+# Scan order file for the tester
+if python3 "$script_dir/scan_order.py" check "$SCAN_CHAINS" "$HANDOFF_DIR/rex_engine_scan_order.txt"; then
+    passed=$((passed + 1))
+else
     failed=$((failed + 1))
 fi
 

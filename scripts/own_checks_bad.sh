@@ -10,10 +10,11 @@
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco1}
+results=${1:-build/flow/results/asap7/rex_engine/eco2}
 base=build/flow/results/asap7/rex_engine/base
+released=build/flow/results/asap7/rex_engine/eco
+eco1=build/flow/results/asap7/rex_engine/eco1
 chains=$results/scan_chains.txt
-[[ -f $chains ]] || chains=$base/scan_chains.txt
 out=${OWN_CHECKS_BAD_DIR:-build/own_checks_bad}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
@@ -25,7 +26,8 @@ export SDC=constraints/rex_engine.sdc
 export REX_MODE=func
 
 for file in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" \
-    "$base/4_cts.odb" "$base/2_floorplan.odb" "$chains"; do
+    "$base/4_cts.odb" "$base/2_floorplan.odb" "$chains" "$released/6_final.odb" "$eco1/6_final.odb" \
+    "$eco1/6_final.v"; do
   if [[ ! -r $file ]]; then
     echo "FAIL own_checks_bad: missing $file"
     exit 1
@@ -83,6 +85,7 @@ scale_spef() {
 make_fault clock
 make_fault vt
 make_fault outline
+make_fault sync
 scale_spef RES 2 > "$out/res_x2.spef"
 scale_spef CAP 3 > "$out/cap_x3.spef"
 
@@ -163,6 +166,39 @@ ODB=$base/3_place.odb SDC=$out/free_resets.sdc REX_MODE=shift \
 BUILD_DIR=$out/scan_shift \
   expect_fail scan_shift_sim "one scan input tied low" \
   '^FAIL scan_shift_sim: (chain|chains) ' bash scripts/scan_shift_sim.sh "$out/scan_cut.v" "$chains"
+
+# The order file with two neighbouring flops of chain 0 swapped
+awk 'BEGIN { state = 0 }
+     state == 0 && /^chain 0 / { state = 1; print; next }
+     state == 1 && NF == 1 { held = $0; state = 2; next }
+     state == 2 && NF == 1 { print; print held; state = 3; next }
+     { print }' "$chains" > "$out/chains_swapped.txt"
+if cmp -s "$chains" "$out/chains_swapped.txt"; then
+  echo "FAIL own_checks_bad: no flops of chain 0 to swap in $chains"
+  exit 1
+fi
+BUILD_DIR=$out/scan_order \
+  expect_fail scan_shift_sim "two flops of chain 0 swapped in the order file" \
+  '^FAIL scan_shift_sim: (chain|chains) ' bash scripts/scan_shift_sim.sh "$results/6_final.v" "$out/chains_swapped.txt"
+
+python3 scripts/scan_order.py write "$out/chains_swapped.txt" "$out/order_swapped.txt" > /dev/null
+expect_fail scan_order "order file of the swapped chains" '^FAIL scan_order' \
+  python3 scripts/scan_order.py check "$chains" "$out/order_swapped.txt"
+
+FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/sync_bad.odb FLOW_CONFIG=flow/rex_engine/config.mk \
+  SETUP_CONFIG=build/setup/platform.mk \
+  expect_fail floorplan_sync "a second load on a synchronizer's first stage" '^FAIL scan:synchronizers' \
+  "${openroad_run[@]}" scripts/check_floorplan.tcl
+
+NUM_CORES=$threads expect_fail reset_term "ECO 1's layout, whose patch loads the synchronizer's flop" \
+  '^FAIL reset_term: job_ready' bash scripts/reset_term.sh "$released" "$eco1"
+
+expect_fail reset_proof "the patch's inverted test_mode against the reset tree" \
+  '^FAIL eco2_reset_proof' bash scripts/eco2_reset_proof.sh "$eco1/6_final.v" eco1__107_ net10092
+
+head -n 20 eco/eco2/plan.txt > "$out/plan_short.txt"
+ODB=$results/6_final.odb SPEF=$results/6_final.spef REX_MODE=shift CORNER=FF PLAN=$out/plan_short.txt \
+  expect_fail scan_hops "a plan cut short" '^eco2_hops: FAIL' "${openroad_run[@]}" scripts/eco2_hops.tcl
 
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
 echo "$caught caught, $missed missed" | tee -a "$out/summary.txt"

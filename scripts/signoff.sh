@@ -4,16 +4,16 @@
 # ==============================================================================
 #
 # scripts/signoff.sh [RESULTS_DIR], from the project's root, once the final
-# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout and
-# for ECO 1, with every own check passing on ECO 1's layout.
+# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout, ECO
+# 1 and ECO 2, with every own check passing on ECO 2's layout.
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco1}
+results=${1:-build/flow/results/asap7/rex_engine/eco2}
 base=build/flow/results/asap7/rex_engine/base
 out=${OWN_CHECKS_DIR:-build/own_checks}
 # SIGNOFF_CONFIGS="" runs the own checks alone.
-read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml}"
+read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml signoff/rex_engine_eco2.toml}"
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
 
@@ -34,7 +34,7 @@ summary=()
 # Sign-off command
 # ------------------------------------------------------------------------------
 
-# Both layouts are judged side by side, each with half the threads.
+# The layouts are judged side by side, each with half the threads.
 for config in "${configs[@]+"${configs[@]}"}"; do
   name=$(basename "$config" .toml)
   signoff run "$config" -j $(( (threads + 1) / 2 )) --record > "$out/signoff_$name.log" 2>&1 &
@@ -98,9 +98,22 @@ FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/rex_engine/con
 REX_MODE=func openroad_check reset_paths 900 scripts/reset_paths.tcl
 REX_MODE=shift openroad_check reset_paths_shift 900 scripts/reset_paths.tcl
 
-chains=$results/scan_chains.txt
-[[ -f $chains ]] || chains=$base/scan_chains.txt
-own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$chains"
+own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$results/scan_chains.txt"
+
+# ECO 2's new scan hops in shift mode, one corner a session
+for corner in FF SS; do
+  REX_MODE=shift CORNER=$corner PLAN=eco/eco2/plan.txt \
+    openroad_check "scan_hops_${corner,,}" 900 scripts/eco2_hops.tcl
+done
+
+# ECO 2 moves ERR_COUNT's reset loads from the patch's reset net to a net of
+# the released tree, which must carry the same function with test_mode free.
+own_check reset_proof 1800 bash scripts/eco2_reset_proof.sh build/flow/results/asap7/rex_engine/eco1/6_final.v \
+  eco1__109_ net10092
+
+# The reset term that gates job_ready and res_valid, against release 1.1's
+# layout
+NUM_CORES=$threads own_check reset_term 1800 bash scripts/reset_term.sh build/flow/results/asap7/rex_engine/eco "$results"
 
 # ------------------------------------------------------------------------------
 # Summary
