@@ -495,6 +495,16 @@ eco1-images: $(ECO1_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/layout.png
 	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/eco1_region.png $(ECO1_REGION)
 
+# The README picture from ECO 2's layout, ECO 1's cells in black and the nets
+# that ECO 2 rewired in magenta, and the region of the reset and scan moves
+# beside rex_cfg
+ECO2_REGION := 22 38 82 84
+eco2-images: $(ECO2_DIR)/6_final.gds
+	ODB=$(ECO2_DIR)/6_final.odb BOXES=$(ECO2_DIR)/layout_boxes.txt NEW_CELLS=$(ECO2_DIR)/eco1_cells.txt \
+	    NETS=$(ECO2_DIR)/7_eco2_changed.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO2_DIR)/layout_boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO2_DIR)/layout_boxes.txt runs/eco2_region.png $(ECO2_REGION)
+
 # Bank net lengths and the worst paths through the banks
 bank-paths: $(LAYOUT_DB)
 	ODB=$(LAYOUT_DB) SDC=constraints/rex_engine.sdc REX_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -2,8 +2,9 @@
 # layout_boxes.tcl
 # Instance outlines by unit, for the layout picture
 # ===========================================================================
-# Environment: ODB (database), BOXES (output text file), and NEW_CELLS, a
-# file of instance names drawn as the ECO's own.
+# Environment: ODB (database), BOXES (output text file), NEW_CELLS, a file of
+# instance names drawn as the ECO's own, and NETS, a file of nets whose wires
+# are drawn.
 
 foreach name {ODB BOXES} {
   if {![info exists ::env($name)]} {
@@ -63,5 +64,44 @@ close $out
 if {$count == 0} {
   puts "layout_boxes: no instance in $::env(ODB)"
   exit 1
+}
+
+# Wire segments of the nets named
+if {[info exists ::env(NETS)] && $::env(NETS) ne ""} {
+  set channel [open $::env(NETS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set out [open $::env(BOXES) a]
+  set segments 0
+  set unrouted 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "layout_boxes: no net $name"
+      exit 1
+    }
+
+    # A spare cell's output net keeps its driver and no wire.
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      continue
+    }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        puts $out [format "wire %s %.3f %.3f %.3f %.3f" $name \
+          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+        incr segments
+      }
+    }
+  }
+  close $out
+  puts "layout_boxes: $segments wire segments of [llength $names] nets written, $unrouted nets without wire"
 }
 puts "layout_boxes: $count instances written to $::env(BOXES)"

@@ -31,11 +31,12 @@ COLOURS = [
     ("u_result", 0xbcbd22),
     ("other", 0xd0d0d0),
     ("eco", 0x000000),
+    ("wire", 0xff00ff),
 ]
 
 
 def group_of(name):
-    if name == "eco":
+    if name in ("eco", "wire"):
         return name
     base = re.sub(r"\\?\[.*", "", name)
     for group, _ in COLOURS:
@@ -84,7 +85,7 @@ def main(argv):
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = 1 if group in ("die",) else 0
-        properties.width = 2 if group in ("die", "macro") else 0
+        properties.width = {"die": 2, "macro": 2, "wire": 3}.get(group, 0)
         view.insert_layer(view.end_layers(), properties)
     view.select_cell(top.cell_index(), index)
     view.max_hier()
