@@ -278,6 +278,7 @@ module rex_engine_tb;
   int          lone_intake_bound = 0;
   bit          lone_parity_seen [2] = '{1'b0, 1'b0};
   bit          lone_end_seen [3]    = '{1'b0, 1'b0, 1'b0};
+  int          lone_rule    = -1;
 
   // ==========================================================================
   // Core domain protocol checks
@@ -1291,6 +1292,304 @@ module rex_engine_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Age limit against the order of completions
+    // ------------------------------------------------------------------------
+
+    // Case job of an untagged DFA rule with the given span field. With
+    // one_copy the rule has exactly one copy, outside the banks of avoid, and
+    // the copy lowest or highest in bank order is taken.
+    static function int job_on_rule(int span, bit one_copy, logic [7:0] avoid, bit highest);
+      int found;
+      found = -1;
+      for (int j = 0; j < n_case_jobs; j++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        low  = image_word(int'(A_RULE) + 8 * cj_rule[j]);
+        high = image_word(int'(A_RULE) + 8 * cj_rule[j] + 4);
+        if (!low[31] || low[30] || int'(low[29:27]) != span || high[12:8] != 5'd0 || high[7:0] == 8'h0) continue;
+        if (one_copy && ($countones(high[7:0]) != 1 || (high[7:0] & avoid) != 8'h0)) continue;
+        if (cj_status[j] > ST_MATCH) continue;
+        if (found < 0 || (highest ? copies_of(j) > copies_of(found) : copies_of(j) < copies_of(found))) found = j;
+      end
+      return found;
+    endfunction
+
+    static function logic [7:0] copies_of(int j);
+      logic [31:0] high;
+      high = image_word(int'(A_RULE) + 8 * cj_rule[j] + 4);
+      return high[7:0];
+    endfunction
+
+    // A window of one repeated byte that the rule steps to its end with no
+    // match, so the job holds its context for the whole window
+    static function bit fill_window(int j, int len);
+      logic [7:0] fills [4];
+      fills = '{8'h80, 8'h20, 8'h7a, 8'h30};
+      foreach (fills[f]) begin
+        for (int p = 0; p < 512; p++) lone_bytes[p] = p < len ? fills[f] : 8'h0;
+        dfa_passes(cj_rule[j], len);
+        if (lone_forward == len && !lone_hit) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // SCAN_STEPS holds still once every lane has finished
+    static task wait_scans_settled();
+      logic [31:0] previous;
+      logic [31:0] steps;
+      reg_read(A_SCAN_STEPS, steps);
+      do begin
+        previous = steps;
+        core_cycles(200);
+        reg_read(A_SCAN_STEPS, steps);
+      end while (steps != previous && !failed);
+    endtask
+
+    // Two long jobs hold one bank in each parity, so the job of eight banks
+    // behind them is the oldest waiting job until the first of them ends.
+    // Short jobs on another bank follow. Exactly AGE_LIMIT of them may start
+    // before the oldest one, and all of them are done before the first long
+    // job, so the order of the records shows the count. Records are held
+    // until every lane is done, so no half-window is freed and given out
+    // twice. The first held records take the lowest half-windows while the
+    // long jobs arrive, and leave before the short jobs come, which then take
+    // those half-windows first.
+    static task age_round(int held, int limit, int long_job, int old_job, int young_job);
+      int    long_num [2];
+      int    old_num;
+      int    young_num [$];
+      int    first_long;
+      int    ahead;
+      int    records;
+      int    young;
+      string what;
+
+      what = $sformatf("age limit %0d, %0d half-windows held first", limit, held);
+      wait_jobs_done(what);
+      wr(A_AGE_LIMIT, 32'(limit));
+      ahb_sync();
+      drv_res_ready = 1'b0;
+
+      records = n_records;
+      for (int k = 0; k < held; k++) begin
+        window_of(young_job, k, 8);
+        void'(push_window(young_job, 8, 0));
+      end
+      core_cycles(100);
+
+      for (int k = 0; k < 2; k++) begin
+        if (!fill_window(long_job, 256)) fail({what, ": no window keeps the long rule stepping"});
+        long_num[k] = push_window(long_job, 256, 0);
+      end
+      window_of(old_job, 0, 16);
+      old_num = push_window(old_job, 16, 0);
+      while (sb_state[old_num] == SB_QUEUED && !failed) @(posedge core_clk);
+
+      if (held > 0) begin
+        drv_res_ready = 1'b1;
+        while (n_records < records + held && !failed) @(posedge core_clk);
+        #(core_period * 0.3);
+        drv_res_ready = 1'b0;
+      end
+
+      young = 13;
+      for (int k = 0; k < young; k++) begin
+        window_of(young_job, k, 8);
+        young_num.push_back(push_window(young_job, 8, 0));
+      end
+      while (send_q.size() > 0 && !failed) @(posedge core_clk);
+      wait_scans_settled();
+      drv_res_ready = 1'b1;
+      wait_jobs_done(what);
+
+      first_long = sb_t_done[long_num[0]] < sb_t_done[long_num[1]] ? sb_t_done[long_num[0]] : sb_t_done[long_num[1]];
+      ahead = 0;
+      foreach (young_num[k]) if (sb_t_done[young_num[k]] < first_long) ahead++;
+      $display("AGE %s: %0d of %0d short jobs completed before the first long job", what, ahead, young);
+      if (ahead != limit)
+        fail($sformatf("%s: %0d short jobs started ahead of the oldest waiting job", what, ahead));
+    endtask
+
+    static task run_age_order();
+      int long_job;
+      int old_job;
+      int young_job;
+      long_job  = job_on_rule(0, 1'b1, 8'h00, 1'b0);
+      young_job = long_job < 0 ? -1 : job_on_rule(0, 1'b1, copies_of(long_job), 1'b1);
+      old_job   = job_on_rule(7, 1'b0, 8'h00, 1'b0);
+      if (long_job < 0 || young_job < 0 || old_job < 0) begin
+        fail("age order: the case lacks a one-bank rule of one copy, a second on another bank, or a rule of eight banks");
+        return;
+      end
+      for (int held = 0; held <= 6; held += 3) age_round(held, 3, long_job, old_job, young_job);
+      age_round(5, 3, long_job, old_job, young_job);
+      wr(A_AGE_LIMIT, cfg_age_limit);
+      end_checks(1'b0, "age order");
+    endtask
+
+    // Lone jobs on every rule of one bank and one copy, at both header
+    // parities, after the banks case has used every bank in both parities.
+    // The window is that of a case job on another rule.
+    static task run_bank_latency();
+      int         window_job;
+      logic [7:0] seen;
+      window_job = job_on_rule(0, 1'b1, 8'h00, 1'b0);
+      seen = 8'h0;
+      for (int r = 0; r < 64 && window_job >= 0; r++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        low  = image_word(int'(A_RULE) + 8 * r);
+        high = image_word(int'(A_RULE) + 8 * r + 4);
+        if (!low[31] || low[30] || low[29:27] != 3'd0 || high[12:8] != 5'd0) continue;
+        if ($countones(high[7:0]) != 1 || (high[7:0] & seen) != 8'h0) continue;
+        seen = seen | high[7:0];
+        lone_rule = r;
+        send_lone(window_job, 0, cj_len[window_job], 0, 0);
+        send_lone(window_job, 0, cj_len[window_job], 1, 0);
+      end
+      lone_rule = -1;
+      if (seen != 8'hff) fail($sformatf("bank latency: rules of one copy cover only banks %b", seen));
+      end_checks(1'b0, "bank latency");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Backtracking order and programs
+    // ------------------------------------------------------------------------
+
+    static function bit backtrack_rule(int j);
+      logic [31:0] low;
+      low = image_word(int'(A_RULE) + 8 * cj_rule[j]);
+      return low[31] && low[30];
+    endfunction
+
+    // After a long job and a queue of backtracking jobs fill half-windows 0
+    // to 13, a quick scan takes 14 and a backtracking job 15. Once the scan
+    // has left, the next backtracking job takes 14, so two jobs that wait
+    // together have the younger one in the lower half-window.
+    static task run_backtrack_order();
+      int long_job;
+      int scan_job;
+      int jobs [$];
+      int used;
+      int quick;
+      long_job = -1;
+      scan_job = -1;
+      for (int j = 0; j < n_case_jobs; j++) begin
+        if (backtrack_rule(j) && cj_status[j] == ST_STEP_LIMIT) long_job = j;
+        if (!backtrack_rule(j) && cj_status[j] <= ST_MATCH && cj_len[j] <= 16 && copies_of(j) != 8'h0) scan_job = j;
+        if (backtrack_rule(j) && cj_status[j] <= ST_MATCH && cj_len[j] <= 256) jobs.push_back(j);
+      end
+      if (long_job < 0 || scan_job < 0 || jobs.size() < 2) begin
+        fail("backtracking order: the case lacks a STEP_LIMIT job, a short DFA job or backtracking jobs");
+        return;
+      end
+      wait_jobs_done("backtracking order");
+      used = cj_len[long_job] > 256 ? 2 : 1;
+      void'(push_job(long_job, 1'b1));
+      for (int k = 0; used < 14; k++) begin
+        void'(push_job(jobs[k % jobs.size()], 1'b1));
+        used++;
+      end
+      quick = push_job(scan_job, 1'b1);
+      void'(push_job(jobs[0], 1'b1));
+      while (sb_state[quick] != SB_DONE && !failed) @(posedge core_clk);
+      void'(push_job(jobs[1], 1'b1));
+      end_checks(1'b0, "backtracking order");
+    endtask
+
+    // Job of len bytes of lone_bytes on a rule of no tags, with its record
+    static function int push_rule_window(int rule, int len, int status, int start, int end_offset);
+      int          num;
+      logic [63:0] head;
+      beat_t       bt;
+      num  = alloc_num();
+      head = {16'(num), 32'h6a09_e667 ^ 32'(num), 10'(len), 6'(rule)};
+      exp_mem[exp_top]     = {3'b000, 1'b0, 1'b1, 5'b0, 4'(status), head[5:0], head[47:16], 16'(num)};
+      exp_mem[exp_top + 1] = {3'b000, 1'b1, 38'd0, 10'(end_offset), 6'd0, 10'(start)};
+      sb_expect(num, exp_top, 2);
+      exp_top += 2;
+      for (int b = 0; b <= (len + 7) / 8; b++) begin
+        bt.first = b == 0;
+        bt.last  = b == (len + 7) / 8;
+        bt.data  = head;
+        bt.gap   = 0;
+        if (b > 0) for (int k = 0; k < 8; k++) bt.data[8 * k +: 8] = lone_bytes[8 * (b - 1) + k];
+        send_q.push_back(bt);
+      end
+      return num;
+    endfunction
+
+    // Two programs at the stack's limits, in program words and rules that
+    // the case leaves free. A SAVE loop fills the stack with restore entries
+    // and overflows on its 257th SAVE after 513 steps. A greedy loop over
+    // "aab" and 200 bytes of "a" pushes 204 alternatives, then pops them down
+    // to depth 2, where "b" matches at 0 to 3 after 814 steps.
+    static task run_programs();
+      int          base;
+      int          rules [$];
+      logic [31:0] words [7];
+
+      base = -1;
+      for (int w = 249; w >= 0 && base < 0; w--) begin
+        bit clear;
+        clear = 1'b1;
+        for (int k = 0; k < 7; k++) if (image.exists(int'(A_PROG) + 4 * (w + k))) clear = 1'b0;
+        if (clear) base = w;
+      end
+      for (int r = 63; r >= 0 && rules.size() < 2; r--) begin
+        logic [31:0] low;
+        low = image_word(int'(A_RULE) + 8 * r);
+        if (!low[31]) rules.push_back(r);
+      end
+      if (base < 0 || rules.size() < 2 || cfg_step_limit < 32'd1000) begin
+        fail("programs: no free program words or rules, or STEP_LIMIT below 1000");
+        return;
+      end
+
+      words[0] = {4'd5, 25'd0, 3'd0};
+      words[1] = {4'd4, 20'd0, 8'(base)};
+      words[2] = {4'd3, 12'd0, 8'(base + 5), 8'(base + 3)};
+      words[3] = {4'd2, 12'd0, 16'hff00};
+      words[4] = {4'd4, 20'd0, 8'(base + 2)};
+      words[5] = {4'd1, 20'd0, 8'h62};
+      words[6] = {4'd7, 28'd0};
+
+      set_run(1'b0);
+      wait_idle("programs");
+      foreach (words[k]) wr(A_PROG + 16'(4 * (base + k)), words[k]);
+      wr(A_RULE + 16'(8 * rules[0]),     32'hc000_0000);
+      wr(A_RULE + 16'(8 * rules[0] + 4), 32'(base) << 21);
+      wr(A_RULE + 16'(8 * rules[1]),     32'hc000_0000);
+      wr(A_RULE + 16'(8 * rules[1] + 4), 32'(base + 2) << 21);
+      set_run(1'b1);
+      ahb_sync();
+
+      for (int p = 0; p < 512; p++) lone_bytes[p] = p == 2 ? 8'h62 : 8'h61;
+      void'(push_rule_window(rules[0], 8, ST_STACK_OVERFLOW, 0, 0));
+      void'(push_rule_window(rules[1], 203, ST_MATCH, 0, 3));
+      end_checks(1'b0, "programs");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Capture with result stalls
+    // ------------------------------------------------------------------------
+
+    // Records wait in the queue while capture units finish and take new
+    // jobs, so a unit must hold its tags until its own record is sent.
+    static task run_capture_stalls();
+      for (int j = 0; j < n_case_jobs; j++) void'(push_job(j, 1'b1));
+      stall_done = 1'b0;
+      stall_stopped = 1'b0;
+      fork
+        stall_results();
+      join_none
+      wait_jobs_done("capture, results stalled");
+      stall_done = 1'b1;
+      while (!stall_stopped) @(posedge core_clk);
+      end_checks(1'b0, "capture, results stalled");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Lone job latency
     // ------------------------------------------------------------------------
 
@@ -1392,15 +1691,18 @@ module rex_engine_tb;
     // passes give
     static function int push_window(int j, int len, int gap);
       int          num;
+      int          rule;
       logic [63:0] head;
       beat_t       bt;
 
-      dfa_passes(cj_rule[j], len);
+      rule = lone_rule >= 0 ? lone_rule : cj_rule[j];
+      dfa_passes(rule, len);
       lone_steps += lone_forward + lone_reverse;
       num = alloc_num();
       head = job_mem[item_start[cj_item[j]]][63:0];
       head[63:48] = 16'(num);
       head[15:6]  = 10'(len);
+      head[5:0]   = 6'(rule);
       exp_mem[exp_top]     = {3'b000, 1'b0, 1'b1, 5'b0, 4'(lone_hit ? ST_MATCH : ST_NO_MATCH), head[5:0], head[47:16], 16'(num)};
       exp_mem[exp_top + 1] = {3'b000, 1'b1, 38'd0, 10'(lone_end), 6'd0, 10'(lone_start)};
       sb_expect(num, exp_top, 2);
@@ -1457,7 +1759,7 @@ module rex_engine_tb;
       outcome = lone_hit ? "MATCH" : "NO_MATCH";
       header_edge = header_parity != 0 ? "odd" : "even";
       $display("LATENCY job %0d rule %0d length %0d %s %0d to %0d forward %0d reverse %0d %s edge ahead %0d cycles %0d expected %0d",
-               num, cj_rule[j], len, outcome, lone_start, lone_end, lone_forward, lone_reverse, header_edge, ahead, measured, expected);
+               num, lone_rule >= 0 ? lone_rule : cj_rule[j], len, outcome, lone_start, lone_end, lone_forward, lone_reverse, header_edge, ahead, measured, expected);
       if (measured != expected)
         fail($sformatf("latency: job %0d of %0d bytes presented its record %0d cycles after its header, expected %0d",
                        num, len, measured, expected));
@@ -1596,6 +1898,11 @@ module rex_engine_tb;
       for (int w = 0; w < 32; w++) addrs.push_back(A_CLASS + 16'(4 * w));
       table_round(addrs, 1, 1'b0, "rule table and class map read back");
       table_round(addrs, 1, 1'b1, "rule table and class map read back inverted");
+
+      // Written from the top down, so a write that also lands on a later
+      // word is read after it
+      addrs.reverse();
+      table_round(addrs, 3, 1'b0, "rule table and class map written from the top down");
 
       // Program, tag table and banks on words that toggle every address bit
       words.push_back(0);
@@ -1819,6 +2126,7 @@ module rex_engine_tb;
       int          split;
       int          pick;
       logic [31:0] status;
+      logic [15:0] stage_word;
 
       load_case("ahb_tables");
       ahb_noise = 35;
@@ -1858,11 +2166,21 @@ module rex_engine_tb;
       rd_error(A_RULE + 16'h0004, 3'd2, "rule table read while a job is in the engine");
       rd_error(A_WINDOW, 3'd2, "window read while a job is in the engine");
       wr_error(A_CLASS + 16'h0004, 3'd2, 32'h0, "class map write while a job is in the engine");
+
+      // A refused low half is the last access while the engine turns idle,
+      // in a bank word that the case does not use
+      stage_word = A_BANK + 16'h07f8;
+      while (image.exists(int'(stage_word)) && stage_word > A_BANK) stage_word -= 16'h0008;
+      wr_error(stage_word, 3'd2, (image_stage ^ 32'h0a5a_05a5) & 32'h0fff_0fff, "bank low half while a job is in the engine");
       ahb_sync();
       drv_res_ready <= 1'b1;
       wait_jobs_done("ahb, first jobs");
+      core_cycles(16);
       wait_idle("ahb, first jobs");
       rd_image(A_CLASS + 16'h0004, "class map word after a write refused with jobs in the engine");
+      wr(stage_word + 4, 32'h0321_0654);
+      rd_image(stage_word, "bank low half from the staging register after a low half refused with jobs in the engine");
+      rd_image(stage_word + 4, "bank high half after a low half refused with jobs in the engine");
 
       // The rest of the case
       set_run(1'b1);
@@ -1881,6 +2199,19 @@ module rex_engine_tb;
       wait_jobs_done("ahb, window job");
       set_run(1'b0);
       wait_idle("ahb, window job");
+      window_check(pick);
+
+      // A last word of one to four bytes, whose unused bytes read zero
+      pick = -1;
+      for (int j = 0; j < n_case_jobs; j++)
+        if ((cj_status[j] == ST_MATCH || cj_status[j] == ST_NO_MATCH) && cj_len[j] > 16 && cj_len[j] <= 256 &&
+            cj_len[j] % 16 >= 1 && cj_len[j] % 16 <= 4 && (pick < 0 || cj_len[j] > cj_len[pick])) pick = j;
+      if (pick < 0) fail("ahb_tables has no scanned job whose last window word is partial");
+      set_run(1'b1);
+      void'(push_job(pick, 1'b1));
+      wait_jobs_done("ahb, partial word job");
+      set_run(1'b0);
+      wait_idle("ahb, partial word job");
       window_check(pick);
     endtask
 
@@ -2053,6 +2384,14 @@ module rex_engine_tb;
       take_jobs(2);
       while (!(res_valid && job_ready && send_q.size() == 0) && !failed) @(posedge core_clk);
       test_reset_go = 1'b1;
+
+      // The hclk side stays out of reset in test mode, so it refuses an
+      // access while core_rst_n is low
+      while (!(test_mode && !core_rst_n) && !failed) #(core_period * 0.05);
+      core_cycles(2);
+      rd_error(A_CONFIG, 3'd2, "read in test mode with core_rst_n low");
+      ahb_sync();
+      if (!test_mode) fail("reset_core: the read in test mode ended after test_mode fell");
       while (test_reset_go) #(core_period * 0.05);
       drv_res_ready = 1'b1;
       core_reset_rise();
@@ -2396,7 +2735,7 @@ module rex_engine_tb;
 
       // test_mode falls while the synchronizer still holds the reset, so the
       // release goes through the synchronizer as in the other resets.
-      repeat (5) @(posedge core_clk);
+      repeat (24) @(posedge core_clk);
       #(core_period * 0.2);
       test_mode = 1'b0;
       test_reset_go = 1'b0;
@@ -2529,8 +2868,11 @@ module rex_engine_tb;
       // takes twelve bench runs at most.
       "capture":      begin
         bench::run_plain("capture");
+        bench::run_capture_stalls();
         bench::next_case();
         bench::run_plain("backtrack");
+        bench::run_backtrack_order();
+        bench::run_programs();
       end
       "backtrack":    bench::run_plain("backtrack");
       "latency":      bench::run_latency();
@@ -2538,6 +2880,8 @@ module rex_engine_tb;
         bench::run_starvation("starvation");
         bench::next_case();
         bench::run_banks();
+        bench::run_age_order();
+        bench::run_bank_latency();
       end
       default:        bench::fail({"unknown test '", test_name, "'"});
     endcase
