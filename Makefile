@@ -410,6 +410,36 @@ bench: $(BENCH_DIR)/Vtb
 	    [ $$result = 1 ] || status=1; \
 	done; exit $$status
 
+# Runs of ECO 1's copy of the bench outside the sign-off's twelve. The copy is
+# built with REX_COUNT_PRESET, whose deposit into the RTL counters lets
+# +test=err_count take ERR_COUNT across 2^32; the sign-off builds leave it out,
+# because their bench may not reach into the design. +test=hclk_first_cycle
+# puts a read in the first hclk cycle after hresetn rises, which the RTL
+# answers from its old read data, so eco1-hclk-first fails.
+ECO1_BENCH_DIR := build/eco1/bench
+
+.PHONY: eco1-count-wrap eco1-hclk-first
+
+$(ECO1_BENCH_DIR)/Vtb: $(ECO1_SRC)/design.json scripts/sim_models.sh
+	bash scripts/sim_models.sh
+	mkdir -p $(ECO1_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DREX_COUNT_PRESET --top-module rex_engine_tb \
+	    -Mdir $(ECO1_BENCH_DIR) build/sim_models/*.v $(ECO1_VERILOG) $(ECO1_SRC)/tb/rex_engine_tb.sv -o Vtb \
+	    > $(ECO1_BENCH_DIR).log 2>&1
+
+eco1-count-wrap: $(ECO1_BENCH_DIR)/Vtb
+	@$(ECO1_BENCH_DIR)/Vtb +test=err_count +period_ns=$(BENCH_PERIOD) > $(ECO1_BENCH_DIR)/err_count.log 2>&1; \
+	grep -E '^(ERR_COUNT wrap|BENCH)' $(ECO1_BENCH_DIR)/err_count.log; \
+	grep -q '^ERR_COUNT wrap: preset' $(ECO1_BENCH_DIR)/err_count.log && \
+	    ! grep -q '^BENCH FAIL' $(ECO1_BENCH_DIR)/err_count.log && \
+	    grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_DIR)/err_count.log | tail -n 1 | grep -q '^BENCH PASS'
+
+eco1-hclk-first: $(ECO1_BENCH_DIR)/Vtb
+	@$(ECO1_BENCH_DIR)/Vtb +test=hclk_first_cycle +period_ns=$(BENCH_PERIOD) > $(ECO1_BENCH_DIR)/hclk_first_cycle.log 2>&1; \
+	grep -E '^(ERR_COUNT|BENCH)' $(ECO1_BENCH_DIR)/hclk_first_cycle.log; \
+	! grep -q '^BENCH FAIL' $(ECO1_BENCH_DIR)/hclk_first_cycle.log && \
+	    grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_DIR)/hclk_first_cycle.log | tail -n 1 | grep -q '^BENCH PASS'
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 

@@ -19,7 +19,7 @@
    localparam logic [15:0] A_RULE       = 16'h0200;
    localparam logic [15:0] A_CLASS      = 16'h0400;
    localparam logic [15:0] A_PROG       = 16'h0800;
-@@ -148,10 +149,21 @@ module rex_engine_tb;
+@@ -148,10 +149,27 @@ module rex_engine_tb;
    int n_strays    = 0;
    int n_records   = 0;
    int n_rec_epoch = 0;
@@ -38,10 +38,16 @@
 +  int n_live_reads  = 0;
 +  int n_live_moving = 0;
 +
++  // Both counters less the records received, after a preset
++  logic [31:0] count_shift = 32'h0;
++  logic [31:0] preset_err  = 32'h0;
++  logic [31:0] preset_job  = 32'h0;
++  bit          preset_go   = 1'b0;
++
    // A failure is reported by one process, so every check stays small
    string fail_reason = "";
  
-@@ -349,6 +361,8 @@ module rex_engine_tb;
+@@ -350,11 +368,14 @@ module rex_engine_tb;
    logic [31:0] op_exp   [OPS];
    logic [31:0] op_mask  [OPS];
    string       op_what  [OPS];
@@ -50,7 +56,13 @@
  
    // The master leaves reset through its own two-flop synchronizer, like the
    // slave, so its first transfer after hresetn meets a slave out of reset.
-@@ -796,6 +810,16 @@ module rex_engine_tb;
+   logic        m_sync1 = 1'b0;
+   logic        m_rst_n = 1'b0;
++  int          master_release = 0;
+   int          h_fall_edges = 99;
+ 
+   // The master works on its own copies of the phase state and hands them to
+@@ -797,6 +818,16 @@ module rex_engine_tb;
        sb_inflight--;
        n_records++;
        n_rec_epoch++;
@@ -67,7 +79,7 @@
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -1050,6 +1074,7 @@ module rex_engine_tb;
+@@ -1051,13 +1082,15 @@ module rex_engine_tb;
        rd_expect(A_JOB_COUNT,  32'h0,            {what, ": JOB_COUNT"});
        rd_expect(A_SCAN_STEPS, 32'h0,            {what, ": SCAN_STEPS"});
        rd_expect(A_CONFIG,     32'(lanes),       {what, ": CONFIG"});
@@ -75,25 +87,27 @@
      endfunction
  
      // End of a run in which every queued job has been sent
-@@ -1057,6 +1082,7 @@ module rex_engine_tb;
+     static task end_checks(bit steps_valid, string what);
        wait_jobs_done(what);
        wait_idle(what);
-       rd_expect(A_JOB_COUNT, 32'(n_rec_epoch), {what, ": JOB_COUNT against records received"});
-+      rd_expect(A_ERR_COUNT, 32'(n_err_epoch), {what, ": ERR_COUNT against error records received"});
+-      rd_expect(A_JOB_COUNT, 32'(n_rec_epoch), {what, ": JOB_COUNT against records received"});
++      rd_expect(A_JOB_COUNT, 32'(n_rec_epoch) + count_shift, {what, ": JOB_COUNT against records received"});
++      rd_expect(A_ERR_COUNT, 32'(n_err_epoch) + count_shift, {what, ": ERR_COUNT against error records received"});
        if (steps_valid) rd_expect(A_SCAN_STEPS, case_steps, {what, ": SCAN_STEPS against the case's steps"});
        ahb_sync();
      endtask
-@@ -1551,6 +1577,9 @@ module rex_engine_tb;
+@@ -1853,6 +1886,10 @@ module rex_engine_tb;
        n_strays      = 0;
        n_records     = 0;
        n_rec_epoch   = 0;
 +      n_err_epoch   = 0;
++      count_shift   = 32'h0;
 +      rec_time.delete();
 +      rec_status.delete();
        next_free_num = JOBS - 1;
        image_stage   = 32'h0;
        feed_jobs.delete();
-@@ -1728,10 +1757,12 @@ module rex_engine_tb;
+@@ -2035,10 +2072,12 @@ module rex_engine_tb;
        wr_error(A_JOB_COUNT,  3'd2, 32'hffff_ffff, "write to JOB_COUNT");
        wr_error(A_SCAN_STEPS, 3'd2, 32'hffff_ffff, "write to SCAN_STEPS");
        wr_error(A_CONFIG,     3'd2, 32'hffff_fff0, "write to CONFIG");
@@ -106,17 +120,18 @@
  
        // RUN is reported in STATUS
        set_run(1'b1);
-@@ -1920,6 +1951,9 @@ module rex_engine_tb;
+@@ -2251,6 +2290,10 @@ module rex_engine_tb;
        if (rec_open) n_cut++;
        rec_open = 1'b0;
        n_rec_epoch = 0;
 +      n_err_epoch = 0;
++      count_shift = 32'h0;
 +      rec_time.delete();
 +      rec_status.delete();
      endtask
  
      // Registers and tables after a core reset: rules disabled, the rest kept
-@@ -2137,6 +2171,244 @@ module rex_engine_tb;
+@@ -2476,6 +2519,340 @@ module rex_engine_tb;
        if (n_cut == 0) fail("reset_core: no record was cut by the mid-record reset");
      endtask
  
@@ -151,10 +166,12 @@
 +    // A count read while records are sent lies between the records taken
 +    // before its address phase and those taken before its response
 +    static function void check_count_read(int id, bit errors, string what);
-+      int    low;
-+      int    high;
-+      string name;
-+      name = errors ? "ERR_COUNT" : "JOB_COUNT";
++      int          low;
++      int          high;
++      string       name;
++      logic [31:0] value;
++      name  = errors ? "ERR_COUNT" : "JOB_COUNT";
++      value = op_rdata[id] - count_shift;
 +      low  = records_before(op_t_addr[id], errors);
 +      high = records_before(op_t_resp[id], errors);
 +      if (errors) begin
@@ -162,9 +179,9 @@
 +        if (high > low) n_live_moving++;
 +      end
 +      if (op_err[id]) fail({what, ": ", name, " read got ERROR"});
-+      else if (op_rdata[id] < 32'(low) || op_rdata[id] > 32'(high))
++      else if (value < 32'(low) || value > 32'(high))
 +        fail($sformatf("%s: %s reads %0d, with %0d such records taken before the address phase and %0d before the response",
-+                       what, name, op_rdata[id], low, high));
++                       what, name, value, low, high));
 +    endfunction
 +
 +    static task read_counts_live(string what);
@@ -175,7 +192,7 @@
 +      ahb_wait(job_id);
 +      check_count_read(err_id, 1'b1, what);
 +      check_count_read(job_id, 1'b0, what);
-+      if (op_rdata[job_id] < op_rdata[err_id])
++      if (op_rdata[job_id] - count_shift < op_rdata[err_id] - count_shift)
 +        fail($sformatf("%s: JOB_COUNT reads %0d after ERR_COUNT read %0d", what, op_rdata[job_id], op_rdata[err_id]));
 +    endtask
 +
@@ -187,6 +204,8 @@
 +      int          scanned;
 +      reg_read(A_ERR_COUNT, errors);
 +      reg_read(A_JOB_COUNT, jobs);
++      errors -= count_shift;
++      jobs   -= count_shift;
 +      scanned = 0;
 +      foreach (rec_status[i]) if (rec_status[i] == ST_MATCH || rec_status[i] == ST_NO_MATCH) scanned++;
 +      if (errors !== 32'(n_err_epoch))
@@ -267,6 +286,93 @@
 +      $display("ERR_COUNT first read after the core reset: %s; JOB_COUNT: %s", answers[0], answers[1]);
 +    endtask
 +
++    // An hclk reset alone leaves the core counting, so the first reads after
++    // it lie within the records taken around them. The master leaves reset
++    // one edge after the slave's synchronizer releases the hclk domain
++    // (leave 0), at that edge (1), or on hresetn itself (2), which puts
++    // the read on the bus in the first hclk cycle after hresetn rises. The
++    // last response before the reset is CONFIG, so a read answered from the
++    // old read data shows.
++    static task hclk_reset_during_errors(int leave, string what);
++      int err_id;
++      int job_id;
++      int errors;
++      gap_pct = 20;
++      gap_max = 4;
++      for (int k = 0; k < 2 * n_case_jobs; k++) void'(push_job(int'(rnd() % n_case_jobs), 1'b1));
++      errors = n_err_epoch;
++      while (n_err_epoch < errors + 4 && !failed) @(posedge core_clk);
++      rd_expect(A_CONFIG, 32'(lanes), {what, ": CONFIG before the reset"});
++      ahb_sync();
++
++      @(posedge hclk);
++      #(hclk_period * 0.4);
++      hresetn = 1'b0;
++      hclk_cycles(6);
++      master_release = leave;
++      err_id = ahb_push(1'b0, A_ERR_COUNT, 3'd2, 32'h0, CHK_NONE, 32'h0, what);
++      job_id = ahb_push(1'b0, A_JOB_COUNT, 3'd2, 32'h0, CHK_NONE, 32'h0, what);
++      #(hclk_period * 0.4);
++      hresetn = 1'b1;
++      ahb_wait(job_id);
++      master_release = 0;
++      if (op_abort[err_id] || op_abort[job_id]) fail({what, ": read aborted"});
++      $display("ERR_COUNT %s: %s %0d, %0d error records before the address phase, %0d before the response",
++               what, op_err[err_id] ? "ERROR" : "OKAY", op_rdata[err_id],
++               records_before(op_t_addr[err_id], 1'b1), records_before(op_t_resp[err_id], 1'b1));
++      check_count_read(err_id, 1'b1, what);
++      check_count_read(job_id, 1'b0, what);
++
++      wait_jobs_done(what);
++      wait_idle(what);
++      check_counts_exact(what);
++    endtask
++
++    // ERR_COUNT across 2^32. 2^32 records cannot be simulated, so both
++    // counters are preset by a deposit into the RTL registers, JOB_COUNT at
++    // its distance from ERR_COUNT. A netlist has no such registers, so the
++    // deposit is built only with REX_COUNT_PRESET defined (make
++    // eco1-count-wrap), and every other build prints that the wrap was not
++    // simulated.
++    static task count_wrap();
++      string       what;
++      logic [31:0] errors;
++      logic [31:0] jobs;
++      int          errors_before;
++      what = "ERR_COUNT across 2^32";
++`ifdef REX_COUNT_PRESET
++      wait_jobs_done(what);
++      wait_idle(what);
++      reg_read(A_ERR_COUNT, errors);
++      reg_read(A_JOB_COUNT, jobs);
++      preset_err = 32'hffff_fffd;
++      preset_job = preset_err + (jobs - errors);
++      preset_go  = 1'b1;
++      while (preset_go) @(posedge core_clk);
++      count_shift = preset_err - errors;
++      rd_expect(A_ERR_COUNT, preset_err, {what, ": ERR_COUNT after the preset"});
++      rd_expect(A_JOB_COUNT, preset_job, {what, ": JOB_COUNT after the preset"});
++      ahb_sync();
++
++      errors_before = n_err_epoch;
++      for (int j = 0; j < n_case_jobs; j++) begin
++        if (is_error(cj_status[j])) repeat (3) void'(push_job(j, 1'b1));
++        else if (j % 4 == 0) void'(push_job(j, 1'b1));
++      end
++      traffic_with_reads(1'b0, what);
++      reg_read(A_ERR_COUNT, errors);
++      reg_read(A_JOB_COUNT, jobs);
++      if (n_err_epoch - errors_before < 4) fail({what, ": too few error records to cross the wrap"});
++      if (errors !== preset_err + 32'(n_err_epoch - errors_before))
++        fail($sformatf("%s: ERR_COUNT reads %h after %0d error records from %h", what, errors, n_err_epoch - errors_before, preset_err));
++      if (errors >= preset_err) fail({what, ": ERR_COUNT did not wrap"});
++      $display("ERR_COUNT wrap: preset %h, %0d error records later %0d; JOB_COUNT %0d, %0d above ERR_COUNT",
++               preset_err, n_err_epoch - errors_before, errors, jobs, jobs - errors);
++`else
++      $display("ERR_COUNT wrap: not simulated in this build, whose bench may not reach the RTL registers (make eco1-count-wrap runs it)");
++`endif
++    endtask
++
 +    static task run_err_count();
 +      int          errors;
 +      int          batch[$];
@@ -333,6 +439,10 @@
 +      for (int k = 0; k < 2 * n_case_jobs; k++) void'(push_job(int'(rnd() % n_case_jobs), 1'b1));
 +      traffic_with_reads(1'b0, "ERR_COUNT after the core reset");
 +
++      // hclk reset alone while error records are sent
++      hclk_reset_during_errors(0, "ERR_COUNT after an hclk reset, first access a cycle after the hclk domain leaves reset");
++      hclk_reset_during_errors(1, "ERR_COUNT after an hclk reset, first access in the first cycle out of reset");
++
 +      // Backtracking case for STACK_OVERFLOW and STEP_LIMIT
 +      next_case();
 +      load_case("backtrack");
@@ -348,6 +458,7 @@
 +      for (int j = 0; j < n_case_jobs; j++)
 +        if (is_error(cj_status[j])) repeat (2) void'(push_job(j, 1'b1));
 +      traffic_with_reads(1'b0, "ERR_COUNT with repeated backtracking errors");
++      count_wrap();
 +
 +      // Every status was driven, and some reads met a record being counted
 +      for (int s = 0; s < 8; s++)
@@ -361,7 +472,37 @@
      // ------------------------------------------------------------------------
      // hclk reset run
      // ------------------------------------------------------------------------
-@@ -2455,6 +2727,7 @@ module rex_engine_tb;
+@@ -2742,6 +3119,20 @@ module rex_engine_tb;
+     end
+   end
+ 
++`ifdef REX_COUNT_PRESET
++  // Counter preset of the wrap test, between core_clk edges with the engine
++  // idle
++  initial begin
++    forever begin
++      while (!preset_go) @(posedge core_clk);
++      #(core_period * 0.3);
++      dut.u_cfg.err_count = preset_err;
++      dut.u_cfg.job_count = preset_job;
++      preset_go = 1'b0;
++    end
++  end
++
++`endif
+   // --------------------------------------------------------------------------
+   // AHB-Lite master
+   // --------------------------------------------------------------------------
+@@ -2754,7 +3145,7 @@ module rex_engine_tb;
+   end
+ 
+   always @(posedge hclk) begin
+-    if (!m_rst_n) begin
++    if (master_release == 2 ? !hresetn : master_release == 1 ? !m_sync1 : !m_rst_n) begin
+       bench::ahb_abort_all();
+       ahb_hsel   <= 1'b0;
+       ahb_htrans <= 2'b00;
+@@ -2794,6 +3185,7 @@ module rex_engine_tb;
            op_rdata[dp_id] = ahb_hrdata;
            op_err[dp_id]   = ahb_hresp;
            op_done[dp_id]  = 1'b1;
@@ -369,7 +510,7 @@
            n_ahb++;
            if (ahb_hresp) n_ahb_err++;
            last_progress = cycle;
-@@ -2465,7 +2738,10 @@ module rex_engine_tb;
+@@ -2804,7 +3196,10 @@ module rex_engine_tb;
          dp_kind   = ap.kind;
          dp_id     = ap.id;
          other_cnt = (ap.kind == K_OTHER) ? ap.waits : 0;
@@ -381,13 +522,19 @@
          ahb_hwdata <= (ap.write && (ap.kind == K_XFER || ap.kind == K_OTHER)) ? ap.wdata : bench::rnd();
  
          // Next address phase
-@@ -2525,6 +2801,9 @@ module rex_engine_tb;
+@@ -2864,6 +3259,15 @@ module rex_engine_tb;
        "reset_core":   bench::run_reset_core();
        "reset_hclk":   bench::run_reset_hclk();
        "malformed":    bench::run_malformed();
 +      // The malformed case rides on the ERR_COUNT run, because the sign-off
 +      // takes twelve bench runs at most.
 +      "err_count":    bench::run_err_count();
++      // Not among the sign-off runs: it fails on the RTL, which answers this
++      // read from the old read data (make eco1-hclk-first)
++      "hclk_first_cycle": begin
++        bench::run_malformed();
++        bench::hclk_reset_during_errors(2, "ERR_COUNT after an hclk reset, first access in the first hclk cycle after hresetn rises");
++      end
        // The backtracking case rides on the capture run, because the sign-off
        // takes twelve bench runs at most.
        "capture":      begin
