@@ -440,6 +440,12 @@ eco1-hclk-first: $(ECO1_BENCH_DIR)/Vtb
 	! grep -q '^BENCH FAIL' $(ECO1_BENCH_DIR)/hclk_first_cycle.log && \
 	    grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_DIR)/hclk_first_cycle.log | tail -n 1 | grep -q '^BENCH PASS'
 
+# The stuck tbl_read of rex_cfg changes no output: an induction over rex_cfg
+# and its mutant, and one over the AHB slave and rex_cfg, on ECO 1's copy
+.PHONY: proof-tbl-read
+proof-tbl-read: $(ECO1_SRC)/design.json
+	bash scripts/proof_tbl_read.sh $(ECO1_SRC)/rtl build/proofs/tbl_read
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 
