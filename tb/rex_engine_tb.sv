@@ -1899,8 +1899,8 @@ module rex_engine_tb;
       table_round(addrs, 1, 1'b0, "rule table and class map read back");
       table_round(addrs, 1, 1'b1, "rule table and class map read back inverted");
 
-      // Written from the top down, so a write that also lands on a later
-      // word is read after it
+      // Again from the top down, so a write that also lands on a word
+      // written earlier in the round shows
       addrs.reverse();
       table_round(addrs, 3, 1'b0, "rule table and class map written from the top down");
 
