@@ -22,7 +22,7 @@ with what result.
 ===========
 
 The findings of the first review are F1 to F14, and those of the second
-review F15 to F19.
+review F15 to F19. F20 was found by the tests of release 1.3 and is open.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,18 @@ review F15 to F19.
      - The reset synchronizer synchronizes assertion as well as release, so
        both outputs change only on core_clk edges (section 10.2).
      - ``+test=reset_core``; sign-off crossings (reset scheme)
+   * - F20
+     - An AHB read whose address phase falls in the first hclk cycle after
+       hresetn rises is ignored, because the slave's reset synchronizer still
+       holds the hclk domain in reset, and it ends OKAY with the old read
+       data. The interface specification (section 6) requires it to be
+       served normally.
+     - medium
+     - Open. The slave must hold HREADYOUT low, or answer ERROR, until its
+       domain leaves reset, or the specification must bar the master from
+       that cycle. Either needs an RTL change or a change of the
+       specification, which release 1.3 does not carry.
+     - ``make eco1-hclk-first``, a listed miss (section 4)
 
 3. Status of the coverage
 =========================
@@ -308,36 +320,271 @@ Mutant   Change                                           Reason
 ======== ================================================ ======================================
 
 Three further draws on ECO 1's patched copy (``signoff run
-signoff/rex_engine_eco1.toml --only mutants --seed N`` for N of 1 to 3, on
-the sources of release 1.2) were run as a probe after the release. They
-caught 25, 26 and 26 of 30 over all modules, so the draw of seed 1 falls
-below the bar of 26, and 18, 19 and 18 of 20 in control logic. The three
-mutants that fell in ECO 1's logic (error_sent stuck at 0, res_valid stuck
-at 0 in the flag's load condition, bit 17 of err_count inverted on reset)
-were caught. The survivors, in logic that release 1.1 already had, are
-listed below. They have not been analysed, and each still needs a better
-test or a reason.
+signoff/rex_engine_eco1.toml --only mutants --seed N`` for N of 1 to 3) were
+run as a probe after release 1.2. They caught 25, 26 and 26 of 30 over all
+modules, so the draw of seed 1 fell below the bar of 26, and 18, 19 and 18 of
+20 in control logic. The three mutants that fell in ECO 1's logic were
+caught. The eighteen survivors, all in logic that release 1.1 already had,
+were then analysed one by one. Twelve are now caught by new checks in the
+existing bench runs, one is proved equivalent by a project script, three
+change only behaviour that the specifications leave open, and two are held to
+be unreachable without a proof. No RTL changed, so the draws stayed the same.
 
-===== ===================================================================
-Seed  Survivors
-===== ===================================================================
-1     rex_result: record_source == SRC_CAPTURE0 stuck at 1 in cap_release;
-      rex_dispatch: bank_oldest[5] inverted in issue_oldest,
-      lengths[slot_span[slot]] stuck at 0 in fit, age[119] stuck at 1 in
-      older, a constant inverted in own_valid; rex_intake: beat_valid
-      stuck at 1 in pack_c (control); rex_lane: ~word_valid stuck at 1 in
-      need_current (control)
-2     rex_dispatch: the candidates term stuck at 0 in bank_oldest, a bit of
-      issue_length stuck at 1; rex_cfg: req_addr[7] stuck at 1 in a rule
-      word's clock enable, state == S_IDLE && req_valid stuck at 1 in
-      staging (control); rex_reset_sync: ~rst_n_in stuck at 1 in the hclk
-      synchronizer's test bypass
-3     rex_backtrack: opcode == OP_SAVE stuck at 0 in finish_status;
-      rex_class_port: gnt[2] stuck at 1 in priority_mask; stack_addr[7]
-      stuck at 1 at the stack SRAM; rex_cfg: ~req_write stuck at 1 in
-      tbl_read; rex_lane: own_cycle stuck at 1 in turning (control);
-      rex_intake: group == 0 stuck at 0 in pack_byte (control)
-===== ===================================================================
+The survivors and their outcomes are listed below. Places are those of the
+patched copy. Each new check was run against its mutant in the probe's
+mutated netlist, and the rerun of the probe caught it in the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 22 30 36
+
+   * - Seed
+     - Mutant
+     - Place
+     - Change
+     - Outcome
+   * - 1
+     - 1
+     - rex_result.sv:282
+     - ``record_source == SRC_CAPTURE0`` stuck at 1 in cap_release
+     - caught by ``+test=capture``, capture case under result stalls. A record
+       of another source releases capture unit 0, which starts its next job
+       and sends unset tags in the held record.
+   * - 1
+     - 21
+     - rex_dispatch.sv:441
+     - bank_oldest[5] inverted in issue_oldest
+     - caught by ``+test=starvation``, age order. Six short jobs start ahead of
+       the oldest waiting job against an AGE_LIMIT of 3.
+   * - 1
+     - 24
+     - rex_dispatch.sv:344
+     - lengths[slot_span[slot]] stuck at 0 in fit, half-window 6, parity 1,
+       base 0
+     - caught by ``+test=starvation``, age order with five half-windows held
+       first. The second long job lands in half-window 6 and cannot start in
+       parity 1, so only two short jobs start ahead.
+   * - 1
+     - 25
+     - rex_dispatch.sv:298
+     - age[119] stuck at 1 in older, half-windows 14 and 15
+     - caught by ``+test=capture``, backtracking order. Both waiting jobs are
+       selected at once, and a MATCH record comes back as NO_MATCH.
+   * - 1
+     - 26
+     - rex_dispatch.sv:613
+     - a constant inverted in the release of own_valid, parity 0, bank 5
+     - caught by ``+test=starvation``, lone latency on each rule of one bank.
+       The job on bank 5 starts in parity 1 and takes 445 cycles against 444.
+   * - 1
+     - 101
+     - rex_intake.sv:523
+     - beat_valid stuck at 1 as the load condition of pack_class
+     - survives, held to be equivalent without a proof
+   * - 1
+     - 102
+     - rex_lane.sv:288
+     - ``~word_valid`` stuck at 1 in need_current of lane 1, context 1
+     - survives, timing only, not specified
+   * - 2
+     - 0
+     - rex_dispatch.sv:70
+     - the candidates term stuck at 0 in bank_oldest
+     - caught by ``+test=starvation``, age order. Seven short jobs start ahead.
+   * - 2
+     - 1
+     - rex_cfg.sv:318
+     - req_addr[7] stuck at 1 in the low word enable of rule 58
+     - caught by ``+test=ahb``, rule table written from the top down. The
+       write of rule 42 also lands on rule 58.
+   * - 2
+     - 16
+     - rex_reset_sync.sv:24
+     - ``~rst_n_in`` stuck at 1 in the test bypass of the hclk synchronizer
+     - caught by ``+test=reset_core``. A read in test mode with core_rst_n low
+       is answered OKAY instead of ERROR.
+   * - 2
+     - 19
+     - rex_dispatch.sv:432
+     - bit 6 of issue_length stuck at 1
+     - survives, timing only, not specified
+   * - 2
+     - 97
+     - rex_cfg.sv:272
+     - ``state == S_IDLE && req_valid`` stuck at 1 in staging
+     - caught by ``+test=ahb``. A low half refused while a job is in the
+       engine is staged once the engine turns idle.
+   * - 3
+     - 1
+     - rex_backtrack.sv:233
+     - ``opcode == OP_SAVE`` stuck at 0 in finish_status
+     - caught by ``+test=capture``, SAVE loop. The job ends with STEP_LIMIT
+       instead of STACK_OVERFLOW.
+   * - 3
+     - 11
+     - rex_class_port.sv:53
+     - gnt[2] stuck at 1 in the load enable of priority_mask
+     - survives, timing only, not specified
+   * - 3
+     - 16
+     - rex_sram_256x32.sv:15
+     - stack_addr[7] stuck at 1 at the stack SRAM
+     - caught by ``+test=capture``, greedy program 204 entries deep. The job
+       ends with STEP_LIMIT instead of MATCH.
+   * - 3
+     - 27
+     - rex_cfg.sv:235
+     - ``~req_write`` stuck at 1 in tbl_read
+     - proved equivalent, ``make proof-tbl-read``
+   * - 3
+     - 97
+     - rex_lane.sv:369
+     - own_cycle stuck at 1 in the turning term of lane 0, context 0
+     - survives, held to be unreachable without a proof
+   * - 3
+     - 108
+     - rex_intake.sv:527
+     - ``group == 2'd0`` stuck at 0 for pack_byte[10]
+     - caught by ``+test=ahb``, a job of 82 bytes whose last window word holds
+       a stale byte where the specification requires zero (section 6.2)
+
+The probe's figures before and after the new checks are given below. The
+draws after ran on the sources of release 1.3, each with its own output
+folder.
+
+===== ============= ============= ================= =================
+Seed  All, before   All, after    Control, before   Control, after
+===== ============= ============= ================= =================
+1     25 of 30      30 of 30      18 of 20          18 of 20
+2     26 of 30      29 of 30      19 of 20          20 of 20
+3     26 of 30      28 of 30      18 of 20          19 of 20
+===== ============= ============= ================= =================
+
+Sign-off still counts mutant 27 of seed 3 as a survivor, because its own
+proof does not finish within its minute. The default draw is unchanged on
+both sources, at 28 of 30 and 18 of 20 with mutants 1, 5, 93 and 107
+surviving, and the runs reach 100 % of lines and branches (1,414 and 635
+points on the base sources, 1,423 and 640 on the patched copy).
+
+Mutant 27 of seed 3 raises tbl_read for table writes as well as for reads.
+scripts/proof_tbl_read.sh proves with Yosys that rex_cfg and its mutant have
+equal outputs, with the mutant's tbl_read equal to the original's tbl_read
+ORed with tbl_write (10,656 equivalences by induction). A second induction
+over rex_ahb_slave and rex_cfg proves that no table write is under way with
+the window region as its target. The slave's hclk side is cut to free inputs
+there, so the result holds for any relation of the two clocks. The crossbar
+and the backtracking unit take tbl_read only ORed with tbl_write, and the
+window port only with the window region as the target, which the script
+checks in the sources. Both inductions start from zeros, as sign-off's own
+proofs do, and each fails when the flag or the target condition is changed.
+
+Three survivors change only timing that the specifications leave open.
+Mutant 102 of seed 1 makes context 1 of lane 1 fetch its current class word
+again instead of the next one, so that context waits at each word boundary.
+The latency is given only for a job on an idle engine, which runs on context
+0 (rex_engine interface, section 3.4), and the rate requirement is the
+workload's 950 steps per lane (rex_engine regex verification engine, section
+13.1), which the mutant still meets. Mutant 19 of seed 2 adds 64 to a lane's
+length for windows whose length has bit 6 clear. A lane then ends a LONG job
+when its job_last is taken instead of at the stated length. The status,
+offsets and steps stay the same, because a record is sent only after its
+job_last (rex_engine regex verification engine, section 4.1). Only the
+latency of a LONG job whose job_last comes after its scan changes. The
+interface specification's latency (section 3.4) does not exclude a LONG job,
+but its formula leaves out the wait for job_last, so it gives no latency for
+that case. Mutant 11 of seed 3 clears the class port's round-robin mask in
+every cycle without a grant, which changes only the order of class memory
+readers, as mutant 5 of the default draw does.
+
+Two survivors are held to be unreachable, with no proof run. Mutant 101 of
+seed 1 reloads pack_class while no beat is looked up. The beat registers then
+hold the last looked-up beat, so the reload writes the classes already
+stored, unless the class map has changed. The class map is written only
+while RUN is 0 and the engine is idle, and the next job's first lookup clears
+every position of the word. Mutant 97 of seed 3 lets lane 0, context 0 turn
+to the reverse pass in its own cycle, where the turn needs a match and the
+window end seen without a step. That needs job_closed to rise without the
+window growing, which intake does only for a LONG job, and a lane ends a LONG
+job at its stated length. A proof of either would take intake, the class map
+and the register access rule together, or intake, dispatch and the lane
+together, so both stay listed as survivors.
+
+The bench runs and what each covers are listed below. The patched copy runs
+``+test=err_count`` in the place of ``+test=malformed``. The twelve runs take
+about 8 s in sign-off's RTL simulation.
+
+======================= ==========================================================
+Run                     Coverage (new checks in the second sentence)
+======================= ==========================================================
++test=workload          scan rate of the workload case against 950 steps per lane,
+                        SCAN_STEPS, STATUS while jobs are in the engine
++test=intake            intake rate against 3,800 bytes per 1,000 cycles
++test=one_bank          scan rate on rules of one bank
++test=long_tagged       scan rate on long tagged jobs
++test=backpressure      result stalls, gaps and junk between beats, outputs
+                        against inputs between edges
++test=ahb               register map, sizes, bursts, table read-back, staging,
+                        refusals while running, window contents. Rule table and
+                        class map written from the top down, a low half refused
+                        as the engine turns idle, a last window word of one to
+                        four bytes
++test=reset_core        core resets in a job, in a record, with core_clk stopped,
+                        in test mode and at each cycle of a handshake. A read
+                        refused in test mode with core_rst_n low
++test=reset_hclk        hclk resets at twelve offsets of a read and of a write
+                        with the engine busy
++test=malformed         header checks, SHORT and LONG, stray beats (base only)
++test=err_count         malformed case, then ERR_COUNT during traffic, with a
+                        record held, across a core reset and on backtracking
+                        errors (patched copy only). Two hclk resets during error
+                        records, the first read at the hclk domain's release and
+                        one cycle later, and the wrap of section 5.3 when built
+                        with REX_COUNT_PRESET
++test=capture           capture case, backtracking case. Capture under result
+                        stalls, two backtracking jobs waiting in half-windows 14
+                        and 15, a SAVE loop to STACK_OVERFLOW and a stack 204
+                        entries deep
++test=latency           lone-job latency on the workload's untagged rules at both
+                        header parities and on lanes 0 to 2
++test=starvation        starvation case and banks case. Age order at AGE_LIMIT 3
+                        with 0, 3, 5 and 6 half-windows held first, lone latency
+                        on every rule of one bank at both header parities
+======================= ==========================================================
+
+ERR_COUNT's wrap at 2^32 cannot be reached by sending records, so the
+patched bench deposits both counters into the RTL registers, JOB_COUNT at
+its distance from ERR_COUNT, and then counts. Sign-off's design check allows
+no reference into the design, and gate-level simulation runs the same twelve
+runs on a flat netlist without those registers. The deposit is therefore
+built only with REX_COUNT_PRESET, by ``make eco1-count-wrap``, and every
+other build prints that the wrap was not simulated. The results of the
+project's own runs are given below.
+
+======================= ================================ ==========================
+Run                     Outcome                          Result
+======================= ================================ ==========================
+make eco1-count-wrap    ERR_COUNT from 0xFFFFFFFD reads  pass; a counter that
+                        3 after six error records,       saturates instead is
+                        JOB_COUNT 43 above it            caught
++test=err_count, hclk   OKAY with the count of the       pass, counts exact after
+resets                  records taken around the read    the traffic
+make eco1-hclk-first    OKAY with 3, the CONFIG value    fail
+                        read before the reset, with 24
+                        error records counted
+make proof-tbl-read     both inductions proved           pass
+======================= ================================ ==========================
+
+The last row of the hclk resets is a miss. A read whose address phase falls
+in the first hclk cycle after hresetn rises meets the slave while its reset
+synchronizer still holds the hclk domain in reset, so the address phase is
+ignored and the transfer ends OKAY with the old read data. The interface
+specification requires such an access to be served normally (rex_engine
+interface, section 6). The run is kept outside the twelve, because a failing
+run would stop every mutant check, and the RTL has not been changed. The
+logic is that of release 1.1, so the released block has the same fault
+(finding F20). Gate-level simulation was not run with the new bench by the
+project's own runs, and mutant 107 of the default draw is still reached only
+by a preset, which the sign-off builds leave out.
 
 5. Review of ECO 1
 ==================

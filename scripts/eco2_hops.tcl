@@ -2,8 +2,8 @@
 # eco2_hops.tcl
 # Hold and slew of ECO 2's new scan hops at one corner
 # ===========================================================================
-# Environment: ODB, SPEF, SDC, PLATFORM_DIR, REX_MODE (shift), CORNER (SS or
-# FF), PLAN (eco/eco2/plan.txt). One corner a session, so that each view
+# Environment: ODB, SPEF, SDC, PLATFORM_DIR, REX_MODE (func), CORNER (SS, TT
+# or FF), PLAN (eco/eco2/plan.txt). One corner a session, so that each view
 # keeps its own delays.
 
 foreach name {ODB SPEF SDC PLATFORM_DIR PLAN} {
@@ -29,6 +29,25 @@ proc ps {value} {
   expr {$value * [sta::time_ui_sta 1] * 1e12}
 }
 
+# Routed length of a net, the long side of each wire segment
+proc wire_um {net} {
+  if {[$net getWire] eq "NULL"} { return 0 }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set length 0
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      }
+    }
+  }
+  expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 set hops {}
 set channel [open $::env(PLAN)]
 while {[gets $channel line] >= 0} {
@@ -47,7 +66,7 @@ puts [format "%-62s %6s %8s %9s %9s" "hop (driver to receiver)" um wire_um hold_
 foreach hop $hops {
   lassign $hop receiver driver length
   set net [[[$block findInst $driver] findITerm QN] getNet]
-  set wire [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength] / 1000.0}]
+  set wire [wire_um $net]
   set si [get_pins $receiver/SI]
   set path [lindex [find_timing_paths -to $si -path_delay min] 0]
   if {$path eq ""} {

@@ -197,7 +197,7 @@ expect_fail reset_proof "the patch's inverted test_mode against the reset tree" 
   '^FAIL eco2_reset_proof' bash scripts/eco2_reset_proof.sh "$eco1/6_final.v" eco1__107_ net10092
 
 head -n 20 eco/eco2/plan.txt > "$out/plan_short.txt"
-ODB=$results/6_final.odb SPEF=$results/6_final.spef REX_MODE=shift CORNER=FF PLAN=$out/plan_short.txt \
+ODB=$results/6_final.odb SPEF=$results/6_final.spef REX_MODE=func CORNER=FF PLAN=$out/plan_short.txt \
   expect_fail scan_hops "a plan cut short" '^eco2_hops: FAIL' "${openroad_run[@]}" scripts/eco2_hops.tcl
 
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"

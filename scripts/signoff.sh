@@ -100,9 +100,11 @@ REX_MODE=shift openroad_check reset_paths_shift 900 scripts/reset_paths.tcl
 
 own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$results/scan_chains.txt"
 
-# ECO 2's new scan hops in shift mode, one corner a session
+# ECO 2's new scan hops, one corner a session. With the kit's SDFH views the
+# timer checks SI only through its unconditional arcs, which case analysis
+# leaves on with scan_en at 0, so each hop's hold is read there.
 for corner in FF SS; do
-  REX_MODE=shift CORNER=$corner PLAN=eco/eco2/plan.txt \
+  REX_MODE=func CORNER=$corner PLAN=eco/eco2/plan.txt \
     openroad_check "scan_hops_${corner,,}" 900 scripts/eco2_hops.tcl
 done
 
