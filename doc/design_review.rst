@@ -702,7 +702,7 @@ their coverage on ECO 2's layout is given in the run records of ECO 2.
        before the plan is chosen (scripts/eco2_whatif.tcl), and the ECO
        times all hops again before routing and stops below 10 ps.
      - FLW-1010 and FLW-1011 in the ECO's log; scan_hops_ff and
-       scan_hops_ss; sign-off's slack check in shift mode
+       scan_hops_ss; sign-off's slack check
    * - G3
      - A hold buffer that drives functional pins as well as the chain would
        take them along when its input is moved, which changes the function.
@@ -776,8 +776,8 @@ their coverage on ECO 2's layout is given in the run records of ECO 2.
    * - G12
      - Only the estimates before routing were recorded for the hops.
      - low
-     - Each hop's length, routed QN wire and extracted hold slack in shift
-       mode at FF and SS are written by scripts/eco2_hops.tcl.
+     - Each hop's length, routed QN wire and extracted hold slack at FF and
+       SS are written by scripts/eco2_hops.tcl.
      - scan_hops_ff and scan_hops_ss in make signoff, and the run record
    * - G13
      - The three spare cells are not held, so a later repair could sweep

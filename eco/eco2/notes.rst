@@ -52,7 +52,8 @@ cells. Each input is disconnected and tied low through the released
 TIELOx1 nearest to them (u_cfg.lane_steps_q[2]$_SDFF_PP0__14, at 38.1,
 62.6 um, 33 to 50 um away). It is the only released tie cell in the west
 half of the core, and the other 18 stand at the stack SRAM and the east edge.
-The output nets of the spares keep their driver and lose every load.
+The output nets of the spares keep their driver and lose every load, and
+the spares are marked dont_touch.
 
 Nets touched by the reset change:
 
@@ -185,11 +186,17 @@ Check               Bound
 scan:balance        core chains at most 2 flops apart
 scan:synchronizers  each first stage's QN reaches its second stage alone
 scan_shift_sim      every chain shifts at its length in the order file
-scan_hops_ff, _ss   every new hop holds in shift mode at FF and SS
+scan_hops_ff, _ss   every new hop holds at FF and SS (SI timed with
+                    scan_en at 0, see below)
 reset_proof         the two reset nets are equal
 reset_term          job_ready and res_valid within 2 ps of release 1.1's
                     layout at SS
 =================== =========================================================
+
+With the kit's SDFH views the timer checks the SI pin only through its
+unconditional arcs, which case analysis leaves on with scan_en at 0 and not
+with scan_en at 1. A hop's hold is therefore read with scan_en at 0, where its
+path and clocks are those of the shift.
 
 make handoff writes the tester's order file, rex_engine_scan_order.txt, with
 each flop's position and whether it holds the complement of the bit shifted
