@@ -38,6 +38,7 @@ proc fault_vt {block} {
     set swapped 0
     set index 0
     foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} continue
         if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
         if {[incr index] % 5 >= 2} continue
         set master [$db findMaster ${stem}SL]
