@@ -189,11 +189,12 @@ review F15 to F19. F20 was found by the tests of release 1.3 and is open.
 3. Status of the coverage
 =========================
 
-The bench runs below are those of the release run R14 at commit 3c08b15
+The bench runs below are those of the release run R16 at commit 67562c0
 with LANES 3, in the sign-off of rex_engine (twelve runs of the testbench on
-the RTL, 16 of 16 items passed). The sign-off of rex_engine_eco1 in the same
-run ran the patched copy's twelve runs, where ``+test=err_count`` takes the
-place of ``+test=malformed`` and runs the malformed case first, with the same
+the RTL, 16 of 16 items passed), with release 1.3's new checks (section 4).
+The sign-offs of rex_engine_eco1 and rex_engine_eco2 in the same run ran the
+patched copy's twelve runs, where ``+test=err_count`` takes the place of
+``+test=malformed`` and runs the malformed case first, with the same
 figures. Each passed.
 
 ======================= ===================== =================================
@@ -243,13 +244,15 @@ F11     R06, scripts/clock_tree_check.tcl on      insertion 359.2 ps, skew
         6_final.odb with its extracted SPEF       66.4 ps: over the 350 ps limit
 F11     R08, the same on the ECO's layout         insertion 333.3 ps, skew
                                                   55.9 ps: within both limits
-F11     R14, the same on ECO 1's layout, new      insertion 336.1 ps, skew
-        flops included                            56.3 ps: within both limits
-F12     R14, the floorplan check on ECO 1's       core 218.86 x 167.40 um,
+F11     R16, the same on ECO 2's layout, ECO      insertion 336.1 ps, skew
+        1's flops included                        56.3 ps: within both limits
+F12     R16, the floorplan check on ECO 2's       core 218.86 x 167.40 um,
         layout                                    1.307:1, 52.0 % utilization
-                                                  at the floorplan; 66 of 67
-                                                  tests pass, the chain balance
-                                                  fails (signoff/pending)
+                                                  at the floorplan; 68 of 68
+                                                  tests pass, chains 1,715 to
+                                                  1,716 (on ECO 1's layout,
+                                                  R14, the chain balance had
+                                                  failed)
 F13     R06, ``make bank-paths`` after global     addr_in nets up to 120.7 um,
         placement                                 rd_out up to 94.8 um; worst
                                                   path out of a bank +266.5 ps
@@ -793,3 +796,50 @@ their coverage on ECO 2's layout is given in the run records of ECO 2.
      - The notes were corrected, and a missing order file fails
        scan_shift_sim.
      - the notes as they stand
+
+The findings of ECO 2's review were checked on its layout as below (runs
+R15 and R16).
+
+======= ========================================= ==============================
+Finding Run                                       Result
+======= ========================================= ==============================
+G1      flow/eco2.tcl, FLW-1014, and sign-off's   26 of 72,513 nets changed, all
+        frozen check and goals (R16)              planned; nets rerouted 26 of
+                                                  at most 26; clock tree 0
+                                                  changes
+G2      make eco2-plan and FLW-1010 (R15, R16)    a hop estimated at 13.6 ps
+                                                  timed 7.6 ps and was left
+                                                  out; the 18 hops of the plan
+                                                  hold 14.1 to 32.2 ps before
+                                                  routing and 16.0 to 35.7 ps
+                                                  at FF extracted
+G3      FLW-1006 and sign-off's equiv (R16)       every first pin reaches its
+                                                  SI alone; 12,107 of 12,107
+                                                  registers proved
+G4      FLW-1015, scan_shift_sim, own-checks-bad  traced order equals the
+        (R16)                                     plan's; 8 chains shift their
+                                                  lengths; a swapped order
+                                                  file is caught
+G5      reset_term in make signoff, make          +1.9 ps on job_ready, +1.4 ps
+        reset-term (R16)                          on res_valid; 558.4 ps in the
+                                                  SS view against 556.6 ps
+G6      FLW-1007, FLW-1008, reset_proof (R16)     net10092 taken, on no path to
+                                                  the outputs, proved equal to
+                                                  the patch's net with
+                                                  test_mode free
+G7      make handoff (R16)                        order file written and read
+                                                  back against the chains
+G8      sign-off's slack and electrical checks    pass in both modes at every
+        (R16)                                     corner
+G9      check_antennas in flow/eco2.tcl, sign-off no antenna violation; LVS and
+        antenna, DRC and LVS (R16)                DRC clean (the kit has no
+                                                  antenna rules for sign-off)
+G10     floorplan_check, own-checks-bad (R16)     4 of 4 first stages feed their
+                                                  second stage alone; a spare
+                                                  on a first stage is caught
+G11     eco/eco2/plan.txt                         lengths 1.35 to 7.94 um to the
+                                                  first pins
+G12     scan_hops_ff and scan_hops_ss (R16)       table in R16's record
+G13     flow/eco2.tcl                             the three spares dont_touch
+G14     the notes as they stand                   corrected
+======= ========================================= ==============================

@@ -12,13 +12,15 @@ rex_engine integration datasheet
 
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat in ASAP7, for sixteen placements on the coprocessor. The
-chip sees it through the views that ``make handoff`` writes from ECO 1's
-routed database into ``build/handoff``. The layout of run R14 (release 1.2,
-with the ERR_COUNT register of ECO 1) is signed off (SIGNOFF PASS), and every
-figure below names the run whose layout it was measured on. R14 keeps the
-pins, outline and grid of run R08, and ECO 1 adds its cells without moving
-any, so the figures of those sections hold for both. ECO 1 changes no port:
-the LEF of release 1.2 has the same 249 pins and size as release 1.1's. The hand-off reports named in each section give the same
+chip sees it through the views that ``make handoff`` writes from ECO 2's
+routed database into ``build/handoff``. The layout of run R16 (release 1.3,
+with the ERR_COUNT register of ECO 1 and the rewiring of metal-only ECO 2)
+passes sign-off (SIGNOFF PASS), and every figure below names the run whose
+layout it was measured on. R16 keeps the pins, outline and grid of run R08,
+ECO 1 adds its cells without moving any, and ECO 2 changes wires and vias
+alone, so the figures of those sections hold for all of them. Neither ECO
+changes a port: the LEF of release 1.3 has the same 249 pins and size as
+release 1.2's and release 1.1's. The hand-off reports named in each section give the same
 figures for a later run.
 
 The views are listed below.
@@ -34,6 +36,8 @@ rex_engine_pg.v             the same netlist with VDD and VSS connections
 rex_engine_<ss|ff|tt>.spef  extracted parasitics of each corner
 rex_engine_func.sdc         mission mode constraints
 rex_engine_shift.sdc        scan shift constraints
+rex_engine_scan_order.txt   chain, position and polarity of every scan flop
+                            (section 6)
 =========================== ================================================
 
 The last step of ``make handoff`` reads every view back into OpenROAD and
@@ -42,8 +46,10 @@ compares the LEF's pins, layers and outline with the database, links both
 netlists against the kit's views, reads each corner's Liberty and SPEF with
 the netlist, and requires an arc or a check against a clock for every port
 that has a timed path in the netlist. It also reads the GDS with KLayout and
-checks its top cell against the LEF outline. On run R08 all seven checks
-passed, and on the layouts of runs R12 and R14 as well.
+checks its top cell against the LEF outline, and checks the scan order file
+against the layout's chains. On run R08 all seven checks then written
+passed, on the layouts of runs R12 and R14 as well, and on run R16's all
+eight.
 
 2. Outline and pins
 ===================
@@ -97,7 +103,7 @@ core_clk  1,250 ps    10,000 ps    35 ps, 8 ps    engine
 hclk      2,500 ps    10,000 ps    75 ps, 8 ps    AHB-Lite slave
 ========= =========== ============ ============== =============
 
-The clock arrival at every sink of run R14 is given below, SRAM clock pins
+The clock arrival at every sink of run R16 is given below, SRAM clock pins
 included, from an ideal edge at the block's pin, on the extracted
 parasitics with the SDC's derates. Earliest is the least early arrival,
 latest the greatest late arrival, mean the average over the sinks of the
@@ -116,7 +122,7 @@ hclk      FF     97     25.9 ps   36.2 ps  30.9 ps  5.9 ps
 
 The core_clk tree is held to 350 ps of insertion at SS with at most 80 ps of
 skew. The project's clock tree check counts the SDC's BUFx2 driver on the
-clock pin, which adds about 15 ps, so run R14 stands at 336.1 ps there, with
+clock pin, which adds about 15 ps, so run R16 stands at 336.1 ps there, with
 56.3 ps of skew. ``make handoff`` writes the
 figures above to ``8_handoff_clocks_<ss|ff|tt>.rpt`` in the ECO's report
 folder. The Liberty views carry the tree as
@@ -127,7 +133,7 @@ their core_clk pins with equal latency and needs no per-engine offset. The
 port budgets of section 4 count from the mean arrival at the block's
 registers, so the chip must clock the prefilter and the flow manager later
 than the block's pin by that mean, which is 288.6 ps at SS and 196.5 ps at FF
-on run R14 with the SDC's pin driver (sign-off's count). Note that the mean moves by 91 ps
+on run R16 with the SDC's pin driver (sign-off's count). Note that the mean moves by 91 ps
 between the corners, and a neighbour whose tree tracks it by less takes the
 difference out of its budget. hclk needs the same for the fabric, with a
 mean of 68.6 ps at SS and 41.5 ps at FF. Both clocks run at 100 MHz in scan
@@ -168,7 +174,7 @@ job_valid reach their registers through a few gates of the stream control,
 inside the budgets above. The SDC drives every input with a BUFx2_ASAP7_75t_R
 and loads every output with 5 fF.
 
-The setup and hold requirements in the Liberty views of run R14 are given
+The setup and hold requirements in the Liberty views of run R16 are given
 below for the worst pin of each group, at the clock pin. A positive setup
 value is the time before the clock edge at the block's pin by which the data
 must be stable, and a positive hold value the time after it for which the
@@ -179,10 +185,10 @@ Inputs               Clock     Setup SS  Hold SS   Setup FF  Hold FF
 ==================== ========= ========= ========= ========= =========
 job\_                core_clk  169.1 ps  198.2 ps  57.3 ps   148.7 ps
 res_ready            core_clk  176.7 ps  127.3 ps  62.9 ps   123.3 ps
-ahb\_                hclk      355.5 ps  -26.4 ps  161.8 ps  1.8 ps
-scan_in[0] to [6]    core_clk  -71.9 ps  188.9 ps  -95.6 ps  137.2 ps
-scan_in[7]           hclk      72.7 ps   -43.8 ps  27.0 ps   -7.5 ps
-core_rst_n           core_clk  -198.2 ps           -151.9 ps
+ahb\_                hclk      355.4 ps  -26.4 ps  161.8 ps  1.8 ps
+scan_in[0] to [6]    core_clk  -71.9 ps  188.9 ps  -95.6 ps  137.9 ps
+scan_in[7]           hclk      71.6 ps   -42.7 ps  26.5 ps   -6.9 ps
+core_rst_n           core_clk  -218.3 ps           -158.9 ps
 hresetn              hclk      17.3 ps             1.2 ps
 ==================== ========= ========= ========= ========= =========
 
@@ -192,22 +198,24 @@ load, for the shortest and the longest pin of each group.
 ==================== ========= ==================== ====================
 Outputs              Clock     SS                   FF
 ==================== ========= ==================== ====================
-job_ready            core_clk  576.0 to 579.3 ps    349.7 to 353.6 ps
-res\_                core_clk  406.8 to 719.1 ps    266.7 to 432.2 ps
-ahb\_                hclk      155.9 to 191.5 ps    87.2 to 103.9 ps
+job_ready            core_clk  557.9 to 558.4 ps    340.7 to 343.9 ps
+res_valid            core_clk  687.9 to 701.4 ps    414.7 to 422.4 ps
+res\_                core_clk  406.8 to 701.4 ps    266.7 to 422.4 ps
+ahb\_                hclk      155.9 to 191.4 ps    87.2 to 103.9 ps
 scan_out[0] to [6]   core_clk  418.5 to 524.9 ps    255.8 to 319.9 ps
-scan_out[7]          hclk      175.6 to 176.6 ps    95.0 to 95.6 ps
+scan_out[7]          hclk      175.5 to 176.5 ps    94.9 to 95.5 ps
 ==================== ========= ==================== ====================
 
 ``make handoff`` writes these figures of each corner to
 ``8_handoff_ports_<ss|ff|tt>.rpt`` in the ECO's report folder.
 
-Against release 1.1, job_ready, res_valid and the core_rst_n check are 19 to
-24 ps later at SS. ECO 1's patch forms its counter's reset from the reset
-synchronizer's output as rex_reset_sync does, and that extra load on the
-synchronizer's flop (2.3 to 4.7 fF, 39 to 71 ps of slew) slows the reset
-term that gates both outputs. Both still meet their budgets with about
-390 ps of setup slack at SS.
+ECO 1's patch formed its counter's reset from the reset synchronizer's
+output, and that extra load on the synchronizer's flop made job_ready,
+res_valid and the core_rst_n check 19 to 24 ps later at SS in release 1.2
+(job_ready 579.3 ps). ECO 2 takes the counter's reset from the released reset
+tree instead, so the flop drives its release 1.1 load again, and job_ready's
+clock-to-output at SS is 558.4 ps, 1.8 ps above release 1.1's 556.6 ps
+(``make reset-term``).
 
 Eight ports have no arc. scan_en and test_mode are static in each mode,
 ahb_htrans[0] is not used by the slave, and res_data[62:58] are tied low,
@@ -314,15 +322,15 @@ The block takes 2 % of the supply on each rail as its share of the static
 IR drop, counted from its M9 pins, with each 256x64 or 256x32 macro at
 1.5 mW and the 256x128 at 2.5 mW. The drop of the chip's grid up to the pins
 adds to it, so the chip may take its own static budget less the block's 2 %
-share. The figure of run R14 leaves part of the share unused, but the chip
+share. The figure of run R16 leaves part of the share unused, but the chip
 must not count on that margin, because the figure is measured anew on every
 run.
 
-The measured figures of run R14 are given below, at TT (0.70 V, 25 C) with
+The measured figures of run R16 are given below, at TT (0.70 V, 25 C) with
 the testbench workload's activity.
 
 =============================== ===============================
-Figure                          Run R14
+Figure                          Run R16
 =============================== ===============================
 Power                           62.95 mW
 Power in the SRAMs              50.23 mW

@@ -8,10 +8,11 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise; R07's, R08's, R12's, R13's and
-R14's are sign-off's, and R13's and R14's are those of ECO 1's layout. A dash marks a stage the run did not reach. The DRC column counts router violations, and for
-R07, R08 and R12 to R14 the judged markers of sign-off's DRC deck (the
-router left none).
+in func unless a column says otherwise; R07's, R08's and R12's to R16's
+are sign-off's, R13's and R14's are those of ECO 1's layout, and R15's and
+R16's those of ECO 2's. A dash marks a stage the run did not reach. The DRC
+column counts router violations, and for R07, R08 and R12 to R16 the judged
+markers of sign-off's DRC deck (the router left none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 Run   Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Cell area
@@ -49,4 +50,12 @@ R13   4e8a216   sign-off of  +76.7      0         +21.2 SS  0          0     10,
 R14   3c08b15   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
                 both                              +4.5 FF                    223 cells
                 layouts                                                      added
+R15   8a7c539   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+      to        ECO 2                             +4.4 FF                    0 cells
+      67562c0   (record                                                      added, 26
+                open)                                                        nets rerouted
+R16   67562c0   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+                three                             +4.4 FF                    0 cells
+                layouts                                                      added, 26
+                                                                             nets rerouted
 ===== ========= ============ ========== ========= ========= ========== ===== =============

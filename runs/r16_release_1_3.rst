@@ -1,0 +1,169 @@
+.. ==========================================================================
+.. r16_release_1_3.rst
+.. Release run of release 1.3
+.. ==========================================================================
+
+==========================
+R16 Release 1.3
+==========================
+
+1. Run
+======
+
+One clone of the repository, placed beside the locked limits, with an empty
+build folder and an empty HOME, at eight threads. It was made at commit
+c57317a, whose base, timing-ECO and ECO 1 stages read the same files as
+release 1.3's, and ``make eco && make eco1`` rebuilt release 1.1's and ECO
+1's layouts there from nothing (1 h 30 min). It was then brought to commit
+67562c0 with ``git pull``, and ``make signoff`` found every earlier stage's
+inputs unchanged by their content stamps (the patched copy of the sources was
+written again for the new testbench, and its synthesis was not), built ECO 2,
+signed off the three layouts side by side and ran the own checks on ECO 2's
+layout. Stage times, from R16's logs:
+
+============================== =========
+Stage                          Minutes
+============================== =========
+Synthesis                      2
+Floorplan                      1
+Placement                      5.5
+Clock tree                     5.5
+Global route and repair        5
+Detailed route                 21
+Fill, final report, GDS        4.5
+Timing ECO, its report and GDS 27.5
+ECO 1's synthesis              1.5
+ECO 1's script                 13
+ECO 1's report and GDS         4
+ECO 2's script                 12.5
+ECO 2's report and GDS         4
+Three sign-off runs, side by   30
+side at four threads each
+Own checks                     9.5
+============================== =========
+
+The DEFs of the three layouts equal those of earlier runs line for line past
+their headers: release 1.1's and ECO 1's equal R14's, and ECO 2's equals
+R15's, which was routed at four threads instead of eight. ``make
+eco2-plan`` at two threads on R14's copy wrote eco/eco2/plan.txt as
+committed.
+
+2. ECO 2
+========
+
+The ECO rewired the plan's 18 scan hops and ERR_COUNT's 5 reset loads, tied
+the 6 inputs of the three spare cells low and routed the 26 touched nets
+alone. The route ended clean after three iterations (109, 1 and 0
+violations), and no net outside the plan changed.
+
+.. code-block:: text
+
+   [INFO FLW-1001] Plan: 6 scan moves and 18 hops on 18 nets, 5 reset loads
+   and 6 spare inputs on 8 nets, 26 nets in all.
+   [INFO FLW-1014] PASS def_nets_diff: 26 of 72513 nets changed, all 26
+   planned ones allowed
+   [INFO FLW-1005] Chain lengths: 1715 1715 1716 1716 1716 1716 1716 97, as
+   the plan orders them.
+
+The moves and their hops are listed below, with each hop's length from the
+driving flop to its first pin in um, its hold before routing with every hop
+wired (FLW-1010) and its hold in ps at FF and SS on the flow's extraction
+(scan_hops_ff and scan_hops_ss).
+
+.. code-block:: text
+
+   Move           Hop, driver to receiver                                                                     um  before     FF     SS
+   1 (1 to 0, 4)  u_backtrack.g_cache[1].line[70] to u_intake.beat_data[49]                                 6.43    27.8   33.0   95.2
+                  u_backtrack.g_cache[1].line[102] to u_backtrack.g_cache[1].line[84]                       5.62    22.8   26.0   66.5
+                  u_backtrack.g_cache[1].line[98] to u_backtrack.g_cache[1].line[96]                        4.43    25.0   29.5   71.5
+   2 (2 to 1, 8)  u_cfg.err_count[18] to u_cfg.err_count[30]                                                3.13    20.1   23.6   57.2
+                  u_cfg.job_count[6] to u_cfg.err_count[10]                                                 2.43    23.6   25.3   57.6
+                  u_cfg.err_count[19] to u_cfg.scan_steps[6]                                                3.08    20.2   22.6   54.4
+   3 (2 to 3, 20) g_lane[0].u_lane.g_context[0].ahead_word[39] to u_cfg.lane_steps_q[0]                     5.78    23.6   23.6   51.9
+                  g_lane[0].u_lane.g_context[0].ahead_word[22] to g_lane[0].u_lane.g_context[0].ahead_word[12]  3.40    19.6   22.3   53.1
+                  g_lane[0].u_lane.g_context[0].ahead_word[18] to g_lane[0].u_lane.g_context[1].ahead_word[35]  3.19    22.3   22.4   53.9
+   4 (3 to 4, 14) u_intake.beat_pos[6] to u_intake.free_count[4]                                            4.21    26.2   27.5   64.5
+                  u_intake.free_list[2] to u_intake.job_rule[60]                                            3.62    32.2   35.7   76.8
+                  u_intake.free_list[10] to u_intake.free_list[12]                                          3.51    27.1   27.4   62.6
+   5 (4 to 5, 9)  g_capture[1].u_capture.state[8] to g_capture[0].u_capture.state[7]                        1.35    17.1   18.5   46.0
+                  g_lane[2].u_lane.g_context[1].state[0] to g_capture[1].u_capture.base[2]                  1.84    14.1   16.0   42.1
+                  g_lane[2].u_lane.g_context[0].state[0] to g_lane[2].u_lane.g_context[1].reverse_state[0]  3.56    31.1   33.0   76.0
+   6 (5 to 6, 4)  g_capture[1].u_capture.operation_word[28] to u_intake.job_number[183]                     1.57    17.4   20.5   75.7
+                  g_capture[1].u_capture.operation_word[21] to g_capture[1].u_capture.operation_word[6]     2.92    16.1   17.9   44.6
+                  g_capture[1].u_capture.operation_word[27] to g_capture[0].u_capture.tags[1]               7.94    18.8   24.8   74.6
+
+The before-and-after figures are given below.
+
+==================================== ================= =================
+Figure                               ECO 1 (R14)       ECO 2 (R16)
+==================================== ================= =================
+Core chains 0 to 6, flops            1,711, 1,711,     1,715, 1,715,
+                                     1,744, 1,710,     1,716, 1,716,
+                                     1,711, 1,711,     1,716, 1,716,
+                                     1,712             1,716
+Longest chain, shift cycles          1,744             1,716
+sync_n's QN load and slew at SS      4.7 fF, 71 ps     2.2 fF, 41 ps
+job_ready arrival at SS (reset_term) 624.7 ps (+23.7)  602.9 ps (+1.9)
+res_valid arrival at SS (reset_term) 771.3 ps (+20.0)  752.7 ps (+1.4)
+job_ready clock-to-output, SS view   579.3 ps          LIBJOB
+Hold WNS at FF, sign-off             +4.5 ps           +4.4 ps
+Setup WNS at SS, sign-off            +77.3 ps          +77.3 ps
+Nets rerouted, sign-off              388 (ECO 1)       26 (plan: 26)
+Cells added, removed, resized, moved 223, 0, 0, 0      0, 0, 0, 0
+Wire, vias                           602,463 um,       602,400 um,
+                                     858,330           858,324
+==================================== ================= =================
+
+The reset_term figures are arrivals at the ports with the SDC's loads,
+against release 1.1's layout (601.0 and 751.3 ps) timed by the same script.
+job_ready comes back to within 1.9 ps of release 1.1, close to the 2 ps
+bound. sync_n's QN net again drives release 1.1's two loads, but on its own
+new route, which is where the rest lies.
+
+3. Sign-off
+===========
+
+.. code-block:: text
+
+   rex_engine:      SIGNOFF PASS rex_engine: 28 passed
+   rex_engine_eco1: SIGNOFF PASS rex_engine_eco1: 29 passed
+   rex_engine_eco2: SIGNOFF PASS rex_engine_eco2: 29 passed
+                    (frozen, equiv and goals among them; record N/A,
+                    20 figures written to runs/signoff.csv)
+
+For rex_engine_eco2, frozen found 0 changes of ports, pins, pin order,
+outline, placement, base layers and clock tree against ECO 1's database, and
+the goals read cells added, removed, resized and moved 0 and nets rerouted 26
+(at most 26). equiv proved the layout equal to ECO 1's patched sources'
+synthesis, 12,107 of 12,107 registers, with scan_en and test_mode at 0. The
+worst hold at FF, +4.4 ps, is the scan hop ``u_cfg.err_count[31]`` to
+``err_count[4]`` that ECO 1 made, in both modes. The figures of
+rex_engine and rex_engine_eco1 equal R14's.
+
+RELEASE
+
+4. Hand-off
+===========
+
+HANDOFF
+
+5. Own checks
+=============
+
+OWNTABLE
+
+6. Not checked
+==============
+
+- DRC was judged on sign-off's own draw of 79 windows on each layout. The
+  further draws of release 1.2 were not repeated on ECO 2's layout.
+- Power and IR drop rest on typical-only SRAM views and are estimates.
+- The timer of the flow's own sessions reads no SI path with scan_en at 1
+  from the kit's SDFH views, so the own check reads the hops with scan_en at
+  0. Sign-off's shift mode times them.
+- The read in the first hclk cycle after hresetn rises fails
+  (``make eco1-hclk-first``, finding F20), and it is not one of the sign-off
+  bench's twelve runs.
+- ERR_COUNT's wrap at 2^32 is simulated only in the build with
+  REX_COUNT_PRESET (``make eco1-count-wrap``), not in sign-off's RTL or
+  gate-level runs.

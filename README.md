@@ -12,51 +12,57 @@ through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The picture (`make eco1-images`) shows ECO 1's final layout of run R14: SRAM
+The picture (`make eco2-images`) shows ECO 2's final layout of run R16: SRAM
 macros in dark grey, the cells of each unit in its own colour (configuration
 in purple, class map in cyan, intake in blue, AHB slave in pink, dispatch in
 orange, lanes in green, capture in red, backtracking in brown, result in
-olive), the other cells in light grey and ECO 1's 223 new cells in black,
-beside rex_cfg and, seven of them, by the result stream on the east edge.
-`runs/eco1_region.png` shows the region beside rex_cfg alone.
+olive), the other cells in light grey, ECO 1's 223 cells in black and the
+wires of the 23 nets that ECO 2 rewired in magenta (the three spare cells'
+output nets have no wire). `runs/eco2_region.png` shows the region beside
+rex_cfg, where ERR_COUNT's reset loads, the tie net and the moves of chains 1
+and 2 lie.
 
 ## Targets and results
 
-The product is ECO 1's layout (`build/flow/results/asap7/rex_engine/eco1`),
-release 1.2. Each figure names the run that made it. R14 is the release run
-of release 1.2, commit 3c08b15; its record is `runs/r14_release_1_2.rst`,
-ECO 1's own record is `runs/r13_eco1.rst`, and `runs/runs.rst` lists every
-run.
+The product is ECO 2's layout (`build/flow/results/asap7/rex_engine/eco2`),
+release 1.3. Each figure names the run that made it. R16 is the release run
+of release 1.3, commit 67562c0; its record is `runs/r16_release_1_3.rst`,
+ECO 2's development record is `runs/r15_eco2.rst`, and `runs/runs.rst` lists
+every run.
 
-| Target | Specification | Measured | Run |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +77.3 / +220.7 / +300.0 ps | R14 sign-off |
-| core_clk hold slack, func, SS / TT / FF | at least 0 | +21.7 / +10.9 / +4.5 ps | R14 sign-off |
-| hclk setup slack, func, SS / FF | at least 0 at 2.5 ns | +745.5 / +967.2 ps | R14 sign-off |
-| hclk hold slack, func, SS / FF | at least 0 | +39.5 / +12.8 ps | R14 sign-off |
-| Setup slack, shift, SS / FF | at least 0 at 10 ns | +930.7 / +1,095.1 ps (reset paths under set_max_delay); core_clk +5,710.9 / +5,826.9 ps | R14 sign-off |
-| Hold slack, shift, SS / FF | at least 0 | +21.7 / +4.5 ps | R14 sign-off |
-| Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | in the SDC and met: the worst setup path runs from res_ready to `u_result.res_data[36]` at +77.3 ps | R14 sign-off |
-| FF hold at every stage | positive | +13.2 ps after the tree, +10.1 at global route, +3.1 extracted, +7.2 after the timing ECO, +4.5 after ECO 1 (a new scan hop, `u_cfg.err_count[31]` to `err_count[4]`) | R14 flow reports and sign-off |
-| core_clk insertion / skew, every sink with the SRAM clock pins and the 34 new flops, SS | 350 ps / 80 ps | 336.1 ps / 56.3 ps | R14, clock_tree_check |
-| core_clk mean latency / skew, sign-off's count | none set | 288.6 ps / 49.2 ps | R14 sign-off |
-| Clock pin slew at TT | at most 60 ps | 44.9 ps | R14 sign-off |
-| SLVT share of instances | at most 32 % | 11.85 % | R14, vt_share |
-| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | core 218.862 x 167.400 um, 1.307:1; 52.0 % at the floorplan, 54.6 % placed with repair cells; die 37,476.5 um2 | R14, floorplan check and sign-off |
-| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 602,463 um of wire (M2 85,473, M3 158,605, M4 159,626, M5 93,474, M6 89,733, M7 15,551) and 858,330 vias; supply mesh on M8 and M9, landing straps on M7 | R14 sign-off |
-| Static IR drop per rail | at most 2 % | 0.96 % (6.7 mV) at TT on the workload's power, an estimate on typical-only SRAM views; 0.60 % at floorplan (make grid-ir) | R14 sign-off; R08 for grid-ir |
-| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 48.5 % of 2,924 nets (open, section below) | R14, wire_correlation |
-| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | 10.6 ps worst on 485 of them; the 15 whose path runs through ECO 1's cells are listed apart | R14, cts_route_slack |
-| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,931 at the patched sources' synthesis by sign-off's count; 61,899 logic cells (buffers and ties aside); 72,088 placed | R14 sign-off |
-| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R14 sign-off bench |
-| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R14 sign-off bench |
-| Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` after the release caught 25, 26 and 26 of 30 (survivors listed in `doc/design_review.rst`, section 4, still open) | R14 sign-off; probe on R14's sources |
-| RTL coverage, lines and branches, patched copy | 90 % | 100 % of 1,423, 100 % of 640 | R14 sign-off |
-| DRC | no class beyond a stock block's | no judged marker in 17 draws of 79 windows (sign-off's and `--seed 3` to `18`), 249 distinct windows of the die's 391, 142 not checked; markers only in the 18 rules that stock blocks break too | R14 sign-off and draws |
-| LVS, routing, antennas, grid | clean | clean | R14 sign-off |
-| Power, workload at TT | none set | 62.95 mW, 50.23 mW of it in the SRAMs (estimate, typical-only SRAM views) | R14 sign-off |
-| ECO 1: cells moved, added, removed | 0; 223 to 263 (the patch and at most 40 repair buffers); 0 | 0; 223; 0; 388 nets rerouted | R14, rex_engine_eco1 sign-off |
-| ECO 1: equivalence with the patched sources | proved | 12,107 of 12,107 registers and 101 outputs | R14, rex_engine_eco1 sign-off |
+| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +77.3 / +220.7 / +299.7 ps | R16 sign-off |
+| core_clk hold slack, func, SS / TT / FF | at least 0 | +21.7 / +10.9 / +4.4 ps | R16 sign-off |
+| hclk slack, func, SS / FF | at least 0 at 2.5 ns | hold +39.5 / +12.8 ps; setup +496.7 / +799.0 ps at the worst path into an hclk flop | R16 sign-off reports |
+| Setup slack, shift, SS / FF | at least 0 at 10 ns | +930.7 / +1,095.1 ps (reset paths under set_max_delay); to scan_out +5,710.9 / +5,827.1 ps | R16 sign-off |
+| Hold slack, shift, SS / FF | at least 0 | +21.7 / +4.4 ps | R16 sign-off |
+| Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | in the SDC and met: the worst setup path runs from res_ready to `u_result.res_data[36]` at +77.3 ps | R16 sign-off |
+| FF hold at every stage | positive | +13.2 ps after the tree, +10.1 at global route, +3.1 extracted, +7.2 after the timing ECO, +4.5 after ECO 1, +4.4 after ECO 2 (a hop that ECO 1 made, `u_cfg.err_count[31]` to `err_count[4]`) | R14 and R16 flow reports and sign-off |
+| Scan chains, core, flops | at most 2 apart | 1,715 to 1,716 (ECO 1: 1,710 to 1,744) | R16, floorplan_check |
+| ECO 2's scan hops, hold at FF | positive, no buffer added | +16.0 ps at the worst of 18, lengths 1.35 to 7.94 um | R16, scan_hops_ff |
+| job_ready and res_valid against release 1.1, SS | within 2 ps | +1.9 ps and +1.4 ps (ECO 1: +23.7 and +20.0) | R16, reset_term |
+| core_clk insertion / skew, every sink with the SRAM clock pins, SS | 350 ps / 80 ps | 336.1 ps / 56.3 ps | R16, clock_tree_check |
+| core_clk mean latency / skew, sign-off's count | none set | 288.6 ps / 49.2 ps | R16 sign-off |
+| Clock pin slew at TT | at most 60 ps | 45.0 ps | R16 sign-off |
+| SLVT share of instances | at most 32 % | 11.85 % | R16, vt_share |
+| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | core 218.862 x 167.400 um, 1.307:1; 52.0 % at the floorplan, 54.6 % placed with repair cells; die 37,476.5 um2 | R16, floorplan check and sign-off |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 602,400 um of wire (M2 85,475, M3 158,559, M4 159,602, M5 93,474, M6 89,736, M7 15,555) and 858,324 vias; supply mesh on M8 and M9, landing straps on M7 | R16 sign-off |
+| Static IR drop per rail | at most 2 % | 0.96 % (6.7 mV) at TT on the workload's power, an estimate on typical-only SRAM views; 0.60 % at floorplan (make grid-ir) | R16 sign-off; R08 for grid-ir |
+| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 48.4 % of 2,925 nets (open, section below) | R16, wire_correlation |
+| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | 10.6 ps worst on 485 of them; the 15 whose path runs through ECO 1's cells are listed apart | R16, cts_route_slack |
+| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,931 at the patched sources' synthesis by sign-off's count; 61,899 logic cells (buffers and ties aside); 72,088 placed | R16 sign-off |
+| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R16 sign-off bench |
+| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R16 sign-off bench |
+| Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` caught 30, 29 and 28 of 30 with release 1.3's tests (25, 26 and 26 with release 1.2's) | R16 sign-off; probes on release 1.3's sources |
+| RTL coverage, lines and branches, patched copy | 90 % | 100 % of 1,423, 100 % of 640 | R16 sign-off |
+| DRC | no class beyond a stock block's | no judged marker on sign-off's 79 windows, with markers only in the rules that stock blocks break too; release 1.2's draws are not repeated | R16 sign-off |
+| LVS, routing, antennas, grid | clean | clean | R16 sign-off |
+| Power, workload at TT | none set | 62.95 mW, 50.23 mW of it in the SRAMs (estimate, typical-only SRAM views) | R16 sign-off |
+| ECO 2: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | R16, rex_engine_eco2 sign-off |
+| ECO 2: nets rerouted | at most the plan's 26 | 26, and the ECO's DEF comparison found no other net changed | R16, rex_engine_eco2 sign-off and FLW-1014 |
+| ECO 2: equivalence with ECO 1's patched sources | proved | 12,107 of 12,107 registers; ERR_COUNT's reset net proved equal to the released tree's with test_mode free | R16, rex_engine_eco2 sign-off and reset_proof |
+| ECO 1: cells moved, added, removed | 0; 223 to 263; 0 | 0; 223; 0; 388 nets rerouted | R16, rex_engine_eco1 sign-off |
 
 Release history:
 
@@ -65,50 +71,48 @@ Release history:
 | 1.0 | f1db500 (layout of e5844ea) | R08, rebuilt clean by R10 | PASS, 28 checks | +53.4 / +5.8 ps | 43.4 % of 2,933 against the flow's SPEF; 47.4 % against sign-off's | 902,791 |
 | 1.1 | 86327c4 | R12 | PASS, 28 checks | +76.6 / +7.2 ps | 48.0 % of 2,921 | 853,644 |
 | 1.2 | 3c08b15 | R14 | PASS, 28 checks for rex_engine and 29 for rex_engine_eco1 | +77.3 / +4.5 ps | 48.5 % of 2,924 | 858,330 |
+| 1.3 | 67562c0 | R16 | PASS, 28 checks for rex_engine, 29 for rex_engine_eco1 and 29 for rex_engine_eco2 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,324 |
 
-## Status and release 1.2
+## Status and release 1.3
 
-**Status: not signed off.** Both sign-off runs end `SIGNOFF PASS`, but the
-design counts as signed off only when the project's own checks pass as well,
-and two of them fail (below). Run R14 built both layouts with `make signoff` in
-a fresh clone of commit 3c08b15, placed beside the locked limits, with an
-empty build folder and an empty HOME, at eight threads, in 2 h 13 min. It
-rebuilt release 1.1's layout, whose DEF equals R12's past its header, and
-signed it off (`SIGNOFF PASS rex_engine: 28 passed`), then built ECO 1 on it
-and signed that off (`SIGNOFF PASS rex_engine_eco1: 29 passed`), both in
-func and shift at SS, TT and FF with the lock judged. ECO 1 met its own
-goals: no cell moved, resized or removed, 223 cells added (the gate patch
-alone), 388 nets rerouted, and sign-off's equivalence check proved the layout
-against the patched sources' own synthesis. `signoff run
-signoff/rex_engine_eco1.toml --release` on R14's own layout ended `SIGNOFF
-PASS rex_engine_eco1: 30 passed`, its record check passing 22 of 22 items
-against `runs/signoff.csv`. `make handoff`, rebuilt from ECO 1's layout, read its views back 7 of 7, and its LEF has
-release 1.1's 249 pins and size (`make handoff-compare`). The hand-off, the
-own-check faults and the further DRC draws ran on a second clone's copy of
-the layout, whose DEF equals R14's (`runs/r14_release_1_2.rst`, section 1).
+**Status: not signed off.** All three sign-off runs end `SIGNOFF PASS`, but
+the design counts as signed off only when the project's own checks pass as
+well, and one of them, the wire-delay correlation, fails at 48.4 % (below and
+`signoff/pending`). A listed test miss stands beside it: an AHB read in the
+first hclk cycle after hresetn rises is answered OKAY with old data, against
+the interface specification (finding F20, `make eco1-hclk-first`).
 
-Two own checks fail on ECO 1's layout and stand in `signoff/pending` at
-their figures: the wire-delay correlation, at 48.5 % (release 1.1: 48.0 %),
-and the floorplan check's chain balance, which ECO 1 breaks by splicing 33
-flops into the chain that passes them (chain 2 at 1,744 flops against 1,710
-to 1,712).
+Run R16 built the three layouts in one clone, placed beside the locked
+limits, with an empty build folder and an empty HOME, at eight threads. The
+clone was made at commit c57317a, whose base, timing-ECO and ECO 1 stages
+equal release 1.3's, and `make eco eco1` there rebuilt release 1.1's and
+ECO 1's layouts in 1 h 30 min. The clone was then brought to commit 67562c0
+and `make signoff` ran ECO 2's stages, all three sign-offs side by side and
+the own checks on ECO 2's layout. The DEFs of release 1.1's and ECO 1's
+layouts equal R14's past their headers, and ECO 2's equals the development
+run R15's, which was routed at four threads. R16's record gives the verdicts
+(`runs/r16_release_1_3.rst`): SIGNOFF PASS for rex_engine, rex_engine_eco1
+and rex_engine_eco2, each in func and shift at SS, TT and FF with the lock
+judged, and `signoff run signoff/rex_engine_eco2.toml --release` on R16's
+layout.
 
-Release 1.2 carries ECO 1, the ERR_COUNT register (specification, section
-5.3), as a functional ECO on release 1.1's layout. `make` still rebuilds
-release 1.1's layout unchanged (`make eco`), and `make eco1` joins the
-patch to it. ECO 1's gate patch reads its counter's reset from the reset
-synchronizer's flop, whose added load makes job_ready and res_valid 23.7 ps
-later at SS (391 ps of setup slack remain); a later ECO should take the
-released reset tree instead (`runs/r14_release_1_2.rst`, section 3). The
-commits after 3c08b15 change documents, run records, the pictures,
-`runs/signoff.csv` as R14's sign-off wrote it, the text of
-`signoff/pending` and a comment in `signoff/rex_engine_eco1.toml`; no flow
-stage reads any of them, so a fresh clone of the release builds the same
-layout. `make handoff` builds the views for chip integration from the
-product layout, and `doc/integration.rst` gives what the chip needs from
-them.
+Release 1.3 carries ECO 2, a metal-only ECO on release 1.2's layout: the same
+cells in the same places, fill included, with only wires and vias changed.
+It moves six runs of 4 to 20 flops between neighbouring scan chains, so that
+the core chains hold 1,715 or 1,716 flops (ECO 1 had left chain 2 at 1,744),
+and takes ERR_COUNT's reset from the released reset tree (net10092), so that
+the reset synchronizer's flop drives its release 1.1 load again. ECO 1's
+three cells that formed the reset are kept as spare cells, tied low through
+a released tie cell and marked dont_touch. Sign-off's frozen check found no
+change of ports, pins, pin order, outline, placement, base layers or clock
+tree against ECO 1's database, and the goals read 0 cells added, removed,
+resized and moved and 26 nets rerouted, the plan's count. `make` still
+rebuilds releases 1.1 and 1.2 exactly (`make eco`, `make eco1`), and `make
+eco2` rewires ECO 1's layout as `eco/eco2/plan.txt` gives. The scan order
+changes for the tester: `make handoff` writes the order file, and
+`doc/integration.rst` gives the new chain table.
 
-## RTL freeze and ECO 1
+## RTL freeze and ECOs
 
 The RTL is frozen at commit 5842e2a, the last commit that changed `rtl/`.
 Since then `design.json` has changed only in its list of bench runs (the
@@ -128,31 +132,50 @@ its gate patch is joined to the released routed database by
 steps, and `signoff/rex_engine_eco1.toml` judges the result with the same
 locked limits, a `[frozen]` table and the ECO's own goals.
 
+ECO 2 changes no source. `make eco2-plan` chooses the scan runs to move from
+ECO 1's layout: it lists each chain with its places and timing
+(`scripts/eco2_chains.tcl`), times every candidate hop alone on ECO 1's
+database (`scripts/eco2_whatif.tcl`) and writes `eco/eco2/plan.txt`
+(`scripts/eco2_plan.py`), which is committed. `flow/eco2.tcl` then rewires
+the plan's 18 hops and the 5 reset loads, stops if a hop would hold below
+10 ps before routing, routes the 26 touched nets alone and stops if any other
+net's wiring changed. `eco/eco2/notes.rst` describes the plan, and
+`signoff/rex_engine_eco2.toml` freezes every cell against ECO 1's database
+with no exception. The plan was reviewed before the script was written
+(`doc/design_review.rst`, section 6).
+
 ## Own checks
 
-`make signoff` runs these on ECO 1's layout after both `signoff run`s
+`make signoff` runs these on ECO 2's layout after the three `signoff run`s
 (scripts/signoff.sh), and `make own-checks-bad` runs each once on a faulty
-copy of that layout, where it must fail (scripts/own_checks_bad.sh, with the
-faults written by scripts/bad_inputs.tcl).
+input, where it must fail (scripts/own_checks_bad.sh, with the faulty
+databases written by scripts/bad_inputs.tcl).
 
-| Check | Limit | Figure on R14 | Result on R14 | On its faulty input (R14) |
+| Check | Limit | Figure on R16 | Result on R16 | On its faulty input (R16) |
 |---|---|---|---|---|
-| scripts/clock_tree_check.tcl | insertion 350 ps, skew 80 ps at SS | 336.1 ps, 56.3 ps | pass | caught (skew 347.8 ps) |
-| scripts/vt_share.tcl | SLVT at most 32 % | 11.85 % | pass | caught (47.11 %) |
-| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 66 of 67 tests; scan:balance fails, chains 1,710 to 1,744 flops | fail (signoff/pending) | caught (pins off their edge) |
-| scripts/grid_ir.tcl | static drop at floorplan within 2 % | 0.51 % VDD, 0.60 % VSS (R08, same grid) | pass | caught (5.21 %) |
-| scripts/wire_correlation.tcl | 95 % of nets within 10 % | 48.5 % of 2,924 nets | fail (signoff/pending) | caught (0.4 %) |
-| scripts/cts_route_slack.tcl | drop within the CTS margin | 10.6 ps against 40 ps on 485 endpoints, 15 through ECO 1's cells listed apart | pass | caught (798.2 ps) |
+| scripts/clock_tree_check.tcl | insertion 350 ps, skew 80 ps at SS | 336.1 ps, 56.3 ps | pass | caught (skew) |
+| scripts/vt_share.tcl | SLVT at most 32 % | 11.85 % | pass | caught (SLVT share) |
+| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 68 of 68 tests; chains 1,715 to 1,716; 4 of 4 synchronizer first stages feed their second stage alone | pass | caught (pins off their edge; a spare on a first stage) |
+| scripts/grid_ir.tcl | static drop at floorplan within 2 % | 0.51 % VDD, 0.60 % VSS (R08, same grid) | pass | caught |
+| scripts/wire_correlation.tcl | 95 % of nets within 10 % | 48.4 % of 2,925 nets | fail (signoff/pending) | caught |
+| scripts/cts_route_slack.tcl | drop within the CTS margin | 10.6 ps against 40 ps on 485 endpoints, 15 through ECO 1's cells listed apart | pass | caught |
 | scripts/reset_paths.tcl | no reset-to-output path, func and shift | no path in func, none in shift | pass | caught (paths in shift) |
-| scripts/scan_shift_sim.sh | every chain shifts in exactly its length | 8 chains, the longest 1,744 flops | pass | caught (chain 0 broken) |
+| scripts/scan_shift_sim.sh | every chain shifts in exactly its length | 8 chains, the longest 1,716 flops | pass | caught (a scan input tied low; two flops swapped in the order file) |
+| scripts/eco2_hops.tcl at FF and SS | every new hop holds | +16.0 ps at FF at the worst of 18 | pass | caught (a plan cut short) |
+| scripts/eco2_reset_proof.sh | the patch's reset net equals net10092 | proved with test_mode free | pass | caught (the inverted test_mode) |
+| scripts/reset_term.sh | job_ready and res_valid within 2 ps of release 1.1 at SS | +1.9 ps and +1.4 ps | pass | caught (ECO 1's layout, +23.7 ps) |
+| scripts/scan_order.py | the hand-off order file matches the chains | written by make handoff | pass | caught (swapped order) |
 
-`make own-checks-bad` caught 8 of 8 on the second clone's copy of R14's layout (`runs/r14_release_1_2.rst`, section 1). The wire_correlation fault is a SPEF with doubled
+The figures on R16 and the faulty-input results are given in R16's record
+(`runs/r16_release_1_3.rst`). The wire_correlation fault is a SPEF with doubled
 resistance, so it does not pass through the script's own extraction with
 the kit's cut resistance, which runs when no SPEF is given (on R08's layout
 that extraction gave the 47.4 % that sign-off's SPEF gives).
 scripts/correlation_split.py, the record's analysis, stops with a FAIL line
-on a cut-short geometry file, and scripts/lef_pins_compare.py fails on a LEF
-with one pin moved by 0.216 um.
+on a cut-short geometry file, scripts/lef_pins_compare.py fails on a LEF
+with one pin moved by 0.216 um, and scripts/def_nets_diff.py, which
+flow/eco2.tcl calls, failed on R15's final DEFs of ECO 1 and ECO 2 when one
+planned net (test_mode) was left off its list.
 
 scripts/cts_route_slack.tcl times the CTS database against the routed one.
 An endpoint whose routed worst path runs through a cell that ECO 1 added
@@ -165,8 +188,12 @@ the fault should cause; a crash or a failure for another reason counts as a
 miss. The faulty inputs are: an SRAM clock pin moved ahead of the trunk, two
 cells in five swapped to SLVT, the die widened by a fifth, ten times the
 logic power on the floorplan's grid, the extracted resistance doubled, the
-extracted capacitance tripled, shift mode with the resets left free, and one
-scan input tied low.
+extracted capacitance tripled, shift mode with the resets left free, one
+scan input tied low, two neighbouring flops swapped in the order file (for
+scan_shift_sim and scan_order.py), a spare cell's input joined to the reset
+synchronizer's first stage, ECO 1's layout against release 1.1's for
+reset_term, the patch's inverted test_mode against the reset tree for
+reset_proof, and a plan cut short for scan_hops.
 
 ## Layout of the repository
 
@@ -176,12 +203,14 @@ scan input tied low.
 | `tb/` | self-checking top-level testbench, four-state reset bench, scan shift bench |
 | `model/` | reference model, table builder and case generator |
 | `tests/cases/` | generated test cases (`python3 model/gen_cases.py --out tests/cases`) |
+| `tests/proofs/` | wrappers of the project's own Yosys proof of a mutant's equivalence |
 | `constraints/` | SDC, by mode and interface |
 | `flow/` | the ASAP7 baseline: set-up generator, shared settings and the stage hooks |
 | `flow/rex_engine/` | the block's own settings, pin plan and SRAM placement |
 | `scripts/` | the project's own checks, hand-off read-back and CI |
 | `eco/eco1/` | ECO 1's patch (RTL, model, testbench), its gate patch and notes |
-| `signoff/` | sign-off configurations of the block and of ECO 1, their shared part, locked limits, pending items |
+| `eco/eco2/` | ECO 2's notes and its scan plan (`plan.txt`, written by `make eco2-plan`) |
+| `signoff/` | sign-off configurations of the block, of ECO 1 and of ECO 2, their shared part, locked limits, pending items |
 | `doc/` | specification, interface, flow, correlation record, design review, integration notes |
 | `runs/` | run table, run records, report excerpts, sign-off record |
 
@@ -195,7 +224,13 @@ signed off. No row of `signoff/pending` is a `tool:` row: every open item is
 the design's or the flow's. `scripts/drc_windows.py` (run with
 `$PYTHON_EXE`) counts the windows that sign-off's DRC runs judged, and
 `scripts/eco_cones.py` gives the structural twins between the released
-netlist and the patched sources' synthesis that ECO 1's notes quote.
+netlist and the patched sources' synthesis that ECO 1's notes quote. The
+kit's SDFH views switch the SI timing arcs off under case analysis with
+scan_en at 1 in the flow's own OpenSTA sessions, so `scripts/eco2_hops.tcl`
+reads each new scan hop with scan_en at 0, where the same unconditional arc
+is timed. Sign-off's own shift mode does time the SI pins (its worst FF hold
+there is a scan hop). This is a property of the views as the flow reads
+them, not a `tool:` item.
 
 ## Commands
 
@@ -208,22 +243,22 @@ simulation, `signoff run signoff/rex_engine.toml --only lock,design,bench`,
 the mutants and coverage, each at `-j 6`, then builds ECO 1's patched copy
 (`make eco1-src`) and runs its model self-test and `signoff run
 signoff/rex_engine_eco1.toml --only lock,design,bench`, mutants and coverage
-on it. Beside them, the flow runs through global placement (`make
-place-gp`, at eight threads), and the floorplan check, `signoff run
---early`, the reset path check and the static drop of the floorplan's grid
-(`make grid-ir`) then run side by side. Cells are not yet on legal sites on
-the global-placement database, so the floorplan check's SRAM overlap, tap
-and grid tests are left to `make check` on `3_place.odb`; the CI log names
-them, and the grid's connection is judged by `make grid-ir`. The run ends
-with a line of passed and failed steps, and its logs are in `build/ci`.
+on it, and `signoff run signoff/rex_engine_eco2.toml --only lock,design`.
+Beside them, the flow runs through global placement (`make place-gp`, at
+eight threads), and the floorplan check, `signoff run --early`, the reset
+path check and the static drop of the floorplan's grid (`make grid-ir`) then
+run side by side. Cells are not yet on legal sites on the global-placement
+database, so the floorplan check's SRAM overlap, tap and grid tests are left
+to `make check` on `3_place.odb`; the CI log names them, and the grid's
+connection is judged by `make grid-ir`. The run ends with a line of passed
+and failed steps, and its logs are in `build/ci`.
 
-CI aims at 20 minutes. From a fresh clone of commit a85f2f8, with an empty
-HOME, on 15 cores with no other job (load average 3.10 at the end), it
-passed in 592 s by its own count: 16 passed, 0 failed. Global placement took
-508 s beside the signoff steps, of which the two mutant runs took 210 s and
-219 s. From a fresh clone of 4e8a216, with two flow runs on the machine
-(load average 20.60 at the end), it passed in 688 s. CI's own run on a clean
-checkout of 4cf065b passed in 513 s.
+CI aims at 20 minutes. From a fresh clone of commit 67562c0, with an empty
+HOME, on 15 cores while release run R16's three sign-offs shared the machine
+(load average 19.66 at the end), it passed in 657 s by its own count: 17
+passed, 0 failed. Global placement took 558 s beside the signoff steps, of
+which the base mutant run took 215 s. From a fresh clone of a85f2f8 with no
+other job (load average 3.10 at the end) it had passed 16 steps in 592 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
@@ -239,12 +274,17 @@ Other targets:
 | `make place-gp` | global placement with the chains stitched, for CI |
 | `make eco` | the timing ECO on the routed database (clock leaf slew, port buffers, slew, setup and hold), then its final report and GDS: release 1.1's layout |
 | `make eco1-src`, `make eco1-synth` | ECO 1's patched copy of the sources in `build/eco1/src`, and its synthesis with the base settings |
-| `make eco1` | ECO 1's gate patch on release 1.1's layout, then its final report and GDS: the product |
-| `make signoff` | both layouts through `signoff run` and the own checks on ECO 1's layout |
+| `make eco1` | ECO 1's gate patch on release 1.1's layout, then its final report and GDS: release 1.2's layout |
+| `make eco2-plan` | the chain table, the what-if timing of the candidate hops and `eco/eco2/plan.txt`, from ECO 1's layout |
+| `make eco2` | the metal-only ECO 2 on ECO 1's layout, then its final report and GDS: the product |
+| `make signoff` | the three layouts through `signoff run` and the own checks on ECO 2's layout |
 | `make own-checks-bad` | each own check on a faulty input |
 | `make correlation-split` | the correlation record's split of the wire-delay error, after `make signoff`, in `build/correlation` |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT (one session each), netlists, SPEF and SDC of ECO 1's layout in `build/handoff`, each read back |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT (one session each), netlists, SPEF, SDC and the scan order file of ECO 2's layout in `build/handoff`, each read back |
+| `make reset-term` | job_ready's clock-to-output in the SS Liberty view against release 1.1's 556.6 ps, after `make handoff` |
 | `make handoff-compare REFERENCE_LEF=...` | the LEF's pins and size against an earlier release's LEF |
 | `make check` | floorplan, pin, macro, grid, layer and scan checks on the placed database |
 | `make grid-ir` | static drop of the floorplan's grid with the specified macro powers |
-| `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and the ECO region's, a picture of any database, and the bank path report |
+| `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and the ECO region's, ECO 1's pictures, a picture of any database, and the bank path report |
+| `make eco1-count-wrap`, `make eco1-hclk-first` | ERR_COUNT across 2^32 by a preset of the counter, and the read in the first hclk cycle after hresetn rises (a listed miss) |
+| `make proof-tbl-read` | the Yosys proof that one mutant of rex_cfg changes no output |
