@@ -706,46 +706,93 @@ if {$complete} {
     report [expr {![llength $bad_ends]}] "scan:ends" \
         "[llength $bad_ends] chains end on a crossing receiver[expr {[llength $bad_ends] ? ": $bad_ends" : ""}]"
 
-    # A synchronizer's first stage captures straight from a reset pin or a
-    # flop of the other clock, and its QN must reach its second stage alone.
+    # A synchronizer's first stage captures from a reset pin or a flop of the
+    # other clock through at most four gates, buffers and inverters not
+    # counted, and from no flop of its own clock, and its second stage's D
+    # comes from its QN through repeaters alone. Each branch of the first stage's QN must end at that second
+    # stage; a repeater that drives nothing ends a branch of its own.
     set first_stages 0
     set shared {}
     dict for {inst clock} $scan_flops {
-        set net [[$inst findITerm D] getNet]
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![is_repeater $driver]} break
-            set net [[lindex [signal_iterms $driver in] 0] getNet]
-        }
-        if {$net eq "NULL"} continue
+        set pending [list [list [[$inst findITerm D] getNet] 0]]
+        set seen {}
         set captures 0
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in {core_rst_n hresetn}} { set captures 1 }
-        }
-        if {$driver ne "" && [dict exists $scan_flops $driver] && [dict get $scan_flops $driver] ne $clock} {
-            set captures 1
-        }
-        if {!$captures} continue
-        incr first_stages
-        set loads {}
-        set pending [list [[$inst findITerm QN] getNet]]
-        while {[llength $pending]} {
-            set pending [lassign $pending current]
-            if {$current eq "NULL"} continue
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                if {[is_repeater [$iterm getInst]]} {
-                    lappend pending [[lindex [signal_iterms [$iterm getInst] out] 0] getNet]
+        set own 0
+        while {[llength $pending] && !$own} {
+            set pending [lassign $pending entry]
+            lassign $entry net depth
+            if {$net eq "NULL" || [dict exists $seen $net] || $depth > 4} continue
+            dict set seen $net 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in {core_rst_n hresetn}} { set captures 1 }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[dict exists $scan_flops $driver]} {
+                    if {[dict get $scan_flops $driver] ne $clock} { set captures 1 } else { set own 1 }
+                } elseif {[[$driver getMaster] isBlock]} {
+                    set own 1
                 } else {
-                    dict set loads [$iterm getInst] 1
+                    set step [expr {[is_repeater $driver] ? 0 : 1}]
+                    foreach input [signal_iterms $driver in] {
+                        lappend pending [list [$input getNet] [expr {$depth + $step}]]
+                    }
                 }
             }
         }
-        set second [lindex [dict keys $loads] 0]
-        if {[dict size $loads] != 1 || ![dict exists $scan_flops $second]} {
+        if {!$captures || $own} continue
+
+        # Branch ends of the QN net
+        set ends {}
+        set pending [list [[$inst findITerm QN] getNet]]
+        set seen {}
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            if {$current eq "NULL" || [dict exists $seen $current]} continue
+            dict set seen $current 1
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[is_repeater $load]} {
+                    set next [[lindex [signal_iterms $load out] 0] getNet]
+                    set fanout 0
+                    if {$next ne "NULL"} {
+                        foreach other [$next getITerms] {
+                            if {[$other isInputSignal]} { incr fanout }
+                        }
+                        incr fanout [llength [$next getBTerms]]
+                    }
+                    if {$fanout} {
+                        lappend pending $next
+                    } else {
+                        dict set ends $load 1
+                    }
+                } else {
+                    dict set ends $load 1
+                }
+            }
+        }
+
+        # The second stage: a flop among the ends whose D the QN drives
+        # through repeaters alone
+        set second ""
+        foreach end [dict keys $ends] {
+            if {![dict exists $scan_flops $end]} continue
+            set net [[$end findITerm D] getNet]
+            for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq $inst} { set second $end }
+                if {$driver eq "" || ![is_repeater $driver]} break
+                set net [[lindex [signal_iterms $driver in] 0] getNet]
+            }
+        }
+        if {$second eq ""} continue
+        incr first_stages
+        if {[dict size $ends] != 1} {
             lappend shared [$inst getName]
         }
     }
