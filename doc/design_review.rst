@@ -834,9 +834,11 @@ G8      sign-off's slack and electrical checks    pass in both modes at every
 G9      check_antennas in flow/eco2.tcl, sign-off no antenna violation; LVS and
         antenna, DRC and LVS (R16)                DRC clean (the kit has no
                                                   antenna rules for sign-off)
-G10     floorplan_check, own-checks-bad (R16)     4 of 4 first stages feed their
+G10     floorplan_check, own-checks-bad (R16)     5 of 5 first stages feed their
                                                   second stage alone; a spare
                                                   on a first stage is caught
+                                                  after the test was corrected
+                                                  (R16's record, section 5)
 G11     eco/eco2/plan.txt                         lengths 1.35 to 7.94 um to the
                                                   first pins
 G12     scan_hops_ff and scan_hops_ss (R16)       table in R16's record

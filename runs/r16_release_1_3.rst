@@ -105,7 +105,7 @@ Longest chain, shift cycles          1,744             1,716
 sync_n's QN load and slew at SS      4.7 fF, 71 ps     2.2 fF, 41 ps
 job_ready arrival at SS (reset_term) 624.7 ps (+23.7)  602.9 ps (+1.9)
 res_valid arrival at SS (reset_term) 771.3 ps (+20.0)  752.7 ps (+1.4)
-job_ready clock-to-output, SS view   579.3 ps          LIBJOB
+job_ready clock-to-output, SS view   579.3 ps          558.4 ps
 Hold WNS at FF, sign-off             +4.5 ps           +4.4 ps
 Setup WNS at SS, sign-off            +77.3 ps          +77.3 ps
 Nets rerouted, sign-off              388 (ECO 1)       26 (plan: 26)
@@ -138,19 +138,115 @@ the goals read cells added, removed, resized and moved 0 and nets rerouted 26
 synthesis, 12,107 of 12,107 registers, with scan_en and test_mode at 0. The
 worst hold at FF, +4.4 ps, is the scan hop ``u_cfg.err_count[31]`` to
 ``err_count[4]`` that ECO 1 made, in both modes. The figures of
-rex_engine and rex_engine_eco1 equal R14's.
+rex_engine and rex_engine_eco1 equal R14's. The worst hold path in shift at FF,
+from sign-off's report:
 
-RELEASE
+.. code-block:: text
+
+   Startpoint: u_cfg.err_count[31]$_SDFFE_PP0P_ (clocked by core_clk)
+   Endpoint: u_cfg.err_count[4]$_SDFFE_PP0P_ (clocked by core_clk)
+     0.1778 ^ u_cfg.err_count[31]$_SDFFE_PP0P_/CLK
+     0.2142 v u_cfg.err_count[31]$_SDFFE_PP0P_/QN
+     0.2143 v u_cfg.err_count[4]$_SDFFE_PP0P_/SI    data arrival time
+     0.2120 ^ u_cfg.err_count[4]$_SDFFE_PP0P_/CLK
+    -0.0167   clock reconvergence pessimism
+     0.2099   data required time
+     0.0044   slack (MET)
+
+``signoff run signoff/rex_engine_eco2.toml --release``, in R16's own clone
+with its own output folder after R16 had written its figures to
+runs/signoff.csv, ended ``SIGNOFF PASS rex_engine_eco2: 30 passed``, the lock
+judged and the record check passing 22 of 22 items. It took 19.5 min at six
+threads. R16's sign-off wrote 20 rows of rex_engine_eco2 to runs/signoff.csv
+and left the rows of the other two unchanged.
 
 4. Hand-off
 ===========
 
-HANDOFF
+``make handoff`` on R16's layout wrote the views and the scan order file
+and read them back: 8 passed, 0 failed, in 10 min. ``make handoff-compare``
+against release 1.2's LEF (from R14's layout), and ``make reset-term``:
+
+.. code-block:: text
+
+   PASS handoff_check corner SS func: rex_engine_ss_0p63v_100c.lib with 247
+   ports, 237 of them timed, netlist linked, every net annotated, setup
+   74.2 ps, hold 21.2 ps
+   PASS scan_order: build/handoff/rex_engine_scan_order.txt matches the
+   layout's chains
+   handoff_check: 8 passed, 0 failed
+   PASS lef_pins_compare: 249 pins and the size 221.022 x 169.56 equal
+   PASS reset_term_check: job_ready 558.4 ps against 556.6 (+1.8, within
+   2.0), res_valid 701.4 ps
+
+In the SS view job_ready's clock-to-output is 557.9 to 558.4 ps (release 1.2:
+576.0 to 579.3 ps), res_valid's 687.9 to 701.4 ps, and the core_rst_n setup
+figure -218.3 ps (release 1.2: -198.2 ps). The clock figures of the views
+equal R14's. doc/integration.rst carries R16's figures.
 
 5. Own checks
 =============
 
-OWNTABLE
+=================== ================================ =================================
+Check               Limit                            R16, ECO 2's layout
+=================== ================================ =================================
+clock_tree_check    insertion 350 ps, skew 80 ps     336.1 ps, 56.3 ps: pass
+vt_share            SLVT at most 32 %                11.85 %: pass
+wire_correlation    95 % of nets within 10 %         48.4 % of 2,925: fail
+cts_route_slack     drop within the 40 ps margin     10.6 ps on 485: pass
+floorplan_check     outline, pins, macros, grid,     68 of 68: pass
+                    scan
+reset_paths         no reset-to-output path          none in func or shift: pass
+scan_shift_sim      each chain shifts its length     8 chains, 1,716 the longest: pass
+scan_hops_ff, _ss   each new hop holds               16.0 ps at FF, 42.1 ps at SS:
+                                                     pass
+reset_proof         patch's reset net equals         proved: pass
+                    net10092
+reset_term          job_ready, res_valid within 2 ps +1.9 ps, +1.4 ps: pass
+                    of release 1.1
+=================== ================================ =================================
+
+make signoff ended with 14 passed and 1 failed, the failure being
+wire_correlation, which stands in signoff/pending. The chain balance passes
+and has left signoff/pending.
+
+The first ``make own-checks-bad`` stopped at once: the SLVT fault tried to
+swap the master of a dont_touch spare (ODB-0368), and now skips dont_touch
+cells (978d266). The second caught 13 of 14 faults and missed one: with a
+spare inverter joined to the first stage of the core reset synchronizer,
+scan:synchronizers still passed. The test counted only the cells at the ends
+of the first stage's QN branches, and the spare inverter, a repeater whose
+output drives nothing, was followed and left no end. It had also found only
+four first stages, because it looked for a flop of the other clock straight
+behind the D pin, and the core reset reaches the hclk domain's synchronizer
+through the AOI21 that forms it. The test now follows up to four gates behind
+the D pin, skips flops that capture from their own clock too, and counts a
+repeater that drives nothing as a branch end (9e357f6). On R16's layout it
+then found 5 of 5 first stages feeding their second stage alone, and on the
+faulty copy 4 of 5, naming ``u_core_reset_sync.meta_n``. The third
+``make own-checks-bad`` stopped at once, because a ``make eco2-images``
+started beside it in the same clone raced on the set-up stage's stamp (no
+stage was rebuilt). The fourth, with the corrected test, caught 14 of 14 in
+12 min.
+
+.. code-block:: text
+
+   CAUGHT scan_shift_sim    two flops of chain 0 swapped in the order file
+   CAUGHT scan_order        order file of the swapped chains
+   CAUGHT floorplan_sync    a second load on a synchronizer's first stage:
+          FAIL scan:synchronizers 4 of 5 first stages feed only their second
+          stage: {u_core_reset_sync.meta_n$_DFF_P_}
+   CAUGHT reset_term        ECO 1's layout, whose patch loads the
+          synchronizer's flop: job_ready 624.7 ps (+23.7), res_valid 771.3 ps
+          (+20.0)
+   CAUGHT reset_proof       the patch's inverted test_mode against the reset
+          tree
+   CAUGHT scan_hops         a plan cut short: 11 hops in the plan
+   14 caught, 0 missed
+
+The other eight faults are release 1.2's, caught as before: clock tree
+347.8 ps of skew, SLVT 47.11 %, pins off their edge, wire delay 0.4 %, drop
+5.21 %, slack drop 798.2 ps, reset paths in shift, chain 0 broken.
 
 6. Not checked
 ==============

@@ -155,7 +155,7 @@ databases written by scripts/bad_inputs.tcl).
 |---|---|---|---|---|
 | scripts/clock_tree_check.tcl | insertion 350 ps, skew 80 ps at SS | 336.1 ps, 56.3 ps | pass | caught (skew) |
 | scripts/vt_share.tcl | SLVT at most 32 % | 11.85 % | pass | caught (SLVT share) |
-| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 68 of 68 tests; chains 1,715 to 1,716; 4 of 4 synchronizer first stages feed their second stage alone | pass | caught (pins off their edge; a spare on a first stage) |
+| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 68 of 68 tests; chains 1,715 to 1,716; 5 of 5 synchronizer first stages feed their second stage alone (rerun after R16 with the corrected test) | pass | caught (pins off their edge; a spare on a first stage) |
 | scripts/grid_ir.tcl | static drop at floorplan within 2 % | 0.51 % VDD, 0.60 % VSS (R08, same grid) | pass | caught |
 | scripts/wire_correlation.tcl | 95 % of nets within 10 % | 48.4 % of 2,925 nets | fail (signoff/pending) | caught |
 | scripts/cts_route_slack.tcl | drop within the CTS margin | 10.6 ps against 40 ps on 485 endpoints, 15 through ECO 1's cells listed apart | pass | caught |
@@ -166,8 +166,12 @@ databases written by scripts/bad_inputs.tcl).
 | scripts/reset_term.sh | job_ready and res_valid within 2 ps of release 1.1 at SS | +1.9 ps and +1.4 ps | pass | caught (ECO 1's layout, +23.7 ps) |
 | scripts/scan_order.py | the hand-off order file matches the chains | written by make handoff | pass | caught (swapped order) |
 
-The figures on R16 and the faulty-input results are given in R16's record
-(`runs/r16_release_1_3.rst`). The wire_correlation fault is a SPEF with doubled
+`make own-checks-bad` caught 14 of 14 on R16's layout after two fixes that
+the earlier attempts showed (R16's record, section 5): the SLVT fault now
+skips dont_touch cells, and scan:synchronizers, which had missed a spare on
+a first stage, finds the first stages by structure and counts a branch that
+ends in a repeater. The figures on R16 and the faulty-input results are given
+in R16's record (`runs/r16_release_1_3.rst`). The wire_correlation fault is a SPEF with doubled
 resistance, so it does not pass through the script's own extraction with
 the kit's cut resistance, which runs when no SPEF is given (on R08's layout
 that extraction gave the 47.4 % that sign-off's SPEF gives).
