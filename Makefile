@@ -522,13 +522,13 @@ layout-image: $(LAYOUT_DB)
 	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(REPORTS_DIR)/layout_boxes.txt runs/layout.png
 
-# The README picture from ECO 1's layout with its new cells in black, and the
-# region beside rex_cfg where most of them stand
+# ECO 1's layout with its new cells in black, and the region beside rex_cfg
+# where most of them stand
 ECO1_REGION := 22 38 82 84
 eco1-images: $(ECO1_DIR)/6_final.gds
 	ODB=$(ECO1_DIR)/6_final.odb BOXES=$(ECO1_DIR)/layout_boxes.txt NEW_CELLS=$(ECO1_DIR)/eco1_cells.txt \
 	    openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt $(ECO1_DIR)/layout.png
 	$(PYTHON_EXE) scripts/layout_image.py $(ECO1_DIR)/layout_boxes.txt runs/eco1_region.png $(ECO1_REGION)
 
 # The README picture from ECO 2's layout, ECO 1's cells in black and the nets

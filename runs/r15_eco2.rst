@@ -92,8 +92,8 @@ Nets changed (def_nets_diff)     -              26 of 72,513
 The arrivals are those of the own check reset_term against release 1.1's
 layout (601.0 and 751.3 ps). job_ready comes back to 1.9 ps of release
 1.1, within the 2 ps bound but close to it. sync_n's QN net now has release
-1.1's two loads, and its new route is not release 1.1's, which is where the
-remaining 1.9 ps lie.
+1.1's two loads on a new route. The remaining 1.9 ps was not traced to its
+stage of the path.
 
 The hops' hold at FF on the flow's extraction (scripts/eco2_hops.tcl) lies
 between 16.0 and 35.7 ps, with SI slews of 6 to 69 ps. The timer reads no

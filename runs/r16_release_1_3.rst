@@ -14,12 +14,14 @@ One clone of the repository, placed beside the locked limits, with an empty
 build folder and an empty HOME, at eight threads. It was made at commit
 c57317a, whose base, timing-ECO and ECO 1 stages read the same files as
 release 1.3's, and ``make eco && make eco1`` rebuilt release 1.1's and ECO
-1's layouts there from nothing (1 h 30 min). It was then brought to commit
-67562c0 with ``git pull``, and ``make signoff`` found every earlier stage's
-inputs unchanged by their content stamps (the patched copy of the sources was
-written again for the new testbench, and its synthesis was not), built ECO 2,
-signed off the three layouts side by side and ran the own checks on ECO 2's
-layout. Stage times, from R16's logs:
+1's layouts there from nothing (1 h 30 min). ``make eco1`` alone had stopped
+at once there, for want of a rule for the timing ECO's database, which
+8a7c539 adds. The clone was then brought to commit 67562c0 with ``git
+pull``, and ``make signoff`` found every earlier stage's inputs unchanged by
+their content stamps, built ECO 2, signed off the three layouts side by side
+and ran the own checks on ECO 2's layout. Only the patched copy of the
+sources was written again, for the new testbench, and it was not synthesized
+again. Stage times, from R16's logs:
 
 ============================== =========
 Stage                          Minutes
@@ -117,8 +119,9 @@ Wire, vias                           602,463 um,       602,400 um,
 The reset_term figures are arrivals at the ports with the SDC's loads,
 against release 1.1's layout (601.0 and 751.3 ps) timed by the same script.
 job_ready comes back to within 1.9 ps of release 1.1, close to the 2 ps
-bound. sync_n's QN net again drives release 1.1's two loads, but on its own
-new route, which is where the rest lies.
+bound. sync_n's QN net again drives release 1.1's two loads, on a new route
+(2.2 fF at SS against release 1.1's 2.3 fF). The remaining 1.9 ps was not
+traced to its stage of the path.
 
 3. Sign-off
 ===========
@@ -157,7 +160,8 @@ from sign-off's report:
 with its own output folder after R16 had written its figures to
 runs/signoff.csv, ended ``SIGNOFF PASS rex_engine_eco2: 30 passed``, the lock
 judged and the record check passing 22 of 22 items. It took 19.5 min at six
-threads. R16's sign-off wrote 20 rows of rex_engine_eco2 to runs/signoff.csv
+threads. The clone was brought to 978d266, which changes the own checks'
+faulty inputs alone, while it ran. R16's sign-off wrote 20 rows of rex_engine_eco2 to runs/signoff.csv
 and left the rows of the other two unchanged.
 
 4. Hand-off
@@ -194,8 +198,10 @@ clock_tree_check    insertion 350 ps, skew 80 ps     336.1 ps, 56.3 ps: pass
 vt_share            SLVT at most 32 %                11.85 %: pass
 wire_correlation    95 % of nets within 10 %         48.4 % of 2,925: fail
 cts_route_slack     drop within the 40 ps margin     10.6 ps on 485: pass
-floorplan_check     outline, pins, macros, grid,     68 of 68: pass
-                    scan
+floorplan_check     outline, pins, macros, grid,     68 of 68: pass (4 of 4 first
+                    scan                             stages with the first version
+                                                     of scan:synchronizers, 5 of 5
+                                                     when rerun with 9e357f6)
 reset_paths         no reset-to-output path          none in func or shift: pass
 scan_shift_sim      each chain shifts its length     8 chains, 1,716 the longest: pass
 scan_hops_ff, _ss   each new hop holds               16.0 ps at FF, 42.1 ps at SS:

@@ -137,6 +137,20 @@ then chooses the moves on those figures and writes eco/eco2/plan.txt.
 Among the candidates the most cuts between groups win, then the shortest
 longest hop, then the larger least hold slack.
 
+The plan's six moves are listed below. eco/eco2/plan.txt gives their hops,
+and the run record of release 1.3 their lengths and hold.
+
+===== ===== ===== ===== ============================================ ============================================
+Move  From  To    Flops First flop of the run                        Last flop of the run
+===== ===== ===== ===== ============================================ ============================================
+1     1     0     4     u_backtrack.g_cache[1].line[84]              u_backtrack.g_cache[1].line[98]
+2     2     1     8     u_cfg.err_count[10]                          u_cfg.err_count[19]
+3     2     3     20    g_lane[0].u_lane.g_context[0].ahead_word[12] g_lane[0].u_lane.g_context[0].ahead_word[18]
+4     3     4     14    u_intake.job_rule[60]                        u_intake.free_list[10]
+5     4     5     9     g_capture[1].u_capture.base[2]               g_lane[2].u_lane.g_context[0].state[0]
+6     5     6     4     g_capture[1].u_capture.operation_word[6]     g_capture[1].u_capture.operation_word[27]
+===== ===== ===== ===== ============================================ ============================================
+
 4. Routing
 ==========
 

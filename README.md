@@ -289,6 +289,6 @@ Other targets:
 | `make handoff-compare REFERENCE_LEF=...` | the LEF's pins and size against an earlier release's LEF |
 | `make check` | floorplan, pin, macro, grid, layer and scan checks on the placed database |
 | `make grid-ir` | static drop of the floorplan's grid with the specified macro powers |
-| `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and the ECO region's, ECO 1's pictures, a picture of any database, and the bank path report |
+| `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and ECO 2's region, ECO 1's region (`runs/eco1_region.png`), a picture of any database, and the bank path report |
 | `make eco1-count-wrap`, `make eco1-hclk-first` | ERR_COUNT across 2^32 by a preset of the counter, and the read in the first hclk cycle after hresetn rises (a listed miss) |
 | `make proof-tbl-read` | the Yosys proof that one mutant of rex_cfg changes no output |
