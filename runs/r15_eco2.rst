@@ -79,7 +79,7 @@ Figure                           ECO 1 (R14)    ECO 2 (R15)
 Core chains 0 to 6, flops        1,711 to 1,744 1,715 to 1,716
 Setup WNS at SS, flow report     +65.0 ps       +65.0 ps
 Hold WNS at FF, flow report      +4.5 ps        +4.4 ps
-sync_n's QN load and slew at SS  4.7 fF, 71 ps  2.2 fF, 41 ps
+sync_n's QN load and slew at SS  4.7 fF, 71 ps  2.3 fF, 39 ps
 job_ready arrival at SS          624.7 ps       602.9 ps
                                  (+23.7)        (+1.9)
 res_valid arrival at SS          771.3 ps       752.7 ps
@@ -91,9 +91,9 @@ Nets changed (def_nets_diff)     -              26 of 72,513
 
 The arrivals are those of the own check reset_term against release 1.1's
 layout (601.0 and 751.3 ps). job_ready comes back to 1.9 ps of release
-1.1, within the 2 ps bound but close to it. sync_n's QN net now has release
-1.1's two loads on a new route. The remaining 1.9 ps was not traced to its
-stage of the path.
+1.1, within the 2 ps bound but close to it. R16's record traces the rest to
+the clock arrival at the synchronizer's flop, which ECO 1's new flops delay
+by 1.5 ps.
 
 The hops' hold at FF on the flow's extraction (scripts/eco2_hops.tcl) lies
 between 16.0 and 35.7 ps, with SI slews of 6 to 69 ps. The timer reads no

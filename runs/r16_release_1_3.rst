@@ -104,7 +104,7 @@ Core chains 0 to 6, flops            1,711, 1,711,     1,715, 1,715,
                                      1,711, 1,711,     1,716, 1,716,
                                      1,712             1,716
 Longest chain, shift cycles          1,744             1,716
-sync_n's QN load and slew at SS      4.7 fF, 71 ps     2.2 fF, 41 ps
+sync_n's QN load and slew at SS      4.7 fF, 71 ps     2.3 fF, 39 ps
 job_ready arrival at SS (reset_term) 624.7 ps (+23.7)  602.9 ps (+1.9)
 res_valid arrival at SS (reset_term) 771.3 ps (+20.0)  752.7 ps (+1.4)
 job_ready clock-to-output, SS view   579.3 ps          558.4 ps
@@ -119,9 +119,20 @@ Wire, vias                           602,463 um,       602,400 um,
 The reset_term figures are arrivals at the ports with the SDC's loads,
 against release 1.1's layout (601.0 and 751.3 ps) timed by the same script.
 job_ready comes back to within 1.9 ps of release 1.1, close to the 2 ps
-bound. sync_n's QN net again drives release 1.1's two loads, on a new route
-(2.2 fF at SS against release 1.1's 2.3 fF). The remaining 1.9 ps was not
-traced to its stage of the path.
+bound. The worst paths of both layouts, timed by the same session set-up,
+show where the 1.9 ps lie. The reset term itself equals release 1.1's:
+sync_n's QN carries 2.3 fF at 39.4 ps of slew, and the AOI21 and its buffer
+give the same delays. The clock reaches the synchronizer's flop 1.5 ps later
+(318.5 to 320.0 ps), because ECO 1's new flops load the core_clk tree, which
+ECO 2 keeps as it is. The next buffer's net reads 15.1 fF instead of 15.0,
+which adds 0.4 ps.
+
+.. code-block:: text
+
+   release 1.1  318.5 ^ sync_n/CLK  392.9 v sync_n/QN (2.3 fF)  421.3 ^ _076490_/Y
+                490.5 ^ place10096/Y (15.0 fF)  558.7 ^ _124683_/Y  601.0 ^ job_ready
+   ECO 2        320.0 ^ sync_n/CLK  394.3 v sync_n/QN (2.3 fF)  422.7 ^ _076490_/Y
+                492.0 ^ place10096/Y (15.1 fF)  560.6 ^ _124683_/Y  602.9 ^ job_ready
 
 3. Sign-off
 ===========
