@@ -257,12 +257,13 @@ to `make check` on `3_place.odb`; the CI log names them, and the grid's
 connection is judged by `make grid-ir`. The run ends with a line of passed
 and failed steps, and its logs are in `build/ci`.
 
-CI aims at 20 minutes. From a fresh clone of commit 67562c0, with an empty
-HOME, on 15 cores while release run R16's three sign-offs shared the machine
-(load average 19.66 at the end), it passed in 657 s by its own count: 17
-passed, 0 failed. Global placement took 558 s beside the signoff steps, of
-which the base mutant run took 215 s. From a fresh clone of a85f2f8 with no
-other job (load average 3.10 at the end) it had passed 16 steps in 592 s.
+CI aims at 20 minutes. From a fresh clone of commit 2484d7d, with an empty
+HOME, on 15 cores with no other job (load average 2.94 at the end), it
+passed in 618 s by its own count: 17 passed, 0 failed. Global placement took
+538 s beside the signoff steps, of which the base mutant run took
+215 s. From a fresh clone of 67562c0, while release run R16's three
+sign-offs shared the machine (load average 19.66 at the end), it passed 17
+of 17 in 657 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
