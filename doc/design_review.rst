@@ -669,10 +669,14 @@ ECO 1.
 6. Review of ECO 2
 ==================
 
-The plan of metal-only ECO 2 (eco/eco2/notes.rst as first written, sections
-1 to 5) was reviewed before flow/eco2.tcl was run, by a reviewer who had no
-part in it and had the requirements, the specification, the integration
-notes, ECO 1's notes and patch and the project's scan and ECO scripts. The
+The plan of metal-only ECO 2 (ECO 2's notes as first written, sections 1 to
+5) was reviewed by a reviewer who had no part in it and had the
+requirements, the specification, the integration notes, ECO 1's notes and
+patch and the project's scan and ECO scripts. A first draft of flow/eco2.tcl
+was written while the review ran, and the reviewer saw it as it appeared.
+Its one trial was stopped by hand in detailed routing before the findings
+came back (run record R15, section 2), and the fixes below went into the
+script before the later trials. The
 findings are G1 to G14. The fixes are in the ECO's notes as they stand, and
 their coverage on ECO 2's layout is given in the run records of ECO 2.
 

@@ -35,14 +35,14 @@ net, which gives the active-low reset, and a tree of buffers carries it to
 the reset gates of every core flop. ECO 1's patch forms the same active-low
 term again from test_mode, core_rst_n and sync_n's QN with three cells
 (eco1__260_, an inverter; eco1__261_, a NAND2; eco1__262_, an OA21) and
-drives five loads from it: two AND3 and OA211 reset gates of err_count and
+drives five loads from it: an AND3 and an OA211 reset gate of err_count and
 three buffers in front of the others.
 
 ECO 2 moves those five loads to the buffer tree's net whose sinks are the
 reset gates of rex_cfg nearest the patch (net10092, driven by a BUFx5 at
 40.2, 65.1 um, 71 sinks between 58 and 65 um in y). The net is reached from
-the AOI21 through buffers only, so it carries the same function, and the
-loads are 1 to 11 um from its nearest sinks. The script finds it by walking
+the AOI21 through buffers only, so it carries the same function. The
+script finds it by walking
 the tree from the AOI21 through buffers, never through an inverter, and
 takes the net whose nearest sink is closest to the centre of the five loads
 (3.9 um).
@@ -100,7 +100,8 @@ buffers change.
 
 The stitch gives each chain a column of the core, chain 0 on the west, so
 only neighbouring chains pass close to each other. The six moves therefore
-run from chain 2 outwards, from 1 to 0 and from 2 to 6. Six moves is the
+run outwards from chain 2: 2 to 1 and 1 to 0 on the west, and 2 to 3, 3 to
+4, 4 to 5 and 5 to 6 on the east. Six moves is the
 least that reaches the bound, because each of the six chains other than
 chain 2 must gain at least one flop. The lengths are chosen together so that
 every core chain ends with 1,715 or 1,716 flops (12,010 in all), within the
