@@ -268,8 +268,13 @@ The other eight faults are release 1.2's, caught as before: clock tree
 6. Not checked
 ==============
 
-- DRC was judged on sign-off's own draw of 79 windows on each layout. The
-  further draws of release 1.2 were not repeated on ECO 2's layout.
+- DRC was judged on sign-off's own draw of 79 windows on each layout, and
+  after the record on six further draws on ECO 2's layout in R16's clone:
+  ``signoff run signoff/rex_engine_eco2.toml --only drc --seed N`` for N
+  from 3 to 8, each with its own output folder at two threads. Each passed
+  drc, in 1,127 to 1,147 s. Their windows were not counted against release
+  1.2's (249 of the die's 391 over 17 draws): the build folder that held
+  their reports is no longer there. Draws 9 to 18 were not repeated.
 - Power and IR drop rest on typical-only SRAM views and are estimates.
 - The timer of the flow's own sessions reads no SI path with scan_en at 1
   from the kit's SDFH views, so the own check reads the hops with scan_en at

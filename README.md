@@ -56,7 +56,7 @@ every run.
 | Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R16 sign-off bench |
 | Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` caught 30, 29 and 28 of 30 with release 1.3's tests (25, 26 and 26 with release 1.2's) | R16 sign-off; probes on release 1.3's sources |
 | RTL coverage, lines and branches, patched copy | 90 % | 100 % of 1,423, 100 % of 640 | R16 sign-off |
-| DRC | no class beyond a stock block's | no judged marker on sign-off's 79 windows, with markers only in the rules that stock blocks break too; release 1.2's draws are not repeated | R16 sign-off |
+| DRC | no class beyond a stock block's | no judged marker on sign-off's 79 windows, with markers only in the rules that stock blocks break too; six further draws (`--seed 3` to `8`) passed on ECO 2's layout, their windows not counted; release 1.2's 17 draws judged 249 of 391 windows | R16 sign-off and draws; R14 |
 | LVS, routing, antennas, grid | clean | clean | R16 sign-off |
 | Power, workload at TT | none set | 62.95 mW, 50.23 mW of it in the SRAMs (estimate, typical-only SRAM views) | R16 sign-off |
 | ECO 2: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | R16, rex_engine_eco2 sign-off |
