@@ -264,7 +264,7 @@ passed in 618 s by its own count: 17 passed, 0 failed. Global placement took
 215 s. From a fresh clone of 67562c0, while release run R16's three
 sign-offs shared the machine (load average 19.66 at the end), it passed 17
 of 17 in 657 s. On a replaced machine running Debian 13, from a fresh clone
-of dc0136a with HOME unset to a folder that does not exist, beside a full
+of dc0136a with an empty HOME, beside a full
 `make signoff` at eight threads (load average 5.22 at the end), `.ci/run`
 passed 17 of 17 in 657 s; global placement took 562 s.
 
