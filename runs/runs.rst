@@ -59,3 +59,12 @@ R16   67562c0   sign-off of  +77.3      0         +21.7 SS  0          0     10,
                 layouts                                                      added, 26
                                                                              nets rerouted
 ===== ========= ============ ========== ========= ========= ========== ===== =============
+
+R17 repeated release 1.3's ``make signoff`` from a fresh clone of dc0136a on
+a replaced machine (Debian 13), with an empty build folder and an empty
+HOME, at eight threads, in 2 h 32 min. It ended as R16 did: SIGNOFF PASS
+rex_engine 28, rex_engine_eco1 29 and rex_engine_eco2 29; own checks 14
+passed and wire_correlation failed at 48.4 %; reset_term +1.9 ps and
++1.4 ps. The sign-off rewrote runs/signoff.csv with no change to any
+figure. R16's DEFs were not at hand, so the DEFs were not compared line for
+line.

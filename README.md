@@ -266,7 +266,7 @@ sign-offs shared the machine (load average 19.66 at the end), it passed 17
 of 17 in 657 s. On a replaced machine running Debian 13, from a fresh clone
 of dc0136a with an empty HOME, beside a full
 `make signoff` at eight threads (load average 5.22 at the end), `.ci/run`
-passed 17 of 17 in 657 s; global placement took 562 s.
+passed 17 of 17 in 657 s; global placement took 562 s. The full run beside it (R17, `runs/runs.rst`) repeated R16's verdicts and sign-off figures.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
