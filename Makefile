@@ -312,6 +312,66 @@ $(ECO2_DIR)/6_final.gds: $(STAMP_DIR)/eco2 $(ECO1_DIR)/eco1_cells.txt
 $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef $(ECO2_DIR)/scan_chains.txt: $(ECO2_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
+# ECO 3 on ECO 2's layout: the bus reset taken on the first high edge
+# ------------------------------------------------------------------------------
+
+# ECO 3's copy holds ECO 1's patches and its own, constraints included, and is
+# resynthesized with the base settings.
+ECO3_SRC      := build/eco3/src
+ECO3_PATCHES  := $(ECO1_PATCHES) eco/eco3/rtl.patch eco/eco3/constraints.patch eco/eco3/tb.patch
+ECO3_DIR      := $(WORK_DIR)/results/asap7/rex_engine/eco3
+ECO3_SOURCES  := $(shell git ls-files rtl tb model tests doc design.json constraints 2>/dev/null)
+ECO3_VERILOG  := $(addprefix $(ECO3_SRC)/,$(VERILOG_FILES))
+ECO3_SDC      := $(ECO3_SRC)/constraints/rex_engine.sdc
+
+$(eval $(call content_stamp,eco3-src,$(ECO3_PATCHES) $(ECO3_SOURCES) scripts/design_copy.py))
+
+.PHONY: eco3-src eco3-synth eco3-bench
+eco3-src: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/design.json: $(STAMP_DIR)/eco3-src
+	@rm -rf $(ECO3_SRC)
+	@mkdir -p $(ECO3_SRC)
+	@tar -cf - $(ECO3_SOURCES) | tar -xf - -C $(ECO3_SRC)
+	for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	python3 scripts/design_copy.py $(ECO3_SRC)/design.json $(ECO3_SRC)
+
+$(ECO3_VERILOG) $(ECO3_SDC): $(ECO3_SRC)/design.json
+
+ECO3_SYNTH_INPUTS = $(ECO3_SRC)/design.json $(ECO3_VERILOG) $(SETUP_DIR)/platform.mk $(FLOW_CONFIG) \
+    $(BLOCK_DIR)/synth.mk $(wildcard constraints/*.sdc) \
+    $(call ORFS_SCRIPTS,synth.tcl synth_canonicalize.tcl synth_preamble.tcl synth_odb.tcl)
+
+$(eval $(call content_stamp,eco3-synth,$(ECO3_SYNTH_INPUTS)))
+
+eco3-synth: $(ECO3_DIR)/1_2_yosys.v
+
+$(ECO3_DIR)/1_2_yosys.v: $(STAMP_DIR)/eco3-synth
+	$(ORFS) FLOW_VARIANT=eco3 VERILOG_FILES="$(ECO3_VERILOG)" do-yosys-canonicalize do-yosys
+
+# The copy's sign-off bench runs on its RTL
+ECO3_BENCH_DIR := build/eco3/bench
+ECO3_RUNS       = $(shell python3 -c 'import json; \
+    print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(ECO3_SRC)/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+$(ECO3_BENCH_DIR)/Vtb: $(ECO3_SRC)/design.json scripts/sim_models.sh
+	bash scripts/sim_models.sh
+	mkdir -p $(ECO3_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rex_engine_tb \
+	    -Mdir $(ECO3_BENCH_DIR) build/sim_models/*.v $(ECO3_VERILOG) $(ECO3_SRC)/tb/rex_engine_tb.sv -o Vtb \
+	    > $(ECO3_BENCH_DIR).log 2>&1
+
+eco3-bench: $(ECO3_BENCH_DIR)/Vtb
+	@status=0; \
+	for run in $(ECO3_RUNS); do \
+	    $(ECO3_BENCH_DIR)/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(ECO3_BENCH_DIR)/$$run.log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO3_BENCH_DIR)/$$run.log | tail -n 1 | grep -c '^BENCH PASS'); \
+	    grep -q '^BENCH FAIL' $(ECO3_BENCH_DIR)/$$run.log && result=0; \
+	    printf '%-14s %s\n' $$run $$( [ $$result = 1 ] && echo PASS || echo FAIL ); \
+	    [ $$result = 1 ] || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,150 @@
+.. ==========================================================================
+.. notes.rst
+.. ECO 3: bus reset taken on the first high edge
+.. ==========================================================================
+
+=============================================
+ECO 3: AHB access after the bus reset served
+=============================================
+
+1. Fault
+========
+
+Releases 1.0 to 1.3 pass hresetn through a two-flop synchronizer in the hclk
+domain (u_hclk_reset_sync), and the slave's state machine leaves reset on
+the synchronizer's output. An AHB-Lite fabric releases HRESETn after a rising
+edge of HCLK, and a master may put a transfer's address phase into the very
+next cycle. The edge that ends that cycle samples hresetn high, but the
+synchronizer still holds the slave in reset for that edge and the next one.
+The slave therefore ignores the address phase, leaves ahb_hreadyout high,
+and the master completes the transfer with OKAY and whatever ahb_hrdata held
+before the reset. A write is lost in the same way.
+
+This is finding F20. It breaks two rules: no port may accept a transfer while
+the logic behind it is in reset (here the transfer completes), and the
+interface specification (section 6) says that an access in the first hclk
+cycle after hresetn rises is served normally.
+
+2. Fix
+======
+
+2.1 Reset scheme
+----------------
+
+The synchronizer is removed from the path. The hclk domain takes hresetn as a
+synchronous reset, ``hclk_rst = ~hresetn``, so it leaves reset at the first
+hclk edge that samples hresetn high, which is the edge that takes the first
+address phase. The slave's registers already reset synchronously, so nothing
+else in rex_ahb_slave changes. The core reset keeps its synchronizer, because
+the job and result streams have no such rule.
+
+Other fixes were weighed and dropped:
+
+- Holding ahb_hreadyout low until the synchronizer releases the domain would
+  serve the access with two wait states, but ahb_hreadyout is then driven
+  from the raw pin during reset, against the rule that every output comes
+  from a register of its domain.
+- Answering ERROR in those cycles, or barring the master from the first
+  cycle in the specification, both contradict the AHB-Lite rule that a
+  master may start a transfer in the first cycle after release.
+
+2.2 Timing of hresetn
+---------------------
+
+hresetn becomes a synchronous input of hclk. It takes the AHB budget of the
+interface specification (1,250 ps outside the block, hold from 0 ps at the
+mean clock arrival) and keeps its setup and hold checks. The one-cycle
+set_max_delay and the hold false path that the released constraints give the
+pin are removed. core_rst_n keeps both. In shift mode the tester still holds
+hresetn high, and the case analysis stays.
+
+The fabric must therefore drive hresetn from a flop clocked by hclk, as it
+drives the bus, and release it within the input budget. doc/integration.rst
+states this requirement.
+
+2.3 Outcome at each phase
+-------------------------
+
+The table below gives what the slave does for each phase at which hresetn
+can change. "Edge A" is the first hclk edge that samples hresetn low, and
+"edge R" the first that samples it high again.
+
+================================ ============================================
+Phase                            Outcome
+================================ ============================================
+Before edge A                    ahb_hreadyout, ahb_hresp and ahb_hrdata keep
+                                 their values, and an access in progress goes
+                                 on.
+Edge A                           ahb_hreadyout rises, ahb_hresp goes OKAY and
+                                 the state machine is idle. A raised request
+                                 falls. The core performs an access whose
+                                 request it has seen, once, and an
+                                 acknowledge it raises falls again once the
+                                 core sees the request low. An access whose
+                                 request had not been raised is dropped.
+Edge A to edge R                 every address phase is ignored, with
+                                 ahb_hreadyout high and OKAY. The fabric's
+                                 master is in reset over the same cycles.
+Edge R                           the address phase of the cycle that ends at
+                                 edge R is taken and served normally: with
+                                 wait states while the acknowledge of an access
+                                 cut by the reset is still seen high, and ERROR
+                                 while the core is in reset.
+Assertion between edges, not     the first edge after the fall may sample it
+from an hclk flop                either way, flop by flop, so for that one
+                                 cycle each register holds either its reset
+                                 value or its normal next value. The next edge
+                                 is edge A. A request that rises in that
+                                 cycle is an access already taken, performed
+                                 at most once.
+================================ ============================================
+
+A release between edges is outside the integration requirement. It can leave
+the state machine out of reset one edge before ahb_hreadyout, which would
+end the first transfer early, so the fabric must not release hresetn
+asynchronously.
+
+3. Layout change
+================
+
+ECO 3 is a metal-only change of ECO 2's final layout. In the released
+netlist the reset term is built from test_mode, hresetn and the QN of the
+synchronizer's second flop (u_hclk_reset_sync.sync_n):
+
+- a NOR2 forms ``test_mode & ~hresetn`` from test_mode's inverter and the pin,
+- an AOI21 forms the active-low reset ``~((~test_mode & ~sync_n) | test_mode & ~hresetn)``,
+- an AO21 forms the same term active high.
+
+The patched netlist needs ``~hresetn`` on both. Tying three inputs low gives
+exactly that: the NOR2's test_mode input makes it an inverter of hresetn,
+and the AOI21's and AO21's sync_n inputs remove the synchronizer's term, so
+test_mode no longer matters. The AOI21 and AO21 keep their loads, so the
+reset tree of the slave is unchanged. The nearest released tie-low output
+(a TIELO of the released netlist or ECO 2's tied spare OA21, whichever is
+closer) drives the three inputs. No cell is added, removed, resized or
+moved.
+
+The two synchronizer flops are left without a functional load. Both stay in
+place, as they are wired: meta_n keeps hresetn on its D pin, sync_n keeps
+meta_n's inverter, and each keeps its scan input and output, so chain 7
+keeps its length and order. They are marked dont_touch and listed as spares
+with ECO 2's three.
+
+The flow script checks the nets it touches by name and function, times the
+new hresetn paths before routing, routes the touched nets alone and stops if
+any other net's wiring changed, as ECO 2's script does.
+
+4. Verification
+===============
+
+The bench of the patched copy puts a read and a write into the first hclk
+cycle after hresetn rises, in four settings: after an hclk reset alone in
+mid-traffic, after an hclk reset that cut an access in its data phase, after
+an hclk reset that cut an access whose acknowledge was still high, and with
+a core reset over the same cycles. Each checks the response and the data
+read or the register written. The same bench fails on ECO 1's copy, which
+has the fault of releases 1.0 to 1.3.
+
+Sign-off proves ECO 3's layout against the synthesis of the patched sources,
+times hresetn in func and shift at SS, TT and FF with the new constraints,
+and keeps the own checks of ECO 2.
