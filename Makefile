@@ -349,6 +349,26 @@ eco3-synth: $(ECO3_DIR)/1_2_yosys.v
 $(ECO3_DIR)/1_2_yosys.v: $(STAMP_DIR)/eco3-synth
 	$(ORFS) FLOW_VARIANT=eco3 VERILOG_FILES="$(ECO3_VERILOG)" do-yosys-canonicalize do-yosys
 
+# flow/eco3.tcl ties the slave's reset term off the synchronizer and routes
+# the touched nets alone.
+ECO3_INPUTS = $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.spef $(ECO2_DIR)/scan_chains.txt $(ECO3_SDC) \
+    $(FLOW_CONFIG) flow/eco3.tcl flow/kit_cuts.tcl flow/final_layers.tcl flow/final_timing.tcl \
+    flow/route_global.tcl scripts/def_nets_diff.py $(call ORFS_SCRIPTS,final_report.tcl)
+
+$(eval $(call content_stamp,eco3,$(ECO3_INPUTS)))
+
+.PHONY: eco3
+eco3: $(ECO3_DIR)/6_final.gds
+
+$(ECO3_DIR)/6_final.gds: $(STAMP_DIR)/eco3 $(ECO2_DIR)/6_final.gds
+	$(ORFS) FLOW_VARIANT=eco3 ECO_INPUT=../eco2/6_final REX_SDC_FILE=$(abspath $(ECO3_SDC)) ECO3_NETS=4 \
+	    ECO3_MIN_SLACK_PS=10 ECO3_CHAINS_IN=$(abspath $(ECO2_DIR))/scan_chains.txt \
+	    RUN_SCRIPT=flow/eco3.tcl RUN_LOG_NAME_STEM=7_eco3 run
+	cp $(ECO2_DIR)/eco1_cells.txt $(ECO3_DIR)/eco1_cells.txt
+	$(ORFS) FLOW_VARIANT=eco3 REX_SDC_FILE=$(abspath $(ECO3_SDC)) do-6_report do-gds
+
+$(ECO3_DIR)/6_final.odb $(ECO3_DIR)/6_final.spef $(ECO3_DIR)/scan_chains.txt: $(ECO3_DIR)/6_final.gds
+
 # The copy's sign-off bench runs on its RTL
 ECO3_BENCH_DIR := build/eco3/bench
 ECO3_RUNS       = $(shell python3 -c 'import json; \
@@ -398,25 +418,31 @@ clean:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR     := build/handoff
+# The views of release 1.4 (ECO 3); HANDOFF_VARIANT=eco2 with a HANDOFF_DIR
+# of its own writes those of release 1.3 for a comparison.
+HANDOFF_VARIANT ?= eco3
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES   := func shift
-HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/eco2
-HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=eco2 HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RUN_SCRIPT=flow/handoff.tcl
+HANDOFF_SOURCE  := $(WORK_DIR)/results/asap7/rex_engine/$(HANDOFF_VARIANT)
+HANDOFF_SDC     := $(abspath $(if $(filter eco3,$(HANDOFF_VARIANT)),$(ECO3_SDC),constraints/rex_engine.sdc))
+HANDOFF_LOG_DIR := $(WORK_DIR)/logs/asap7/rex_engine/$(HANDOFF_VARIANT)
+HANDOFF_RUN     = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+    REX_SDC_FILE=$(HANDOFF_SDC) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RUN_SCRIPT=flow/handoff.tcl
 
 # Every view is read back into OpenROAD, and a view that is missing, fails to
 # load or lacks a port fails the target.
 HANDOFF_CHECK   = mkdir -p $(HANDOFF_LOG_DIR) && \
-    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(ECO2_DIR)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt \
+    HANDOFF_DIR=$(HANDOFF_DIR) ODB=$(HANDOFF_SOURCE)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+    SCAN_CHAINS=$(HANDOFF_SOURCE)/scan_chains.txt \
     bash scripts/handoff_check.sh 2>&1 | tee $(HANDOFF_LOG_DIR)/8_handoff_check.log
 
 .PHONY: handoff handoff-check
-handoff: $(ECO2_DIR)/6_final.gds
+handoff: $(HANDOFF_SOURCE)/6_final.gds $(ECO3_SRC)/design.json
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ECO2_DIR)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
-	python3 scripts/scan_order.py write $(ECO2_DIR)/scan_chains.txt $(HANDOFF_DIR)/rex_engine_scan_order.txt
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
+	python3 scripts/scan_order.py write $(HANDOFF_SOURCE)/scan_chains.txt $(HANDOFF_DIR)/rex_engine_scan_order.txt
 	$(HANDOFF_RUN) HANDOFF_STEP=layout RUN_LOG_NAME_STEM=8_handoff_layout run
 	for mode in $(HANDOFF_MODES); do \
 	    $(HANDOFF_RUN) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=8_handoff_sdc_$$mode run || exit 1; \
@@ -436,7 +462,7 @@ handoff-check:
 RESET_TERM_REFERENCE_PS := 556.6
 .PHONY: reset-term
 reset-term:
-	python3 scripts/reset_term_check.py $(WORK_DIR)/reports/asap7/rex_engine/eco2/8_handoff_ports_ss.rpt \
+	python3 scripts/reset_term_check.py $(WORK_DIR)/reports/asap7/rex_engine/$(HANDOFF_VARIANT)/8_handoff_ports_ss.rpt \
 	    $(RESET_TERM_REFERENCE_PS) 2.0
 
 # The new LEF's pins and size against an earlier release's LEF
@@ -452,13 +478,17 @@ handoff-compare:
 # Sign-off of the released layout, of ECO 1 and of ECO 2, and the own checks
 # on ECO 2's layout
 .PHONY: signoff
-signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO2_DIR)
+# ECO 3's reset term: the AOI21's and the AO21's outputs, which flow/eco3.tcl
+# finds on sync_n's QN and ties off it
+ECO3_RESET_NETS := ECO3_RESET_LOW=_025931_ ECO3_RESET_HIGH=_062160_
+
+signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds $(ECO3_DIR)/6_final.gds $(ECO3_SRC)/design.json
+	NUM_CORES=$(NUM_CORES) $(ECO3_RESET_NETS) bash scripts/signoff.sh $(ECO3_DIR)
 
 # Each own layout check once on a faulty copy of ECO 2's layout
 .PHONY: own-checks-bad
-own-checks-bad: $(ECO2_DIR)/6_final.gds
-	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO2_DIR)
+own-checks-bad: $(ECO3_DIR)/6_final.gds $(ECO3_SRC)/design.json
+	NUM_CORES=$(NUM_CORES) $(ECO3_RESET_NETS) bash scripts/own_checks_bad.sh $(ECO3_DIR)
 
 # The correlation record's split of the wire-delay error (doc/correlation.rst),
 # on ECO 2's layout and the rows that the own check wire_correlation wrote

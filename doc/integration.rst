@@ -166,6 +166,9 @@ scan_in,       core_clk  40 % of the  the scan controller, chains 0 to 6
 scan_out                 period
 scan_in[7],    hclk      40 % of the  the scan controller, chain 7
 scan_out[7]              period
+hresetn        hclk      1,250 ps     the fabric's reset controller drives
+                                      it from an hclk flop (from release
+                                      1.4)
 ============== ========= ============ ====================================
 
 Every output is driven from a register or a tie cell through a port buffer,
@@ -224,12 +227,24 @@ because those bits are zero in every beat of a record.
 5. Resets
 =========
 
-Each reset pin passes a two-flop synchronizer in its own domain, so both
-assertion and release reach the flops on a clock edge. A reset must be held
-low for at least four cycles of its clock with the clock running. The wire
-from each pin to its synchronizer is bounded by one core_clk cycle, and the
-Liberty views give that bound as a setup check. The resets of the two
-domains can be asserted and released in any order, with the outcomes below.
+core_rst_n passes a two-flop synchronizer in the core domain, so both
+assertion and release reach the flops on a core_clk edge. It must be held
+low for at least four core_clk cycles with the clock running. The wire from
+the pin to its synchronizer is bounded by one core_clk cycle, and the
+Liberty views give that bound as a setup check.
+
+From release 1.4 hresetn is a synchronous input of hclk, as the AHB-Lite
+bus reset is. The fabric's reset controller must drive it from a flop
+clocked by hclk, with the AHB budget of section 4, and hold it low for at
+least two hclk edges. The Liberty views give it setup and hold checks
+against hclk. The slave leaves reset at the first hclk edge that samples
+hresetn high, so a master may start a transfer in the first cycle after
+release (rex_engine interface, section 7.1). Releases 1.0 to 1.3 passed
+hresetn through a two-flop synchronizer and ignored a transfer in the first
+two cycles after release (finding F20).
+
+The resets of the two domains can be asserted and released in any order,
+with the outcomes below.
 
 =================== ========================================================
 Reset               Outcome
@@ -239,14 +254,16 @@ core_rst_n alone    Jobs and records in flight are dropped, the rules are
                     job_ready and res_valid are low from the second core_clk
                     edge after the pin falls, and every AHB access gets
                     ERROR while the core is in reset.
-hresetn alone       The engine goes on scanning. An access already taken
-                    completes in the core, and the slave answers IDLE
-                    transfers with OKAY and ahb_hreadyout high.
+hresetn alone       The engine goes on scanning. An access whose request
+                    was raised completes in the core, and the slave
+                    answers every transfer with OKAY and ahb_hreadyout
+                    high until the first edge that samples hresetn high.
 both                Each domain leaves reset on its own clock. The AHB
                     handshake waits until each side has seen the other's
                     line low, so no access is lost or performed twice.
-scan shift          test_mode bypasses both synchronizers, and the tester
-                    holds core_rst_n and hresetn high while the chains shift.
+scan shift          test_mode bypasses the core synchronizer, and the
+                    tester holds core_rst_n and hresetn high while the
+                    chains shift.
 =================== ========================================================
 
 At power-up job_ready and res_valid are undefined until the core domain is

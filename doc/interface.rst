@@ -40,7 +40,8 @@ ahb_hrdata      out  32    hclk       1,250 ps
 ahb_hreadyout   out  1     hclk       1,250 ps
 ahb_hresp       out  1     hclk       1,250 ps
 core_rst_n      in   1     async      held low four core_clk cycles
-hresetn         in   1     async      held low four hclk cycles
+hresetn         in   1     hclk       1,250 ps, low for at least two
+                                      hclk edges (async before 1.4)
 scan_en         in   1     static     0 in func, 1 in shift
 test_mode       in   1     static     0 in func, 1 in shift
 =============== ==== ===== ========== ===================================
@@ -258,6 +259,7 @@ AHB access during an hclk reset            the core completes an access
                                            is reset with the slave
 Access in the first hclk cycle after       served normally once the core
 hresetn rises                              acknowledge has been seen low
+                                           (from release 1.4)
 Job beat in the first core_clk cycle after taken only when job_ready is high;
 core_rst_n rises                           job_ready rises one cycle after
                                            the synchronized reset falls
@@ -289,3 +291,47 @@ alone           first core_clk edge in reset; jobs and  while the core is in
 hresetn alone   unchanged, scanning goes on             idle, ahb_hreadyout
                                                         high, OKAY to IDLE
 =============== ======================================= =======================
+
+7.1 Bus reset
+-------------
+
+From release 1.4 hresetn is a synchronous input of hclk. The fabric drives
+it from an hclk flop, as it drives the bus, within the budget of section 2,
+and the slave leaves reset at the first hclk edge that samples it high.
+Below, edge A is the first hclk edge that samples hresetn low and edge R the
+first that samples it high again. The outcome at each phase is given below.
+
+=============================== =============================================
+Phase                           Outcome
+=============================== =============================================
+Before edge A                   ahb_hreadyout, ahb_hresp and ahb_hrdata keep
+                                their values, and an access in progress goes
+                                on.
+Edge A                          ahb_hreadyout is high and ahb_hresp OKAY. A
+                                request raised to the core falls. The core
+                                performs an access whose request it has
+                                seen, once, and an acknowledge that it raises
+                                falls once it sees the request low. An
+                                access whose request was not yet raised is
+                                dropped.
+Edge A to edge R                every transfer is ignored, with
+                                ahb_hreadyout high and OKAY
+Edge R                          the address phase of the cycle that ends at
+                                edge R is taken, and the access is served
+                                normally (section 6)
+hresetn falling between edges   the first edge after the fall may see it
+                                either way, flop by flop, so for that cycle
+                                each register of the slave holds its reset
+                                value or its next value. The following edge
+                                is edge A.
+=============================== =============================================
+
+hresetn must not rise between edges. A release that misses the setup time at
+some flops can let the state machine leave reset an edge before
+ahb_hreadyout and end the first transfer early.
+
+Releases 1.0 to 1.3 pass hresetn through a two-flop synchronizer, so the
+slave leaves reset two edges after edge R. A transfer whose address phase
+ends at edge R or the next edge is ignored there, and the master sees OKAY
+with the read data of before the reset (finding F20). Release 1.4 fixes
+this.

@@ -50,7 +50,7 @@ Port            Dir  Width Clock      Description
 core_clk        in   1                engine clock, 800 MHz
 core_rst_n      in   1     async      core domain reset, active low
 hclk            in   1                AHB-Lite clock, 400 MHz
-hresetn         in   1     async      AHB-Lite domain reset, active low
+hresetn         in   1     hclk       AHB-Lite domain reset, active low
 job_valid       in   1     core_clk   job beat valid
 job_ready       out  1     core_clk   job beat accepted when both are high
 job_first       in   1     core_clk   beat is a job header
@@ -71,7 +71,7 @@ ahb_hrdata      out  32    hclk       read data
 ahb_hreadyout   out  1     hclk       transfer done
 ahb_hresp       out  1     hclk       ERROR response when high
 scan_en         in   1                scan shift enable
-test_mode       in   1                test mode, bypasses reset synchronizers
+test_mode       in   1                test mode, bypasses the core reset synchronizer
 scan_in         in   8     see 10.4   scan chain inputs
 scan_out        out  8     see 10.4   scan chain outputs
 =============== ==== ===== ========== =========================================
@@ -572,13 +572,21 @@ hclk      2.5 ns       10 ns        75 ps, 8 ps             rex_ahb_slave
 10.2 Resets
 -----------
 
-Each reset pin is synchronized to its own clock by a two-flop synchronizer
-that has no asynchronous reset, so both the assertion and the release of a
+core_rst_n is synchronized to core_clk by a two-flop synchronizer that has
+no asynchronous reset, so both the assertion and the release of the core
 reset reach the domain's flops and its output gates on a clock edge, and no
-neighbour sees an output change between edges. Every other flop is reset
-synchronously from that synchronizer's output. A reset pin must be held low
-for at least four cycles of its clock with the clock running. In test_mode the
-synchronizers are bypassed by the reset pins.
+neighbour sees an output change between edges. Every other core flop is
+reset synchronously from that synchronizer's output. core_rst_n must be held
+low for at least four core_clk cycles with the clock running. In test_mode
+the synchronizer is bypassed by the pin.
+
+hresetn is the AHB-Lite bus reset, which the fabric drives from an hclk flop
+and releases after an hclk edge. From release 1.4 the slave takes it as a
+synchronous reset with no synchronizer, so the hclk domain leaves reset at
+the first edge that samples hresetn high, and a transfer in the first cycle
+after release is served. hresetn must be low for at least two hclk edges.
+Releases 1.0 to 1.3 passed it through a two-flop synchronizer as well, and
+ignored a transfer in the first two cycles after release (finding F20).
 
 job_ready and res_valid are their registers ANDed with the inverted core reset
 of the synchronizer, so they are low from the first edge at which the core
@@ -594,8 +602,9 @@ hclk domain for that purpose. After its reset the core side ignores the AHB
 request until it has seen it low, so an access is never performed twice.
 
 An hclk reset alone leaves the engine scanning. The core side completes an
-access already taken, and after the reset the hclk side raises no new request
-until its acknowledge synchronizer reads low. The held address, size, write
+access whose request was raised, and after the reset the hclk side raises no
+new request until its acknowledge synchronizer reads low. The rex_engine
+interface gives the outcome at each phase of hresetn (section 7.1). The held address, size, write
 flag and data have no reset, so a reset never changes them under the core.
 
 10.3 Clock crossings

@@ -10,7 +10,8 @@
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco2}
+results=${1:-build/flow/results/asap7/rex_engine/eco3}
+eco2=build/flow/results/asap7/rex_engine/eco2
 base=build/flow/results/asap7/rex_engine/base
 released=build/flow/results/asap7/rex_engine/eco
 eco1=build/flow/results/asap7/rex_engine/eco1
@@ -21,13 +22,13 @@ threads=${NUM_CORES:-8}
 
 export PLATFORM_DIR=$platform_dir
 export RC_TCL=build/setup/layer_rc.tcl
-export SDC=constraints/rex_engine.sdc
+export SDC=${SDC:-build/eco3/src/constraints/rex_engine.sdc}
 # The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
 export REX_MODE=func
 
 for file in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" \
     "$base/4_cts.odb" "$base/2_floorplan.odb" "$chains" "$released/6_final.odb" "$eco1/6_final.odb" \
-    "$eco1/6_final.v"; do
+    "$eco1/6_final.v" "$eco2/6_final.v" "$SDC"; do
   if [[ ! -r $file ]]; then
     echo "FAIL own_checks_bad: missing $file"
     exit 1
@@ -195,6 +196,9 @@ NUM_CORES=$threads expect_fail reset_term "ECO 1's layout, whose patch loads the
 
 expect_fail reset_proof "the patch's inverted test_mode against the reset tree" \
   '^FAIL eco2_reset_proof' bash scripts/eco2_reset_proof.sh "$eco1/6_final.v" eco1__107_ net10092
+
+expect_fail eco3_reset_proof "ECO 2's netlist, whose reset term still takes the synchronizer" \
+  '^FAIL eco3_reset_proof' bash scripts/eco3_reset_proof.sh "$eco2/6_final.v" "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"
 
 head -n 20 eco/eco2/plan.txt > "$out/plan_short.txt"
 ODB=$results/6_final.odb SPEF=$results/6_final.spef REX_MODE=func CORNER=FF PLAN=$out/plan_short.txt \

@@ -17,8 +17,8 @@ source [file join [file dirname [info script]] slow_views.tcl]
 read_slow_views $::env(PLATFORM_DIR)
 read_sdc $::env(SDC)
 
-# Each reset reaches the domain only through its synchronizer's flops, so no
-# timing path may run from a reset pin straight to an output port.
+# Every output is a register or is gated by one, so no timing path may run
+# from a reset pin straight to an output port.
 set resets  [get_ports {core_rst_n hresetn}]
 set outputs [get_ports {job_ready res_valid res_data* res_last ahb_hreadyout ahb_hresp ahb_hrdata*}]
 if {[llength $resets] != 2 || [llength $outputs] == 0} {

@@ -4,22 +4,23 @@
 # ==============================================================================
 #
 # scripts/signoff.sh [RESULTS_DIR], from the project's root, once the final
-# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout, ECO
-# 1 and ECO 2, with every own check passing on ECO 2's layout.
+# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout and
+# ECOs 1 to 3, with every own check passing on ECO 3's layout.
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco2}
+results=${1:-build/flow/results/asap7/rex_engine/eco3}
 base=build/flow/results/asap7/rex_engine/base
 out=${OWN_CHECKS_DIR:-build/own_checks}
 # SIGNOFF_CONFIGS="" runs the own checks alone.
-read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml signoff/rex_engine_eco2.toml}"
+read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml signoff/rex_engine_eco2.toml signoff/rex_engine_eco3.toml}"
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
 
 export PLATFORM_DIR=$platform_dir
 export RC_TCL=build/setup/layer_rc.tcl
-export SDC=constraints/rex_engine.sdc
+# ECO 3's constraints time hresetn as a synchronous input.
+export SDC=${SDC:-build/eco3/src/constraints/rex_engine.sdc}
 # The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
 export REX_MODE=func
 export SPEF=$results/6_final.spef
@@ -112,6 +113,11 @@ done
 # the released tree, which must carry the same function with test_mode free.
 own_check reset_proof 1800 bash scripts/eco2_reset_proof.sh build/flow/results/asap7/rex_engine/eco1/6_final.v \
   eco1__109_ net10092
+
+# ECO 3 ties the slave's reset term off the synchronizer, so both of its
+# nets must follow hresetn with test_mode free.
+own_check eco3_reset_proof 1800 bash scripts/eco3_reset_proof.sh "$results/6_final.v" \
+  "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"
 
 # The reset term that gates job_ready and res_valid, against release 1.1's
 # layout

@@ -108,31 +108,51 @@ asynchronously.
 ================
 
 ECO 3 is a metal-only change of ECO 2's final layout. In the released
-netlist the reset term is built from test_mode, hresetn and the QN of the
-synchronizer's second flop (u_hclk_reset_sync.sync_n):
+netlist the slave's reset term is built from test_mode, hresetn and the QN
+of the synchronizer's second flop (u_hclk_reset_sync.sync_n), by three cells
+placed together at the south edge, 12 um east of the hresetn pin:
 
-- a NOR2 forms ``test_mode & ~hresetn`` from test_mode's inverter and the pin,
-- an AOI21 forms the active-low reset ``~((~test_mode & ~sync_n) | test_mode & ~hresetn)``,
-- an AO21 forms the same term active high.
+===================== ============================================= ===========
+Cell                  Function in releases 1.0 to 1.3               Place (um)
+===================== ============================================= ===========
+_076913_ (NOR2)       ``test_mode & ~hresetn``, from test_mode's     31.4, 1.4
+                      inverter and the pin
+_076914_ (AOI21)      active-low reset, ``~(~test_mode & ~sync_n |   31.6, 1.9
+                      test_mode & ~hresetn)``
+_118027_ (AO21)       the same term, active high                    31.3, 2.2
+===================== ============================================= ===========
 
-The patched netlist needs ``~hresetn`` on both. Tying three inputs low gives
-exactly that: the NOR2's test_mode input makes it an inverter of hresetn,
-and the AOI21's and AO21's sync_n inputs remove the synchronizer's term, so
-test_mode no longer matters. The AOI21 and AO21 keep their loads, so the
-reset tree of the slave is unchanged. The nearest released tie-low output
-(a TIELO of the released netlist or ECO 2's tied spare OA21, whichever is
-closer) drives the three inputs. No cell is added, removed, resized or
-moved.
+The patched netlist needs ``~hresetn`` on the AO21's output and ``hresetn``
+on the AOI21's. Three pins are moved, with no cell added:
 
-The two synchronizer flops are left without a functional load. Both stay in
-place, as they are wired: meta_n keeps hresetn on its D pin, sync_n keeps
-meta_n's inverter, and each keeps its scan input and output, so chain 7
-keeps its length and order. They are marked dont_touch and listed as spares
-with ECO 2's three.
+===================== ===================================== =====================
+Pin                   From                                  To
+===================== ===================================== =====================
+NOR2 test_mode input  test_mode's inverse                   hresetn past its port
+                                                            buffer, so the NOR2
+                                                            gives ``~hresetn``
+AOI21/A2              sync_n's QN                           the NOR2's output
+AO21/A2               sync_n's QN                           the NOR2's output
+===================== ===================================== =====================
 
-The flow script checks the nets it touches by name and function, times the
-new hresetn paths before routing, routes the touched nets alone and stops if
-any other net's wiring changed, as ECO 2's script does.
+The AOI21 then gives ``~(~test_mode & ~hresetn | ~hresetn) = hresetn`` and
+the AO21 ``~hresetn``, whatever test_mode is. Both keep their loads, so the
+slave's reset tree is unchanged. Four nets are touched: test_mode's inverse
+and sync_n's QN each lose pins, and the hresetn net and the NOR2's output
+gain them. Every move is within 1 um, so no tie cell, with its long wire to
+the nearest released TIELO 68 um away, is needed, and ECO 2's spares stay as
+they are.
+
+The two synchronizer flops and the inverter between them are left without a
+functional load. They stay in place and as they are wired: meta_n keeps
+hresetn on its D pin, sync_n keeps the inverter, and each keeps its scan
+input and output, so chain 7 keeps its length and order. No input floats, so
+none is tied. They are marked dont_touch and listed as spares.
+
+The flow script finds the cells by structure and checks each net's function
+before it moves a pin, times the hresetn paths before routing, routes the
+touched nets alone and stops if any other net's wiring changed, as ECO 2's
+script does.
 
 4. Verification
 ===============
