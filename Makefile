@@ -391,6 +391,37 @@ eco3-bench: $(ECO3_BENCH_DIR)/Vtb
 	    [ $$result = 1 ] || status=1; \
 	done; exit $$status
 
+# ECO 3's bench on ECO 1's RTL, which has fault F20. The runs that hold the
+# checks of the first hclk cycle after hresetn rises must each fail on an
+# access that the RTL answers OKAY with no wait state. F20_RTL_SRC picks
+# another patched copy, on which the target must then fail (for example
+# F20_RTL_SRC=build/eco3/src).
+F20_RTL_SRC   ?= $(ECO1_SRC)
+F20_BENCH_DIR := build/eco3/f20_$(notdir $(patsubst %/src,%,$(F20_RTL_SRC)))
+F20_RUNS      := reset_hclk reset_core
+F20_SYMPTOM   := in the first hclk cycle after hresetn rose answered OKAY with no wait state
+
+.PHONY: eco3-f20
+$(F20_BENCH_DIR)/Vtb: $(F20_RTL_SRC)/design.json $(ECO3_SRC)/design.json scripts/sim_models.sh
+	bash scripts/sim_models.sh
+	mkdir -p $(F20_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rex_engine_tb \
+	    -Mdir $(F20_BENCH_DIR) build/sim_models/*.v $(addprefix $(F20_RTL_SRC)/,$(VERILOG_FILES)) \
+	    $(ECO3_SRC)/tb/rex_engine_tb.sv -o Vtb > $(F20_BENCH_DIR).log 2>&1
+
+eco3-f20: $(F20_BENCH_DIR)/Vtb
+	@status=0; \
+	for run in $(F20_RUNS); do \
+	    $(F20_BENCH_DIR)/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(F20_BENCH_DIR)/$$run.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(F20_BENCH_DIR)/$$run.log | head -n 1); \
+	    if echo "$$verdict" | grep -q '^BENCH FAIL .*$(F20_SYMPTOM)'; then \
+	        printf '%-14s fails with F20: %s\n' $$run "$$verdict"; \
+	    else \
+	        printf '%-14s no F20 failure: %s\n' $$run "$${verdict:-no verdict}"; \
+	        status=1; \
+	    fi; \
+	done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

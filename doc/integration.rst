@@ -234,14 +234,22 @@ the pin to its synchronizer is bounded by one core_clk cycle, and the
 Liberty views give that bound as a setup check.
 
 From release 1.4 hresetn is a synchronous input of hclk, as the AHB-Lite
-bus reset is. The fabric's reset controller must drive it from a flop
-clocked by hclk, with the AHB budget of section 4, and hold it low for at
-least two hclk edges. The Liberty views give it setup and hold checks
-against hclk. The slave leaves reset at the first hclk edge that samples
-hresetn high, so a master may start a transfer in the first cycle after
-release (rex_engine interface, section 7.1). Releases 1.0 to 1.3 passed
-hresetn through a two-flop synchronizer and ignored a transfer in the first
-two cycles after release (finding F20).
+bus reset is. The slave enters reset at the first hclk edge that samples
+hresetn low and leaves it at the first that samples it high, so a master
+may start a transfer in the first cycle after release (rex_engine
+interface, section 7.1). The chip must meet the rules below.
+
+- The fabric's reset controller drives hresetn from a flop clocked by hclk,
+  with the AHB budget of section 4, so the chip's timing closes hresetn at
+  every engine like the ahb\_ inputs, hold included, and its crossing check
+  finds hresetn launched by that flop.
+- hresetn is held low for at least four hclk cycles, with core_clk at
+  400 MHz or more and running.
+- Every master on the same hresetn enters reset at the first edge that
+  samples it low and treats a transfer cut by the reset as lost.
+
+Releases 1.0 to 1.3 passed hresetn through a two-flop synchronizer and
+ignored a transfer in the first two cycles after release (finding F20).
 
 The resets of the two domains can be asserted and released in any order,
 with the outcomes below.

@@ -40,8 +40,8 @@ ahb_hrdata      out  32    hclk       1,250 ps
 ahb_hreadyout   out  1     hclk       1,250 ps
 ahb_hresp       out  1     hclk       1,250 ps
 core_rst_n      in   1     async      held low four core_clk cycles
-hresetn         in   1     hclk       1,250 ps, low for at least two
-                                      hclk edges (async before 1.4)
+hresetn         in   1     hclk       1,250 ps, held low four hclk
+                                      cycles (async before 1.4)
 scan_en         in   1     static     0 in func, 1 in shift
 test_mode       in   1     static     0 in func, 1 in shift
 =============== ==== ===== ========== ===================================
@@ -297,9 +297,11 @@ hresetn alone   unchanged, scanning goes on             idle, ahb_hreadyout
 
 From release 1.4 hresetn is a synchronous input of hclk. The fabric drives
 it from an hclk flop, as it drives the bus, within the budget of section 2,
-and the slave leaves reset at the first hclk edge that samples it high.
-Below, edge A is the first hclk edge that samples hresetn low and edge R the
-first that samples it high again. The outcome at each phase is given below.
+and holds it low for at least four hclk cycles. The slave enters reset at
+the first hclk edge that samples hresetn low and leaves it at the first that
+samples it high. Below, edge A is the first hclk edge that samples hresetn
+low and edge R the first that samples it high again. The outcome at each
+phase is given below.
 
 =============================== =============================================
 Phase                           Outcome
@@ -309,16 +311,23 @@ Before edge A                   ahb_hreadyout, ahb_hresp and ahb_hrdata keep
                                 on.
 Edge A                          ahb_hreadyout is high and ahb_hresp OKAY. A
                                 request raised to the core falls. The core
-                                performs an access whose request it has
-                                seen, once, and an acknowledge that it raises
+                                performs an access that it has accepted,
+                                once, and an acknowledge that it raises
                                 falls once it sees the request low. An
                                 access whose request was not yet raised is
-                                dropped.
+                                dropped. ahb_hrdata can still take the
+                                response of an access whose acknowledge is
+                                seen at edge A.
 Edge A to edge R                every transfer is ignored, with
                                 ahb_hreadyout high and OKAY
 Edge R                          the address phase of the cycle that ends at
-                                edge R is taken, and the access is served
-                                normally (section 6)
+                                edge R is taken. The access has wait states
+                                while the acknowledge of an access cut by the
+                                reset is still seen high, and ERROR while the
+                                hclk side sees the core in reset, which
+                                lasts up to five hclk cycles after
+                                core_rst_n rises. Otherwise it is served as
+                                in section 5.
 hresetn falling between edges   the first edge after the fall may see it
                                 either way, flop by flop, so for that cycle
                                 each register of the slave holds its reset
@@ -326,12 +335,22 @@ hresetn falling between edges   the first edge after the fall may see it
                                 is edge A.
 =============================== =============================================
 
-hresetn must not rise between edges. A release that misses the setup time at
-some flops can let the state machine leave reset an edge before
-ahb_hreadyout and end the first transfer early.
+Every master on the bus must enter reset at edge A, as AHB-Lite masters do,
+and treat a transfer cut by the reset as lost. A master that synchronizes
+hresetn on assertion as well can see OKAY for a transfer that the slave has
+dropped. hresetn must not rise between edges, because a release that misses
+the setup time at some flops can let the state machine leave reset an edge
+before ahb_hreadyout and end the first transfer early.
+
+The four cycles let the acknowledge of an access cut by the reset reach the
+hclk side before the first request after it is raised. They hold with
+core_clk at 400 MHz or more. core_clk must run while hresetn is low and
+while an access is in progress, because a core that holds a cut access
+across the reset can otherwise answer the first access after it with the
+cut access's response.
 
 Releases 1.0 to 1.3 pass hresetn through a two-flop synchronizer, so the
-slave leaves reset two edges after edge R. A transfer whose address phase
-ends at edge R or the next edge is ignored there, and the master sees OKAY
-with the read data of before the reset (finding F20). Release 1.4 fixes
-this.
+slave enters and leaves reset two edges after edges A and R. A transfer
+whose address phase ends at edge R or the next edge is ignored there, and
+the master sees OKAY with the read data of before the reset (finding F20).
+Release 1.4 fixes this.

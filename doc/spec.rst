@@ -584,7 +584,8 @@ hresetn is the AHB-Lite bus reset, which the fabric drives from an hclk flop
 and releases after an hclk edge. From release 1.4 the slave takes it as a
 synchronous reset with no synchronizer, so the hclk domain leaves reset at
 the first edge that samples hresetn high, and a transfer in the first cycle
-after release is served. hresetn must be low for at least two hclk edges.
+after release is served. hresetn must be held low for at least four hclk
+cycles, with core_clk running.
 Releases 1.0 to 1.3 passed it through a two-flop synchronizer as well, and
 ignored a transfer in the first two cycles after release (finding F20).
 

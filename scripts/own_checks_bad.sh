@@ -155,8 +155,8 @@ CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef NEW
 
 # Shift mode with the resets left free, so that test_mode's bypass of the
 # synchronizers opens a path from each reset pin to job_ready and res_valid
-grep -v 'set_case_analysis 1 \[get_ports {core_rst_n hresetn}\]' constraints/rex_engine.sdc > "$out/free_resets.sdc"
-if cmp -s constraints/rex_engine.sdc "$out/free_resets.sdc"; then
+grep -v 'set_case_analysis 1 \[get_ports {core_rst_n hresetn}\]' "$SDC" > "$out/free_resets.sdc"
+if cmp -s "$SDC" "$out/free_resets.sdc"; then
   echo "FAIL own_checks_bad: the SDC holds no reset in shift mode to free"
   exit 1
 fi
@@ -196,6 +196,12 @@ NUM_CORES=$threads expect_fail reset_term "ECO 1's layout, whose patch loads the
 
 expect_fail reset_proof "the patch's inverted test_mode against the reset tree" \
   '^FAIL eco2_reset_proof' bash scripts/eco2_reset_proof.sh "$eco1/6_final.v" eco1__107_ net10092
+
+sed 's/^set_port_budget hclk hresetn 1250$/set_port_budget hclk hresetn 2450/' "$SDC" > "$out/reset_budget.sdc"
+grep -q 'hresetn 2450$' "$out/reset_budget.sdc" || { echo "FAIL own_checks_bad: hresetn budget not found in $SDC"; exit 1; }
+SDC=$out/reset_budget.sdc SPEF=$results/6_final.spef ODB=$results/6_final.odb CORNER=SS \
+  expect_fail reset_timing "hresetn given 2,450 ps of the 2,500 ps period outside" '^reset_timing: FAIL' \
+  "${openroad_run[@]}" scripts/reset_timing.tcl
 
 expect_fail eco3_reset_proof "ECO 2's netlist, whose reset term still takes the synchronizer" \
   '^FAIL eco3_reset_proof' bash scripts/eco3_reset_proof.sh "$eco2/6_final.v" "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 design="${DESIGN_JSON:-$root/design.json}"
-out="$root/build/reset_x"
+out="${RESET_X_OUT:-$root/build/reset_x}"
 
 fail() {
   echo "reset_x: FAIL: $*" >&2
@@ -18,13 +18,17 @@ for tool in iverilog vvp python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -f "$design" ] || fail "$design not found"
+bench="${RESET_X_TB:-$root/tb/reset_x_tb.sv}"
+[ -f "$bench" ] || fail "$bench not found"
 
-# RTL files as design.json lists them, relative to its folder
-mapfile -t files < <(python3 - "$design" <<'EOF'
+# RTL files as design.json lists them, relative to its folder. A patched
+# copy's design.json names its files from the project's root instead.
+mapfile -t files < <(python3 - "$design" "$root" <<'EOF'
 import json, os, sys
-path = sys.argv[1]
+path, root = sys.argv[1], sys.argv[2]
 for name in json.load(open(path))["files"]:
-    print(os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), name)))
+    local = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(path)), name))
+    print(local if os.path.exists(local) else os.path.normpath(os.path.join(root, name)))
 EOF
 )
 [ "${#files[@]}" -gt 0 ] || fail "no RTL files in $design"
@@ -36,7 +40,7 @@ mkdir -p "$out"
 "$root/scripts/sim_models.sh" "$out/sim_models" > /dev/null || fail "simulation models not prepared"
 
 if ! iverilog -g2012 -s reset_x_tb -o "$out/reset_x.vvp" \
-     "$root/tb/reset_x_tb.sv" "${files[@]}" "$out"/sim_models/*.v > "$out/compile.log" 2>&1; then
+     "$bench" "${files[@]}" "$out"/sim_models/*.v > "$out/compile.log" 2>&1; then
   grep -v 'sorry: constant selects' "$out/compile.log" | head -n 30 >&2 || true
   fail "compile failed, see $out/compile.log"
 fi

@@ -114,7 +114,12 @@ done
 own_check reset_proof 1800 bash scripts/eco2_reset_proof.sh build/flow/results/asap7/rex_engine/eco1/6_final.v \
   eco1__109_ net10092
 
-# ECO 3 ties the slave's reset term off the synchronizer, so both of its
+# hresetn against hclk with ECO 3's budget, one corner a session
+for corner in SS TT FF; do
+  CORNER=$corner openroad_check "reset_timing_${corner,,}" 900 scripts/reset_timing.tcl
+done
+
+# ECO 3 takes the slave's reset term off the synchronizer, so both of its
 # nets must follow hresetn with test_mode free.
 own_check eco3_reset_proof 1800 bash scripts/eco3_reset_proof.sh "$results/6_final.v" \
   "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"

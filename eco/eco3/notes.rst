@@ -65,44 +65,20 @@ states this requirement.
 2.3 Outcome at each phase
 -------------------------
 
-The table below gives what the slave does for each phase at which hresetn
-can change. "Edge A" is the first hclk edge that samples hresetn low, and
-"edge R" the first that samples it high again.
+The outcome at each phase of hresetn is given in the rex_engine interface,
+section 7.1. In short, the slave enters reset at the first edge that samples
+hresetn low, with ahb_hreadyout high and OKAY from that edge, drops an access
+whose request was not yet raised, and leaves the core to complete one that
+it has accepted. It leaves reset at the first edge that samples hresetn
+high and takes the address phase presented in the cycle that ends there.
 
-================================ ============================================
-Phase                            Outcome
-================================ ============================================
-Before edge A                    ahb_hreadyout, ahb_hresp and ahb_hrdata keep
-                                 their values, and an access in progress goes
-                                 on.
-Edge A                           ahb_hreadyout rises, ahb_hresp goes OKAY and
-                                 the state machine is idle. A raised request
-                                 falls. The core performs an access whose
-                                 request it has seen, once, and an
-                                 acknowledge it raises falls again once the
-                                 core sees the request low. An access whose
-                                 request had not been raised is dropped.
-Edge A to edge R                 every address phase is ignored, with
-                                 ahb_hreadyout high and OKAY. The fabric's
-                                 master is in reset over the same cycles.
-Edge R                           the address phase of the cycle that ends at
-                                 edge R is taken and served normally: with
-                                 wait states while the acknowledge of an access
-                                 cut by the reset is still seen high, and ERROR
-                                 while the core is in reset.
-Assertion between edges, not     the first edge after the fall may sample it
-from an hclk flop                either way, flop by flop, so for that one
-                                 cycle each register holds either its reset
-                                 value or its normal next value. The next edge
-                                 is edge A. A request that rises in that
-                                 cycle is an access already taken, performed
-                                 at most once.
-================================ ============================================
-
-A release between edges is outside the integration requirement. It can leave
-the state machine out of reset one edge before ahb_hreadyout, which would
-end the first transfer early, so the fabric must not release hresetn
-asynchronously.
+Two rules of the integration notes (section 5) follow from the change. The
+slave now enters reset two edges earlier than before, so every master on
+hresetn must enter reset at the same edge and treat a cut transfer as lost.
+The first request after the reset can now be raised two edges earlier, so
+the acknowledge of an access cut by the reset needs the four-cycle minimum
+width of hresetn, with core_clk at 400 MHz or more and running, to reach the
+hclk side first. A release between edges is outside the integration rules.
 
 3. Layout change
 ================
@@ -157,14 +133,28 @@ script does.
 4. Verification
 ===============
 
-The bench of the patched copy puts a read and a write into the first hclk
-cycle after hresetn rises, in four settings: after an hclk reset alone in
-mid-traffic, after an hclk reset that cut an access in its data phase, after
-an hclk reset that cut an access whose acknowledge was still high, and with
-a core reset over the same cycles. Each checks the response and the data
-read or the register written. The same bench fails on ECO 1's copy, which
-has the fault of releases 1.0 to 1.3.
+The bench of the patched copy drives hresetn from a fabric flop and gives
+the master a mode that leaves reset with it, so that its first address phase
+falls in the cycle that ends at the first edge that samples hresetn high.
+Every access in that cycle fails the run if it ends OKAY with no wait state,
+which is the symptom of F20. The checks are folded into two of the twelve
+sign-off runs.
 
-Sign-off proves ECO 3's layout against the synthesis of the patched sources,
-times hresetn in func and shift at SS, TT and FF with the new constraints,
-and keeps the own checks of ECO 2.
+=========== ==================================================================
+Run         First access after hresetn rises
+=========== ==================================================================
+reset_hclk  a read or a write after an hclk reset alone with jobs in the
+            engine; after an hclk reset that cut a read or a write 1 to 12
+            edges after its address phase; and after one that cut a write
+            behind a read whose acknowledge is held high by a stopped
+            core_clk
+reset_core  a read or a write with core_rst_n low over the same cycles,
+            rising 4 cycles after, with or 6 cycles before hresetn: ERROR
+            while the core is in reset, OKAY from three hclk cycles after,
+            and no access performed late
+=========== ==================================================================
+
+``make eco3-f20`` runs the same bench on ECO 1's RTL, where both runs must
+fail with the F20 symptom. Sign-off proves ECO 3's layout against the
+synthesis of the patched sources, times hresetn in func and shift at SS, TT
+and FF with the new constraints, and keeps the own checks of ECO 2.
