@@ -361,7 +361,7 @@ $(eval $(call content_stamp,eco3,$(ECO3_INPUTS)))
 eco3: $(ECO3_DIR)/6_final.gds
 
 $(ECO3_DIR)/6_final.gds: $(STAMP_DIR)/eco3 $(ECO2_DIR)/6_final.gds
-	$(ORFS) FLOW_VARIANT=eco3 ECO_INPUT=../eco2/6_final REX_SDC_FILE=$(abspath $(ECO3_SDC)) ECO3_NETS=4 \
+	$(ORFS) FLOW_VARIANT=eco3 ECO_INPUT=../eco2/6_final REX_SDC_FILE=$(abspath $(ECO3_SDC)) ECO3_NETS=5 \
 	    ECO3_MIN_SLACK_PS=10 ECO3_CHAINS_IN=$(abspath $(ECO2_DIR))/scan_chains.txt \
 	    RUN_SCRIPT=flow/eco3.tcl RUN_LOG_NAME_STEM=7_eco3 run
 	cp $(ECO2_DIR)/eco1_cells.txt $(ECO3_DIR)/eco1_cells.txt
@@ -661,6 +661,17 @@ eco2-images: $(ECO2_DIR)/6_final.gds
 	    NETS=$(ECO2_DIR)/7_eco2_changed.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(ECO2_DIR)/layout_boxes.txt runs/layout.png
 	$(PYTHON_EXE) scripts/layout_image.py $(ECO2_DIR)/layout_boxes.txt runs/eco2_region.png $(ECO2_REGION)
+
+# The README picture from ECO 3's layout, with the four nets that ECO 3
+# rewired in magenta, and the region of the slave's reset term at the south
+# edge
+ECO3_REGION := 14 0 50 24
+.PHONY: eco3-images
+eco3-images: $(ECO3_DIR)/6_final.gds
+	ODB=$(ECO3_DIR)/6_final.odb BOXES=$(ECO3_DIR)/layout_boxes.txt NEW_CELLS=$(ECO3_DIR)/eco1_cells.txt \
+	    NETS=$(ECO3_DIR)/7_eco3_changed.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO3_DIR)/layout_boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/layout_image.py $(ECO3_DIR)/layout_boxes.txt runs/eco3_region.png $(ECO3_REGION)
 
 # Bank net lengths and the worst paths through the banks
 bank-paths: $(LAYOUT_DB)

@@ -22,7 +22,8 @@ with what result.
 ===========
 
 The findings of the first review are F1 to F14, and those of the second
-review F15 to F19. F20 was found by the tests of release 1.3 and is open.
+review F15 to F19. F20 was found by the tests of release 1.3 and is closed
+by ECO 3 in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +181,16 @@ review F15 to F19. F20 was found by the tests of release 1.3 and is open.
        data. The interface specification (section 6) requires it to be
        served normally.
      - medium
-     - Open. The slave must hold HREADYOUT low, or answer ERROR, until its
-       domain leaves reset, or the specification must bar the master from
-       that cycle. Either needs an RTL change or a change of the
-       specification, which release 1.3 does not carry.
-     - ``make eco1-hclk-first``, a listed miss (section 4)
+     - Closed in release 1.4 (ECO 3). The hclk domain takes hresetn as a
+       synchronous reset with no synchronizer, and hresetn is timed as an
+       input of hclk (rex_engine interface, section 7.1). Releases 1.0 to
+       1.3 carry the fault. The base bench's ``+test=reset_hclk`` did not
+       present an address phase in that cycle, because its master left
+       reset through a two-flop synchronizer of its own, modelled on the
+       slave's, so its first transfer came two edges after hresetn rose,
+       just when the slave left reset.
+     - ``+test=reset_hclk`` and ``+test=reset_core`` of ECO 3's bench;
+       ``make eco3-f20`` fails both on ECO 1's RTL (section 7)
 
 3. Status of the coverage
 =========================
@@ -849,3 +855,117 @@ G12     scan_hops_ff and scan_hops_ss (R16)       table in R16's record
 G13     flow/eco2.tcl                             the three spares dont_touch
 G14     the notes as they stand                   corrected
 ======= ========================================= ==============================
+
+7. Review of ECO 3
+==================
+
+The plan of ECO 3 (ECO 3's notes as first written, with its RTL and
+constraint patches) was reviewed by a reviewer who had no part in it and had
+the requirements, the specification, the interface specification, the
+integration notes and the RTL. The plan changed while the review ran, from
+three inputs tied low to three pin moves, and the reviewer saw both. The
+fourth pin move of the notes as they stand answers finding H5. The reviewer worked the cases in a slave-level
+testbench of its own, with a core model of variable latency and a
+synchronizer model that may take a change one edge late, and in a probe
+copy of the project's bench. The findings are H1 to H8. H9 and H10 were
+found while the bench of the patched copy was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With hresetn low for only two hclk edges, an access cut while its
+       request is up can raise its acknowledge after the first request
+       after the reset, which then ends OKAY with the cut access's data (a
+       read of 0x0024 returned 0xDEAD0014 with core_clk at 787 MHz and one
+       synchronizer taking the change an edge late). Four edges held down to
+       a core_clk period of 2.5 ns.
+     - high
+     - The documents keep the four-cycle minimum of releases 1.0 to 1.3 and
+       state that core_clk must run at 400 MHz or more (rex_engine
+       interface, section 7.1; integration notes, section 5).
+     - The bench's resets are four cycles long; the margin rests on the
+       reviewer's model, which the sign-off bench cannot reproduce
+   * - H2
+     - The bench of the first plan did not test the first cycle after
+       hresetn rises, because its master still left reset two edges late.
+     - high
+     - ECO 3's bench drives hresetn from a fabric flop, gives the master a
+       mode that leaves reset with it, and checks the first access after
+       four kinds of reset (ECO 3's notes, section 4).
+     - ``+test=reset_hclk``, ``+test=reset_core``; ``make eco3-f20``
+   * - H3
+     - The slave now enters reset at the first edge that samples hresetn
+       low, two edges earlier than before. A master that synchronizes
+       hresetn on assertion completes a cut transfer with OKAY, and a
+       dropped write looks done. The bench's old master did so unseen.
+     - medium
+     - The integration notes (section 5) require every master on hresetn
+       to enter reset at that edge and to treat a cut transfer as lost, as
+       AHB-Lite masters do. The bench's new master enters reset at that
+       edge.
+     - ``+test=reset_hclk`` with the new master; the rule is the chip's
+   * - H4
+     - The outcome table left out the wait states and ERROR at edge R and
+       their length, said that the core performs every seen request, and
+       did not say that ahb_hrdata can load at edge A.
+     - low
+     - Corrected in the rex_engine interface, section 7.1.
+     - ``+test=reset_core`` checks ERROR while the core is in reset and
+       OKAY from three hclk cycles after it leaves
+   * - H5
+     - meta_n, now a spare, keeps hresetn on its D pin through the port
+       buffer alone, and that path now has a hold check that a metal-only
+       change cannot lengthen.
+     - low
+     - The path held at -6.6 ps at FF on release 1.1's layout. meta_n's D
+       pin now takes its own inverted QN, a fourth pin move (ECO 3's notes,
+       section 3), so hresetn no longer reaches it.
+     - flow/eco3.tcl's hresetn hold gate; reset_timing at SS, TT and FF;
+       sign-off's hold check at FF
+   * - H6
+     - The two spare flops have no match in the patched synthesis, so the
+       equivalence check might fail.
+     - low
+     - None needed: a trial of the equivalence check on the patched
+       synthesis with the two flops added passed 6 of 6 items.
+     - sign-off's equiv check of rex_engine_eco3
+   * - H7
+     - The four-state reset simulation could not find the patched copy's
+       files.
+     - low
+     - scripts/reset_x.sh resolves a copy's names from the project's root
+       and takes its testbench from RESET_X_TB.
+     - CI step eco3_reset_x; a design.json naming a missing file fails it
+   * - H8
+     - hresetn becomes a chip-level path with a hold requirement, and only
+       the chip can see whether it is launched by an hclk flop.
+     - low
+     - The integration notes (section 5) state both, and section 4 gives
+       the Liberty figures of ECO 3's views.
+     - ``make handoff`` on ECO 3's layout
+   * - H9
+     - The acknowledge of a cut access is seen low by edge R in every phase
+       of the bench's sweep, so the wait states of edge R are reached only
+       with core_clk stopped.
+     - low
+     - The bench stops core_clk to hold the acknowledge high, and the
+       record says that the case lies outside the clock rule.
+     - ``+test=reset_hclk``
+   * - H10
+     - If core_clk stops while the core holds a cut access and restarts
+       after the first request after the reset has risen, that request ends
+       OKAY with the cut access's response (a read returned 0000c3a5 for
+       AGE_LIMIT). Releases 1.0 to 1.3 do the same from six hclk cycles.
+     - medium
+     - None in the RTL. The documents require core_clk to run while
+       hresetn is low and an access is in progress (rex_engine interface,
+       section 7.1). The case is kept as a listed weakness.
+     - not in the sign-off bench, because it breaks the clock rule; a
+       probe run outside it showed the fault

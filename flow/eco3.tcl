@@ -178,8 +178,19 @@ if {$nor_test eq "" || $nor_reset eq ""} {
 # The NOR2 with both inputs on hresetn gives ~hresetn, and the AOI21 and the
 # AO21 with A2 on that term give hresetn and ~hresetn whatever test_mode is.
 set moves [list $nor_test $nor_reset [$aoi findITerm A2] $term_net [$ao findITerm A2] $term_net]
+
+# meta_n's D leaves hresetn for its own inverted QN, so the spare holds its
+# value. From the pin through the port buffer alone, D would fail the hold
+# check that hresetn now has at FF, and no delay can be added.
+set meta_d [$meta_flop findITerm D]
+if {[pin_net $meta_d] ni $reset_nets} {
+    utl::error FLW 1124 "meta_n's D is not on hresetn."
+}
+set held_net [pin_net [$between findITerm Y]]
+lappend moves $meta_d $held_net
+
 set planned [dict create]
-foreach net [list $test_net $nor_reset $sync_net $term_net] {
+foreach net [list $test_net $nor_reset [pin_net $meta_d] $sync_net $term_net $held_net] {
     dict set planned [$net getName] $net
 }
 foreach {iterm net} $moves {

@@ -26,14 +26,14 @@ gds   = "build/flow/results/asap7/rex_engine/eco3/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/rex_engine/eco2/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a metal-only change: three pins of the hclk reset term are rewired, and every cell stays as ECO 2 placed it"
+reason = "a metal-only change: four pins of the hclk reset term and its spare synchronizer are rewired, and every cell stays as ECO 2 placed it"
 
 # ---------------------------------------------------------------------------
 # ECO targets
 # ---------------------------------------------------------------------------
 
-# flow/eco3.tcl moves three pins between four nets at the slave's reset term,
-# and stops unless it touches exactly those.
+# flow/eco3.tcl moves four pins between five nets at the slave's reset term
+# and its spare synchronizer, and stops unless it touches exactly those.
 
 [[goal]]
 figure = "cells_added"
@@ -53,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -99,7 +99,7 @@ _118027_ (AO21)       the same term, active high                    31.3, 2.2
 ===================== ============================================= ===========
 
 The patched netlist needs ``~hresetn`` on the AO21's output and ``hresetn``
-on the AOI21's. Three pins are moved, with no cell added:
+on the AOI21's. Four pins are moved, with no cell added:
 
 ===================== ===================================== =====================
 Pin                   From                                  To
@@ -109,21 +109,31 @@ NOR2 test_mode input  test_mode's inverse                   hresetn past its por
                                                             gives ``~hresetn``
 AOI21/A2              sync_n's QN                           the NOR2's output
 AO21/A2               sync_n's QN                           the NOR2's output
+meta_n/D              hresetn past its port buffer          meta_n's own inverted
+                                                            QN (the inverter in
+                                                            front of sync_n)
 ===================== ===================================== =====================
 
 The AOI21 then gives ``~(~test_mode & ~hresetn | ~hresetn) = hresetn`` and
 the AO21 ``~hresetn``, whatever test_mode is. Both keep their loads, so the
-slave's reset tree is unchanged. Four nets are touched: test_mode's inverse
-and sync_n's QN each lose pins, and the hresetn net and the NOR2's output
-gain them. Every move is within 1 um, so no tie cell, with its long wire to
-the nearest released TIELO 68 um away, is needed, and ECO 2's spares stay as
-they are.
+slave's reset tree is unchanged. Every move is within 4 um, so no tie cell,
+with its long wire to the nearest released TIELO 68 um away, is needed, and
+ECO 2's spares stay as they are.
 
 The two synchronizer flops and the inverter between them are left without a
-functional load. They stay in place and as they are wired: meta_n keeps
-hresetn on its D pin, sync_n keeps the inverter, and each keeps its scan
-input and output, so chain 7 keeps its length and order. No input floats, so
-none is tied. They are marked dont_touch and listed as spares.
+functional load. They stay in place as spares, each with its scan input and
+output, so chain 7 keeps its length and order. meta_n's D pin could not stay
+on hresetn. That path is the port buffer and a wire, with no hold repair,
+and with hresetn timed it held at -6.6 ps at FF on release 1.1's layout
+(the development run's record), below what a metal-only change can mend.
+Its D pin therefore takes the inverter's output, which is its own value, so
+the spare holds whatever it was loaded with and draws no switching power.
+sync_n keeps the inverter on its D pin. No input floats. The three cells are
+marked dont_touch and listed as spares.
+
+Five nets are touched: test_mode's inverse and sync_n's QN each lose pins,
+hresetn past its port buffer loses meta_n/D and gains the NOR2's pin, and
+the NOR2's output and the inverter's output gain pins.
 
 The flow script finds the cells by structure and checks each net's function
 before it moves a pin, times the hresetn paths before routing, routes the
