@@ -618,6 +618,21 @@ eco1-hclk-first: $(ECO1_BENCH_DIR)/Vtb
 proof-tbl-read: $(ECO1_SRC)/design.json
 	bash scripts/proof_tbl_read.sh $(ECO1_SRC)/rtl build/proofs/tbl_read
 
+# Intake's pack_class reloaded while no beat is looked up changes no output:
+# the class map against a map with a write enable, the mutant against
+# rex_intake with the reload beside it, and an induction over intake and
+# rex_cfg. One fact of rex_result is assumed (scripts/proof_pack_class.sh).
+.PHONY: proof-pack-class
+proof-pack-class: $(ECO3_SRC)/design.json
+	bash scripts/proof_pack_class.sh $(ECO3_SRC)/rtl build/proofs/pack_class
+
+# Lane 0's turn in its own cycle changes no output: the mutant against
+# rex_lane outside that case, and an induction that the case never arises,
+# given the facts of dispatch and intake that the proof lists
+.PHONY: proof-lane-turn
+proof-lane-turn: $(ECO3_SRC)/design.json
+	bash scripts/proof_lane_turn.sh $(ECO3_SRC)/rtl build/proofs/lane_turn
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
 

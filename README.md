@@ -144,6 +144,24 @@ net's wiring changed. `eco/eco2/notes.rst` describes the plan, and
 with no exception. The plan was reviewed before the script was written
 (`doc/design_review.rst`, section 6).
 
+ECO 3 fixes finding F20, which releases 1.0 to 1.3 carry: an AHB transfer
+whose address phase falls in the first hclk cycle after hresetn rises was
+ignored and ended OKAY with old read data, because the slave left reset two
+edges late through its own synchronizer. The patches in `eco/eco3` make the
+hclk domain take hresetn as a synchronous reset (`rtl.patch`), time hresetn
+as an input of hclk with the AHB budget in place of its one-cycle bound and
+hold false path (`constraints.patch`), and add the first-cycle checks to two
+of the twelve bench runs (`tb.patch`). make applies them after ECO 1's to
+its own copy (`build/eco3/src`), which is synthesized with the base settings.
+`flow/eco3.tcl` moves four pins of the slave's reset term and its spare
+synchronizer on ECO 2's layout, with no cell added, removed or moved, and
+routes the five touched nets alone. `eco/eco3/notes.rst` gives the fault,
+the fix and the outcome at each phase of the reset, and
+`signoff/rex_engine_eco3.toml` judges the layout with the locked limits, the
+patched constraints and a `[frozen]` table against ECO 2's database. The
+plan was reviewed while the bench was written (`doc/design_review.rst`,
+section 7).
+
 ## Own checks
 
 `make signoff` runs these on ECO 2's layout after the three `signoff run`s
@@ -214,7 +232,8 @@ reset_proof, and a plan cut short for scan_hops.
 | `scripts/` | the project's own checks, hand-off read-back and CI |
 | `eco/eco1/` | ECO 1's patch (RTL, model, testbench), its gate patch and notes |
 | `eco/eco2/` | ECO 2's notes and its scan plan (`plan.txt`, written by `make eco2-plan`) |
-| `signoff/` | sign-off configurations of the block, of ECO 1 and of ECO 2, their shared part, locked limits, pending items |
+| `eco/eco3/` | ECO 3's patches (RTL, constraints, testbench) and notes |
+| `signoff/` | sign-off configurations of the block and of ECOs 1 to 3, their shared part, locked limits, pending items |
 | `doc/` | specification, interface, flow, correlation record, design review, integration notes |
 | `runs/` | run table, run records, report excerpts, sign-off record |
 
@@ -245,9 +264,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test and case check, the four-state reset
 simulation, `signoff run signoff/rex_engine.toml --only lock,design,bench`,
 the mutants and coverage, each at `-j 6`, then builds ECO 1's patched copy
-(`make eco1-src`) and runs its model self-test and `signoff run
-signoff/rex_engine_eco1.toml --only lock,design,bench`, mutants and coverage
-on it, and `signoff run signoff/rex_engine_eco2.toml --only lock,design`.
+(`make eco1-src`) and runs its model self-test, `signoff run
+signoff/rex_engine_eco1.toml --only lock,design,bench` and `signoff run
+signoff/rex_engine_eco2.toml --only lock,design`. It then builds ECO 3's
+patched copy (`make eco3-src`), the product's sources, and runs the
+four-state reset simulation on it, `signoff run signoff/rex_engine_eco3.toml
+--only lock,design,bench`, the mutants and coverage on it, and `make
+eco3-f20`, in which the first-cycle runs must fail on ECO 1's RTL. The
+mutants and coverage of ECO 1's copy, which ECO 3's copy contains, are no
+longer run there.
 Beside them, the flow runs through global placement (`make place-gp`, at
 eight threads), and the floorplan check, `signoff run --early`, the reset
 path check and the static drop of the floorplan's grid (`make grid-ir`) then
@@ -284,15 +309,18 @@ Other targets:
 | `make eco1-src`, `make eco1-synth` | ECO 1's patched copy of the sources in `build/eco1/src`, and its synthesis with the base settings |
 | `make eco1` | ECO 1's gate patch on release 1.1's layout, then its final report and GDS: release 1.2's layout |
 | `make eco2-plan` | the chain table, the what-if timing of the candidate hops and `eco/eco2/plan.txt`, from ECO 1's layout |
-| `make eco2` | the metal-only ECO 2 on ECO 1's layout, then its final report and GDS: the product |
-| `make signoff` | the three layouts through `signoff run` and the own checks on ECO 2's layout |
+| `make eco2` | the metal-only ECO 2 on ECO 1's layout, then its final report and GDS: release 1.3's layout |
+| `make eco3-src`, `make eco3-synth`, `make eco3-bench` | ECO 3's patched copy in `build/eco3/src`, its synthesis with the base settings, and its twelve bench runs |
+| `make eco3` | the metal-only ECO 3 on ECO 2's layout, then its final report and GDS: the product |
+| `make eco3-f20` | ECO 3's bench on ECO 1's RTL, where the first-cycle runs must fail with F20 |
+| `make signoff` | the four layouts through `signoff run` and the own checks on ECO 3's layout |
 | `make own-checks-bad` | each own check on a faulty input |
 | `make correlation-split` | the correlation record's split of the wire-delay error, after `make signoff`, in `build/correlation` |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT (one session each), netlists, SPEF, SDC and the scan order file of ECO 2's layout in `build/handoff`, each read back |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT (one session each), netlists, SPEF, SDC and the scan order file of ECO 3's layout in `build/handoff`, each read back; `HANDOFF_VARIANT=eco2 HANDOFF_DIR=...` writes release 1.3's |
 | `make reset-term` | job_ready's clock-to-output in the SS Liberty view against release 1.1's 556.6 ps, after `make handoff` |
 | `make handoff-compare REFERENCE_LEF=...` | the LEF's pins and size against an earlier release's LEF |
 | `make check` | floorplan, pin, macro, grid, layer and scan checks on the placed database |
 | `make grid-ir` | static drop of the floorplan's grid with the specified macro powers |
-| `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and ECO 2's region, ECO 1's region (`runs/eco1_region.png`), a picture of any database, and the bank path report |
-| `make eco1-count-wrap`, `make eco1-hclk-first` | ERR_COUNT across 2^32 by a preset of the counter, and the read in the first hclk cycle after hresetn rises (a listed miss) |
+| `make eco3-images`, `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and ECO 3's region, ECO 2's region (`runs/eco2_region.png`), ECO 1's region (`runs/eco1_region.png`), a picture of any database, and the bank path report |
+| `make eco1-count-wrap`, `make eco1-hclk-first` | ERR_COUNT across 2^32 by a preset of the counter, and the read in the first hclk cycle after hresetn rises, which fails on ECO 1's copy (F20) |
 | `make proof-tbl-read` | the Yosys proof that one mutant of rex_cfg changes no output |
