@@ -505,18 +505,43 @@ that case. Mutant 11 of seed 3 clears the class port's round-robin mask in
 every cycle without a grant, which changes only the order of class memory
 readers, as mutant 5 of the default draw does.
 
-Two survivors are held to be unreachable, with no proof run. Mutant 101 of
-seed 1 reloads pack_class while no beat is looked up. The beat registers then
-hold the last looked-up beat, so the reload writes the classes already
-stored, unless the class map has changed. The class map is written only
-while RUN is 0 and the engine is idle, and the next job's first lookup clears
-every position of the word. Mutant 97 of seed 3 lets lane 0, context 0 turn
-to the reverse pass in its own cycle, where the turn needs a match and the
-window end seen without a step. That needs job_closed to rise without the
-window growing, which intake does only for a LONG job, and a lane ends a LONG
-job at its stated length. A proof of either would take intake, the class map
-and the register access rule together, or intake, dispatch and the lane
-together, so both stay listed as survivors.
+Two survivors were held to be unreachable in release 1.3, with no proof
+run. Release 1.4 gives each a proof on ECO 3's copy, and each proof rests
+on facts that it assumes and does not prove, so sign-off still counts both
+as survivors.
+
+Mutant 101 of seed 1 reloads pack_class while no beat is looked up. The
+reload rewrites the group of the last lookup with classes from the current
+class map, so the class word can change only if the map is written while a
+word is still open. ``make proof-pack-class`` (scripts/proof_pack_class.sh)
+first proves the class map, whose word clock gates are modelled as latch and
+AND, equal to a map of enabled flops. It then proves the mutant equal to
+rex_intake with the reload beside it (3,965 of 3,965 equivalences), and
+proves by k-induction over intake, rex_cfg and the class map, at depth 5,
+that the reload matches pack_class at every write (10 assertions). rex_cfg
+writes the class map only two cycles after intake was idle, and no word is
+open then. The proof assumes that rex_result frees only half-windows that
+are given out. Without that assumption a bounded check finds a divergence
+through a corrupted free count, so the assumption carries the proof. The
+specification's rule that every accepted header gives exactly one record
+(section 4.1) implies it, and the bench checks that rule, but it is not
+proved. On a copy whose rex_cfg accepts class map writes while running, the
+script fails at the induction.
+
+Mutant 97 of seed 3 (96 in the draw on ECO 3's copy, the same mutation of
+rex_lane.sv line 369) lets lane 0, context 0 turn to the reverse pass in its
+own cycle. ``make proof-lane-turn`` (scripts/proof_lane_turn.sh) proves the
+mutant equal to rex_lane unless context 0 is forward in its own cycle with
+a pass end and a match, and proves by induction on rex_lane alone that this
+case never arises (5 assertions). The induction assumes eight facts of
+dispatch and intake: a context is started only while idle, a job's bytes at
+its start and while forward are within its stated length, and while the
+job holds its half-window its bytes never fall, its closed flag stays set,
+its bytes do not change once it is closed, and it closes without new bytes
+only at its stated length. None of them is proved. An induction of the
+intake facts on rex_intake passed its base case to depth 6, but its
+induction step did not finish within 30 minutes and was stopped. On a copy
+whose end_after lacks the length term, the script fails at the induction.
 
 The bench runs and what each covers are listed below. The patched copy runs
 ``+test=err_count`` in the place of ``+test=malformed``. The twelve runs take
@@ -583,17 +608,30 @@ make eco1-hclk-first    OKAY with 3, the CONFIG value    fail
 make proof-tbl-read     both inductions proved           pass
 ======================= ================================ ==========================
 
-The last row of the hclk resets is a miss. A read whose address phase falls
-in the first hclk cycle after hresetn rises meets the slave while its reset
-synchronizer still holds the hclk domain in reset, so the address phase is
-ignored and the transfer ends OKAY with the old read data. The interface
-specification requires such an access to be served normally (rex_engine
-interface, section 6). The run is kept outside the twelve, because a failing
-run would stop every mutant check, and the RTL has not been changed. The
-logic is that of release 1.1, so the released block has the same fault
-(finding F20). Gate-level simulation was not run with the new bench by the
-project's own runs, and mutant 107 of the default draw is still reached only
-by a preset, which the sign-off builds leave out.
+The last row of the hclk resets fails on ECO 1's copy, as it should. A read
+whose address phase falls in the first hclk cycle after hresetn rises meets
+the slave while its reset synchronizer still holds the hclk domain in
+reset, so the address phase is ignored and the transfer ends OKAY with the
+old read data (finding F20). Releases 1.0 to 1.3 carry the fault, and ECO 3
+fixes it in release 1.4. ECO 3's bench puts the first-cycle checks into
+``+test=reset_hclk`` and ``+test=reset_core`` of the twelve, which pass on
+ECO 3's copy and fail on ECO 1's RTL (``make eco3-f20``). Mutant 107 of the
+default draw is still reached only by a preset, which the sign-off builds
+leave out.
+
+The draws on ECO 3's copy, each with its own output folder, are given below.
+They caught as many mutants as the same draws on release 1.3's sources, and
+no new survivor appeared. The survivors are those listed above, with mutant
+97 of seed 3 numbered 96 in this draw.
+
+============= ============= =================
+Draw          All           Control
+============= ============= =================
+default       28 of 30      18 of 20
+--seed 1      30 of 30      18 of 20
+--seed 2      29 of 30      20 of 20
+--seed 3      28 of 30      19 of 20
+============= ============= =================
 
 5. Review of ECO 1
 ==================
@@ -925,16 +963,19 @@ found while the bench of the patched copy was written.
        change cannot lengthen.
      - low
      - The path held at -6.6 ps at FF on release 1.1's layout. meta_n's D
-       pin now takes its own inverted QN, a fourth pin move (ECO 3's notes,
-       section 3), so hresetn no longer reaches it.
+       pin now takes the AOI21's output, which carries hresetn through two
+       gates, a fourth pin move (ECO 3's notes, section 3).
      - flow/eco3.tcl's hresetn hold gate; reset_timing at SS, TT and FF;
        sign-off's hold check at FF
    * - H6
      - The two spare flops have no match in the patched synthesis, so the
        equivalence check might fail.
      - low
-     - None needed: a trial of the equivalence check on the patched
-       synthesis with the two flops added passed 6 of 6 items.
+     - A trial of the equivalence check on the patched synthesis with the
+       two flops added, meta_n's D on hresetn, passed 6 of 6 items. The first
+       layout, with meta_n's D on its own inverted QN, failed it: the next
+       states of both spares were undecided. meta_n's D now takes a net
+       that carries hresetn (H5).
      - sign-off's equiv check of rex_engine_eco3
    * - H7
      - The four-state reset simulation could not find the patched copy's

@@ -179,18 +179,20 @@ if {$nor_test eq "" || $nor_reset eq ""} {
 # AO21 with A2 on that term give hresetn and ~hresetn whatever test_mode is.
 set moves [list $nor_test $nor_reset [$aoi findITerm A2] $term_net [$ao findITerm A2] $term_net]
 
-# meta_n's D leaves hresetn for its own inverted QN, so the spare holds its
-# value. From the pin through the port buffer alone, D would fail the hold
-# check that hresetn now has at FF, and no delay can be added.
+# meta_n's D leaves the pin for the AOI21's output, which then carries
+# hresetn through two gates. From the pin through the port buffer alone, D
+# would fail the hold check that hresetn now has at FF, and no delay can be
+# added. A D on its own QN would leave the spare's next state undecided in
+# equivalence.
 set meta_d [$meta_flop findITerm D]
 if {[pin_net $meta_d] ni $reset_nets} {
     utl::error FLW 1124 "meta_n's D is not on hresetn."
 }
-set held_net [pin_net [$between findITerm Y]]
-lappend moves $meta_d $held_net
+set low_net [pin_net [$aoi findITerm Y]]
+lappend moves $meta_d $low_net
 
 set planned [dict create]
-foreach net [list $test_net $nor_reset [pin_net $meta_d] $sync_net $term_net $held_net] {
+foreach net [list $test_net $nor_reset [pin_net $meta_d] $sync_net $term_net $low_net] {
     dict set planned [$net getName] $net
 }
 foreach {iterm net} $moves {

@@ -109,9 +109,8 @@ NOR2 test_mode input  test_mode's inverse                   hresetn past its por
                                                             gives ``~hresetn``
 AOI21/A2              sync_n's QN                           the NOR2's output
 AO21/A2               sync_n's QN                           the NOR2's output
-meta_n/D              hresetn past its port buffer          meta_n's own inverted
-                                                            QN (the inverter in
-                                                            front of sync_n)
+meta_n/D              hresetn past its port buffer          the AOI21's output,
+                                                            which is hresetn
 ===================== ===================================== =====================
 
 The AOI21 then gives ``~(~test_mode & ~hresetn | ~hresetn) = hresetn`` and
@@ -123,17 +122,20 @@ ECO 2's spares stay as they are.
 The two synchronizer flops and the inverter between them are left without a
 functional load. They stay in place as spares, each with its scan input and
 output, so chain 7 keeps its length and order. meta_n's D pin could not stay
-on hresetn. That path is the port buffer and a wire, with no hold repair,
-and with hresetn timed it held at -6.6 ps at FF on release 1.1's layout
-(the development run's record), below what a metal-only change can mend.
-Its D pin therefore takes the inverter's output, which is its own value, so
-the spare holds whatever it was loaded with and draws no switching power.
-sync_n keeps the inverter on its D pin. No input floats. The three cells are
-marked dont_touch and listed as spares.
+on the pin's net. That path is the port buffer and a wire, with no hold
+repair, and with hresetn timed it held at -6.6 ps at FF on release 1.1's
+layout (the development run's record), which a metal-only change cannot
+mend. Its D pin therefore takes the AOI21's output, 3.4 um away, which
+carries hresetn through the NOR2 and the AOI21. meta_n thus captures the
+same value as in releases 1.0 to 1.3, in capture mode too. A first trial
+gave meta_n its own inverted QN instead, and sign-off's equivalence check
+left the next states of both spares undecided. sync_n keeps the inverter on
+its D pin. No input floats. The three cells are marked dont_touch and listed
+as spares.
 
 Five nets are touched: test_mode's inverse and sync_n's QN each lose pins,
 hresetn past its port buffer loses meta_n/D and gains the NOR2's pin, and
-the NOR2's output and the inverter's output gain pins.
+the NOR2's and the AOI21's outputs gain pins.
 
 The flow script finds the cells by structure and checks each net's function
 before it moves a pin, times the hresetn paths before routing, routes the

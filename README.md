@@ -324,3 +324,4 @@ Other targets:
 | `make eco3-images`, `make eco2-images`, `make eco1-images`, `make layout-image`, `make bank-paths` | the README picture and ECO 3's region, ECO 2's region (`runs/eco2_region.png`), ECO 1's region (`runs/eco1_region.png`), a picture of any database, and the bank path report |
 | `make eco1-count-wrap`, `make eco1-hclk-first` | ERR_COUNT across 2^32 by a preset of the counter, and the read in the first hclk cycle after hresetn rises, which fails on ECO 1's copy (F20) |
 | `make proof-tbl-read` | the Yosys proof that one mutant of rex_cfg changes no output |
+| `make proof-pack-class`, `make proof-lane-turn` | proofs that a mutant of rex_intake and one of rex_lane change no output, each under facts that it assumes and does not prove (`doc/design_review.rst`, section 4) |
