@@ -513,12 +513,12 @@ handoff-compare:
 # finds on sync_n's QN and ties off it
 ECO3_RESET_NETS := ECO3_RESET_LOW=_025931_ ECO3_RESET_HIGH=_062160_
 
-signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds $(ECO3_DIR)/6_final.gds $(ECO3_SRC)/design.json
+signoff: $(ECO_DIR)/6_final.gds $(ECO1_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds $(ECO3_DIR)/6_final.gds $(ECO3_DIR)/1_2_yosys.v
 	NUM_CORES=$(NUM_CORES) $(ECO3_RESET_NETS) bash scripts/signoff.sh $(ECO3_DIR)
 
 # Each own layout check once on a faulty copy of ECO 2's layout
 .PHONY: own-checks-bad
-own-checks-bad: $(ECO3_DIR)/6_final.gds $(ECO3_SRC)/design.json
+own-checks-bad: $(ECO3_DIR)/6_final.gds $(ECO3_DIR)/1_2_yosys.v
 	NUM_CORES=$(NUM_CORES) $(ECO3_RESET_NETS) bash scripts/own_checks_bad.sh $(ECO3_DIR)
 
 # The correlation record's split of the wire-delay error (doc/correlation.rst),
