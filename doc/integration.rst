@@ -12,15 +12,18 @@ rex_engine integration datasheet
 
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat in ASAP7, for sixteen placements on the coprocessor. The
-chip sees it through the views that ``make handoff`` writes from ECO 2's
-routed database into ``build/handoff``. The layout of run R16 (release 1.3,
-with the ERR_COUNT register of ECO 1 and the rewiring of metal-only ECO 2)
-passes sign-off (SIGNOFF PASS), and every figure below names the run whose
-layout it was measured on. R16 keeps the pins, outline and grid of run R08,
-ECO 1 adds its cells without moving any, and ECO 2 changes wires and vias
-alone, so the figures of those sections hold for all of them. Neither ECO
-changes a port: the LEF of release 1.3 has the same 249 pins and size as
-release 1.2's and release 1.1's. The hand-off reports named in each section give the same
+chip sees it through the views that ``make handoff`` writes from ECO 3's
+routed database into ``build/handoff``. The layout of run R19 (release 1.4,
+with the ERR_COUNT register of ECO 1, the rewiring of metal-only ECO 2 and
+the bus reset of metal-only ECO 3) passes sign-off (SIGNOFF PASS), and every
+figure below names the run whose layout it was measured on. It keeps the
+pins, outline and grid of run R08, ECO 1 adds its cells without moving any,
+and ECOs 2 and 3 change wires and vias alone, so the figures of those
+sections hold for all of them. No ECO changes a port: the LEF of release
+1.4 has the same 249 pins and size as release 1.3's (``make
+handoff-compare``, R18), and those of releases 1.3, 1.2 and 1.1 are equal.
+ECO 3 changes how hresetn is timed, and section 5 gives the chip's rules for
+it. The hand-off reports named in each section give the same
 figures for a later run.
 
 The views are listed below.
@@ -48,8 +51,8 @@ the netlist, and requires an arc or a check against a clock for every port
 that has a timed path in the netlist. It also reads the GDS with KLayout and
 checks its top cell against the LEF outline, and checks the scan order file
 against the layout's chains. On run R08 all seven checks then written
-passed, on the layouts of runs R12 and R14 as well, and on run R16's all
-eight.
+passed, on the layouts of runs R12 and R14 as well, and on run R16's and on
+ECO 3's layout of run R18 all eight.
 
 2. Outline and pins
 ===================
@@ -177,7 +180,8 @@ job_valid reach their registers through a few gates of the stream control,
 inside the budgets above. The SDC drives every input with a BUFx2_ASAP7_75t_R
 and loads every output with 5 fF.
 
-The setup and hold requirements in the Liberty views of run R16 are given
+The setup and hold requirements in the Liberty views of ECO 3's layout (run
+R18, whose layout R19 repeats) are given
 below for the worst pin of each group, at the clock pin. A positive setup
 value is the time before the clock edge at the block's pin by which the data
 must be stable, and a positive hold value the time after it for which the
@@ -192,7 +196,7 @@ ahb\_                hclk      355.4 ps  -26.4 ps  161.8 ps  1.8 ps
 scan_in[0] to [6]    core_clk  -71.9 ps  188.9 ps  -95.6 ps  137.9 ps
 scan_in[7]           hclk      71.6 ps   -42.7 ps  26.5 ps   -6.9 ps
 core_rst_n           core_clk  -218.3 ps           -158.9 ps
-hresetn              hclk      17.3 ps             1.2 ps
+hresetn              hclk      346.7 ps  -43.1 ps  158.4 ps  -9.7 ps
 ==================== ========= ========= ========= ========= =========
 
 The clock-to-output delays of the same views are given below with a 5 fF
@@ -201,9 +205,9 @@ load, for the shortest and the longest pin of each group.
 ==================== ========= ==================== ====================
 Outputs              Clock     SS                   FF
 ==================== ========= ==================== ====================
-job_ready            core_clk  557.9 to 558.4 ps    340.7 to 343.9 ps
-res_valid            core_clk  687.9 to 701.4 ps    414.7 to 422.4 ps
-res\_                core_clk  406.8 to 701.4 ps    266.7 to 422.4 ps
+job_ready            core_clk  557.2 to 558.1 ps    340.6 to 343.6 ps
+res_valid            core_clk  687.2 to 701.1 ps    414.6 to 422.2 ps
+res\_                core_clk  406.8 to 701.1 ps    266.7 to 422.2 ps
 ahb\_                hclk      155.9 to 191.4 ps    87.2 to 103.9 ps
 scan_out[0] to [6]   core_clk  418.5 to 524.9 ps    255.8 to 319.9 ps
 scan_out[7]          hclk      175.5 to 176.5 ps    94.9 to 95.5 ps
@@ -216,9 +220,13 @@ ECO 1's patch formed its counter's reset from the reset synchronizer's
 output, and that extra load on the synchronizer's flop made job_ready,
 res_valid and the core_rst_n check 19 to 24 ps later at SS in release 1.2
 (job_ready 579.3 ps). ECO 2 takes the counter's reset from the released reset
-tree instead, so the flop drives its release 1.1 load again, and job_ready's
-clock-to-output at SS is 558.4 ps, 1.8 ps above release 1.1's 556.6 ps
-(``make reset-term``).
+tree instead, so the flop drives its release 1.1 load again. In release 1.4
+job_ready's clock-to-output at SS is 558.1 ps, 1.5 ps above release 1.1's
+556.6 ps (``make reset-term``).
+
+Up to release 1.3 hresetn had a setup check alone, from its one-cycle bound
+(17.3 ps at SS, 1.2 ps at FF). From release 1.4 it is timed against hclk
+like the ahb\_ inputs, with setup and hold arcs in every view.
 
 Eight ports have no arc. scan_en and test_mode are static in each mode,
 ahb_htrans[0] is not used by the slave, and res_data[62:58] are tied low,

@@ -8,11 +8,12 @@ Runs
 ======
 
 Each run that decided something has its own record. Slack figures are at SS
-in func unless a column says otherwise; R07's, R08's and R12's to R16's
-are sign-off's, R13's and R14's are those of ECO 1's layout, and R15's and
-R16's those of ECO 2's. A dash marks a stage the run did not reach. The DRC
-column counts router violations, and for R07, R08 and R12 to R16 the judged
-markers of sign-off's DRC deck (the router left none).
+in func unless a column says otherwise; R07's, R08's and R12's to R19's
+are sign-off's, R13's and R14's are those of ECO 1's layout, R15's and
+R16's those of ECO 2's, and R18's and R19's those of ECO 3's. A dash marks a
+stage the run did not reach. The DRC column counts router violations, and
+for R07, R08 and R12 to R19 the judged markers of sign-off's DRC deck (the
+router left none).
 
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 Run   Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Cell area
@@ -57,6 +58,14 @@ R15   8a7c539   sign-off of  +77.3      0         +21.7 SS  0          0     10,
 R16   67562c0   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
                 three                             +4.4 FF                    0 cells
                 layouts                                                      added, 26
+                                                                             nets rerouted
+R18   a2620be   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+      to        ECO 3                             +4.4 FF                    0 cells
+      0b5877c   (record                                                      added, 5
+                open)                                                        nets rerouted
+R19   e584c32   sign-off of  R19_WNS    0         R19_HOLD  0          0     10,721 um2;
+                four                                                         0 cells
+                layouts                                                      added, 5
                                                                              nets rerouted
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 

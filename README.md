@@ -12,57 +12,59 @@ through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The picture (`make eco2-images`) shows ECO 2's final layout of run R16: SRAM
+The picture (`make eco3-images`) shows ECO 3's final layout of run R19: SRAM
 macros in dark grey, the cells of each unit in its own colour (configuration
 in purple, class map in cyan, intake in blue, AHB slave in pink, dispatch in
 orange, lanes in green, capture in red, backtracking in brown, result in
 olive), the other cells in light grey, ECO 1's 223 cells in black and the
-wires of the 23 nets that ECO 2 rewired in magenta (the three spare cells'
-output nets have no wire). `runs/eco2_region.png` shows the region beside
-rex_cfg, where ERR_COUNT's reset loads, the tie net and the moves of chains 1
-and 2 lie.
+wires of the 5 nets that ECO 3 rewired in magenta. `runs/eco3_region.png`
+shows the AHB slave at the south edge, where the four moved pins of its reset
+term lie; `runs/eco2_region.png` shows ECO 2's region beside rex_cfg.
 
 ## Targets and results
 
-The product is ECO 2's layout (`build/flow/results/asap7/rex_engine/eco2`),
-release 1.3. Each figure names the run that made it. R16 is the release run
-of release 1.3, commit 67562c0; its record is `runs/r16_release_1_3.rst`,
-ECO 2's development record is `runs/r15_eco2.rst`, and `runs/runs.rst` lists
-every run.
+The product is ECO 3's layout (`build/flow/results/asap7/rex_engine/eco3`),
+release 1.4. Each figure names the run that made it. R19 is the release run
+of release 1.4; its record is `runs/r19_release_1_4.rst`, ECO 3's
+development record is `runs/r18_eco3.rst`, and `runs/runs.rst` lists every
+run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +77.3 / +220.7 / +299.7 ps | R16 sign-off |
-| core_clk hold slack, func, SS / TT / FF | at least 0 | +21.7 / +10.9 / +4.4 ps | R16 sign-off |
-| hclk slack, func, SS / FF | at least 0 at 2.5 ns | hold +39.5 / +12.8 ps; setup +496.7 / +799.0 ps at the worst path into an hclk flop | R16 sign-off reports |
-| Setup slack, shift, SS / FF | at least 0 at 10 ns | +930.7 / +1,095.1 ps (reset paths under set_max_delay); to scan_out +5,710.9 / +5,827.1 ps | R16 sign-off |
-| Hold slack, shift, SS / FF | at least 0 | +21.7 / +4.4 ps | R16 sign-off |
-| Port budgets (job 500 ps, res 625 ps, AHB 1,250 ps) | in the SDC | in the SDC and met: the worst setup path runs from res_ready to `u_result.res_data[36]` at +77.3 ps | R16 sign-off |
-| FF hold at every stage | positive | +13.2 ps after the tree, +10.1 at global route, +3.1 extracted, +7.2 after the timing ECO, +4.5 after ECO 1, +4.4 after ECO 2 (a hop that ECO 1 made, `u_cfg.err_count[31]` to `err_count[4]`) | R14 and R16 flow reports and sign-off |
-| Scan chains, core, flops | at most 2 apart | 1,715 to 1,716 (ECO 1: 1,710 to 1,744) | R16, floorplan_check |
-| ECO 2's scan hops, hold at FF | positive, no buffer added | +16.0 ps at the worst of 18, lengths 1.35 to 7.94 um | R16, scan_hops_ff |
-| job_ready and res_valid against release 1.1, SS | within 2 ps | +1.9 ps and +1.4 ps (ECO 1: +23.7 and +20.0) | R16, reset_term |
-| core_clk insertion / skew, every sink with the SRAM clock pins, SS | 350 ps / 80 ps | 336.1 ps / 56.3 ps | R16, clock_tree_check |
-| core_clk mean latency / skew, sign-off's count | none set | 288.6 ps / 49.2 ps | R16 sign-off |
-| Clock pin slew at TT | at most 60 ps | 45.0 ps | R16 sign-off |
-| SLVT share of instances | at most 32 % | 11.85 % | R16, vt_share |
-| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | core 218.862 x 167.400 um, 1.307:1; 52.0 % at the floorplan, 54.6 % placed with repair cells; die 37,476.5 um2 | R16, floorplan check and sign-off |
-| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 602,400 um of wire (M2 85,475, M3 158,559, M4 159,602, M5 93,474, M6 89,736, M7 15,555) and 858,324 vias; supply mesh on M8 and M9, landing straps on M7 | R16 sign-off |
-| Static IR drop per rail | at most 2 % | 0.96 % (6.7 mV) at TT on the workload's power, an estimate on typical-only SRAM views; 0.60 % at floorplan (make grid-ir) | R16 sign-off; R08 for grid-ir |
-| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 48.4 % of 2,925 nets (open, section below) | R16, wire_correlation |
-| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | 10.6 ps worst on 485 of them; the 15 whose path runs through ECO 1's cells are listed apart | R16, cts_route_slack |
-| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,931 at the patched sources' synthesis by sign-off's count; 61,899 logic cells (buffers and ties aside); 72,088 placed | R16 sign-off |
-| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R16 sign-off bench |
-| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R16 sign-off bench |
-| Mutants caught, patched copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` caught 30, 29 and 28 of 30 with release 1.3's tests (25, 26 and 26 with release 1.2's) | R16 sign-off; probes on release 1.3's sources |
-| RTL coverage, lines and branches, patched copy | 90 % | 100 % of 1,423, 100 % of 640 | R16 sign-off |
-| DRC | no class beyond a stock block's | no judged marker on sign-off's 79 windows, with markers only in the rules that stock blocks break too; six further draws (`--seed 3` to `8`) passed on ECO 2's layout, their windows not counted; release 1.2's 17 draws judged 249 of 391 windows | R16 sign-off and draws; R14 |
-| LVS, routing, antennas, grid | clean | clean | R16 sign-off |
-| Power, workload at TT | none set | 62.95 mW, 50.23 mW of it in the SRAMs (estimate, typical-only SRAM views) | R16 sign-off |
-| ECO 2: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | R16, rex_engine_eco2 sign-off |
-| ECO 2: nets rerouted | at most the plan's 26 | 26, and the ECO's DEF comparison found no other net changed | R16, rex_engine_eco2 sign-off and FLW-1014 |
-| ECO 2: equivalence with ECO 1's patched sources | proved | 12,107 of 12,107 registers; ERR_COUNT's reset net proved equal to the released tree's with test_mode free | R16, rex_engine_eco2 sign-off and reset_proof |
-| ECO 1: cells moved, added, removed | 0; 223 to 263; 0 | 0; 223; 0; 388 nets rerouted | R16, rex_engine_eco1 sign-off |
+| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +77.3 / +220.7 / +299.7 ps | R19 sign-off |
+| core_clk hold slack, func, SS / TT / FF | at least 0 | +21.7 / +10.9 / +4.4 ps | R19 sign-off |
+| hclk slack, func, SS / FF | at least 0 at 2.5 ns | hold +41.8 / +15.2 ps; setup +497.5 / +799.2 ps at the worst path into an hclk flop | R19 sign-off timing tables |
+| hresetn, func, SS / TT / FF, AHB budget 1,250 ps (from release 1.4) | at least 0 | setup +757.1 / +897.3 / +973.5 ps; hold +62.0 / +39.1 / +22.1 ps, 28 endpoints | R19, reset_timing |
+| Setup slack, shift, SS / FF | at least 0 at 10 ns | +930.7 / +1,095.0 ps (reset paths under set_max_delay) | R19 sign-off |
+| Hold slack, shift, SS / FF | at least 0 | +21.7 / +4.4 ps | R19 sign-off |
+| Port budgets (job 500 ps, res 625 ps, AHB and hresetn 1,250 ps) | in the SDC | in the SDC and met | R19 sign-off |
+| FF hold at every stage | positive | +13.2 ps after the tree, +10.1 at global route, +3.1 extracted, +7.2 after the timing ECO, +4.5 after ECO 1, +4.4 after ECOs 2 and 3 (a hop that ECO 1 made, `u_cfg.err_count[31]` to `err_count[4]`) | R14, R16 and R19 flow reports and sign-off |
+| Scan chains, core, flops | at most 2 apart | 1,715 to 1,716 | R19, floorplan_check |
+| ECO 2's scan hops, hold at FF | positive, no buffer added | +16.0 ps at the worst of 18 | R19, scan_hops_ff |
+| job_ready and res_valid against release 1.1, SS | within 2 ps | +1.5 ps and +1.1 ps (ECO 2: +1.9 and +1.4) | R19, reset_term |
+| core_clk insertion / skew, every sink with the SRAM clock pins, SS | 350 ps / 80 ps | 336.1 ps / 56.3 ps | R19, clock_tree_check |
+| core_clk mean latency / skew, sign-off's count | none set | 288.6 ps / 49.2 ps | R19 sign-off |
+| Clock pin slew at TT | at most 60 ps | 45.0 ps | R19 sign-off |
+| SLVT share of instances | at most 32 % | 11.85 % | R19, vt_share |
+| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | core 218.862 x 167.400 um, 1.307:1; 52.0 % at the floorplan, 54.6 % placed with repair cells; die 37,476.5 um2 | R19, floorplan check and sign-off |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 602,401 um of wire (M2 85,475, M3 158,558, M4 159,603, M5 93,473, M6 89,736, M7 15,555) and 858,328 vias; supply mesh on M8 and M9, landing straps on M7 | R19 sign-off |
+| Static IR drop per rail | at most 2 % | 0.96 % (6.7 mV) at TT on the workload's power, an estimate on typical-only SRAM views; 0.60 % at floorplan (make grid-ir) | R19 sign-off; R08 for grid-ir |
+| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 48.4 % of 2,925 nets (open, section below) | R19, wire_correlation |
+| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | 10.6 ps worst on 485 of them; the 15 whose path runs through ECO 1's cells are listed apart | R19, cts_route_slack |
+| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 69,458 at ECO 3's synthesis by sign-off's count; 62,440 logic cells (buffers and ties aside); 72,088 placed | R19 sign-off |
+| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R19 sign-off bench |
+| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R19 sign-off bench |
+| Mutants caught, ECO 3's copy | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; probe draws with `--seed 1` to `3` caught 30, 29 and 28 of 30 and 18, 20 and 19 of 20, as on release 1.3's sources | R19 sign-off; probes of R18 |
+| RTL coverage, lines and branches, ECO 3's copy | 90 % | 100 %, 100 % | R19 sign-off |
+| First access after hresetn rises (F20) | served | served in `+test=reset_hclk` and `+test=reset_core` on ECO 3's RTL and netlists; both fail on ECO 1's RTL (`make eco3-f20`) | R19 sign-off bench and gatesim; R18 |
+| DRC | no class beyond a stock block's | no judged marker on sign-off's 79 windows, with markers only in the rules that stock blocks break too | R19 sign-off |
+| LVS, routing, antennas, grid | clean | clean | R19 sign-off |
+| Power, workload at TT | none set | 62.95 mW, 50.23 mW of it in the SRAMs (estimate, typical-only SRAM views) | R19 sign-off |
+| ECO 3: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | R19, rex_engine_eco3 sign-off |
+| ECO 3: nets rerouted | at most the plan's 5 | 5, and the ECO's DEF comparison found no other net changed | R19, rex_engine_eco3 sign-off and FLW-1120 |
+| ECO 3: equivalence with ECO 3's patched sources | proved | 6 of 6 items, the two spare flops included; the reset term's two nets proved equal to hresetn and its inverse with test_mode free | R19, rex_engine_eco3 sign-off and eco3_reset_proof |
+| ECO 2: cells added, removed, resized, moved; nets rerouted | 0 each; at most 26 | 0, 0, 0, 0; 26 | R19, rex_engine_eco2 sign-off |
+| ECO 1: cells moved, added, removed | 0; 223 to 263; 0 | 0; 223; 0; 388 nets rerouted | R19, rex_engine_eco1 sign-off |
 
 Release history:
 
@@ -72,45 +74,54 @@ Release history:
 | 1.1 | 86327c4 | R12 | PASS, 28 checks | +76.6 / +7.2 ps | 48.0 % of 2,921 | 853,644 |
 | 1.2 | 3c08b15 | R14 | PASS, 28 checks for rex_engine and 29 for rex_engine_eco1 | +77.3 / +4.5 ps | 48.5 % of 2,924 | 858,330 |
 | 1.3 | 67562c0 | R16 | PASS, 28 checks for rex_engine, 29 for rex_engine_eco1 and 29 for rex_engine_eco2 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,324 |
+| 1.4 | e584c32 | R19 | PASS for rex_engine, rex_engine_eco1, rex_engine_eco2 and rex_engine_eco3 (RELEASE_COUNTS) | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,328 |
 
-## Status and release 1.3
+## Status and release 1.4
 
-**Status: not signed off.** All three sign-off runs end `SIGNOFF PASS`, but
+**Status: not signed off.** All four sign-off runs end `SIGNOFF PASS`, but
 the design counts as signed off only when the project's own checks pass as
 well, and one of them, the wire-delay correlation, fails at 48.4 % (below and
-`signoff/pending`). A listed test miss stands beside it: an AHB read in the
-first hclk cycle after hresetn rises is answered OKAY with old data, against
-the interface specification (finding F20, `make eco1-hclk-first`).
+`signoff/pending`). Finding F20, the listed test miss of release 1.3, is
+fixed by ECO 3.
 
-Run R16 built the three layouts in one clone, placed beside the locked
+Run R19 built the four layouts in one clone, placed beside the locked
 limits, with an empty build folder and an empty HOME, at eight threads. The
-clone was made at commit c57317a, whose base, timing-ECO and ECO 1 stages
-equal release 1.3's, and `make eco eco1` there rebuilt release 1.1's and
-ECO 1's layouts in 1 h 30 min. The clone was then brought to commit 67562c0
-and `make signoff` ran ECO 2's stages, all three sign-offs side by side and
-the own checks on ECO 2's layout. The DEFs of release 1.1's and ECO 1's
-layouts equal R14's past their headers, and ECO 2's equals the development
-run R15's, which was routed at four threads. R16's record gives the verdicts
-(`runs/r16_release_1_3.rst`): SIGNOFF PASS for rex_engine, rex_engine_eco1
-and rex_engine_eco2, each in func and shift at SS, TT and FF with the lock
-judged, and `signoff run signoff/rex_engine_eco2.toml --release` on R16's
-layout.
+clone was made at commit 69d3ef4, whose base, timing-ECO, ECO 1 and ECO 2
+stages equal release 1.4's, and `make eco2` there rebuilt releases 1.1 to
+1.3 from nothing. The clone was then brought to commit e584c32 and `make
+signoff` ran ECO 3's synthesis and script, all four sign-offs side by side
+and the own checks on ECO 3's layout. R19's record gives the verdicts
+(`runs/r19_release_1_4.rst`).
 
-Release 1.3 carries ECO 2, a metal-only ECO on release 1.2's layout: the same
-cells in the same places, fill included, with only wires and vias changed.
-It moves six runs of 4 to 20 flops between neighbouring scan chains, so that
-the core chains hold 1,715 or 1,716 flops (ECO 1 had left chain 2 at 1,744),
-and takes ERR_COUNT's reset from the released reset tree (net10092), so that
-the reset synchronizer's flop drives its release 1.1 load again. ECO 1's
-three cells that formed the reset are kept as spare cells, tied low through
-a released tie cell and marked dont_touch. Sign-off's frozen check found no
-change of ports, pins, pin order, outline, placement, base layers or clock
-tree against ECO 1's database, and the goals read 0 cells added, removed,
-resized and moved and 26 nets rerouted, the plan's count. `make` still
-rebuilds releases 1.1 and 1.2 exactly (`make eco`, `make eco1`), and `make
-eco2` rewires ECO 1's layout as `eco/eco2/plan.txt` gives. The scan order
-changes for the tester: `make handoff` writes the order file, and
-`doc/integration.rst` gives the new chain table.
+Release 1.4 carries ECO 3, a metal-only ECO on release 1.3's layout: the
+same cells in the same places, fill included, with four pins moved and five
+nets rerouted. The hclk domain now leaves reset at the first hclk edge that
+samples hresetn high, so a transfer in the first cycle after the bus reset
+is served (rex_engine interface, section 7.1). hresetn becomes a
+synchronous input of hclk with the AHB budget, and the chip must drive it
+from an hclk flop, hold it low for four hclk cycles and reset every master
+on it at the same edge (integration notes, section 5). Releases 1.0 to 1.3
+carry F20. The two flops of the old synchronizer and the inverter between
+them stay in place as spares on scan chain 7, marked dont_touch. Sign-off's
+frozen check found no change of ports, pins, pin order, outline, placement,
+base layers or clock tree against ECO 2's database, and the goals read 0
+cells added, removed, resized and moved and 5 nets rerouted. `make` still
+rebuilds releases 1.1, 1.2 and 1.3 exactly (`make eco`, `make eco1`, `make
+eco2`), and `make eco3` rewires ECO 2's layout.
+
+Listed weaknesses that remain, each in `doc/design_review.rst`:
+
+- If core_clk stops while the core holds an access cut by an hclk reset and
+  restarts after the first request after the reset, that request ends OKAY
+  with the cut access's data (finding H10, releases 1.0 to 1.3 alike). The
+  documents require core_clk to run, and no test covers it.
+- The four-cycle minimum of hresetn rests on a model of a late synchronizer
+  (finding H1), which the sign-off bench cannot reproduce.
+- The proofs of two mutant survivors (section 4) rest on facts of
+  rex_result, dispatch and intake that they assume, so sign-off still counts
+  both as survivors.
+- Power (62.95 mW) and IR drop (0.96 %) rest on typical-only SRAM views,
+  and DRC is judged on sampled windows.
 
 ## RTL freeze and ECOs
 
@@ -164,32 +175,38 @@ section 7).
 
 ## Own checks
 
-`make signoff` runs these on ECO 2's layout after the three `signoff run`s
-(scripts/signoff.sh), and `make own-checks-bad` runs each once on a faulty
-input, where it must fail (scripts/own_checks_bad.sh, with the faulty
-databases written by scripts/bad_inputs.tcl).
+`make signoff` runs these on ECO 3's layout, with ECO 3's constraints,
+after the four `signoff run`s (scripts/signoff.sh), and `make
+own-checks-bad` runs each once on a faulty input, where it must fail
+(scripts/own_checks_bad.sh, with the faulty databases written by
+scripts/bad_inputs.tcl).
 
-| Check | Limit | Figure on R16 | Result on R16 | On its faulty input (R16) |
+| Check | Limit | Figure on R19 | Result on R19 | On its faulty input (R18) |
 |---|---|---|---|---|
 | scripts/clock_tree_check.tcl | insertion 350 ps, skew 80 ps at SS | 336.1 ps, 56.3 ps | pass | caught (skew) |
 | scripts/vt_share.tcl | SLVT at most 32 % | 11.85 % | pass | caught (SLVT share) |
-| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 68 of 68 tests; chains 1,715 to 1,716; 5 of 5 synchronizer first stages feed their second stage alone (rerun after R16 with the corrected test) | pass | caught (pins off their edge; a spare on a first stage) |
+| scripts/check_floorplan.tcl | outline, pins, macros, grid, layers, scan | 68 of 68 tests; chains 1,715 to 1,716; 4 of 4 synchronizer first stages feed their second stage alone (meta_n of the old hclk synchronizer is now a spare and no first stage) | pass | caught (pins off their edge; a spare on a first stage) |
 | scripts/grid_ir.tcl | static drop at floorplan within 2 % | 0.51 % VDD, 0.60 % VSS (R08, same grid) | pass | caught |
 | scripts/wire_correlation.tcl | 95 % of nets within 10 % | 48.4 % of 2,925 nets | fail (signoff/pending) | caught |
 | scripts/cts_route_slack.tcl | drop within the CTS margin | 10.6 ps against 40 ps on 485 endpoints, 15 through ECO 1's cells listed apart | pass | caught |
 | scripts/reset_paths.tcl | no reset-to-output path, func and shift | no path in func, none in shift | pass | caught (paths in shift) |
 | scripts/scan_shift_sim.sh | every chain shifts in exactly its length | 8 chains, the longest 1,716 flops | pass | caught (a scan input tied low; two flops swapped in the order file) |
-| scripts/eco2_hops.tcl at FF and SS | every new hop holds | +16.0 ps at FF at the worst of 18 | pass | caught (a plan cut short) |
-| scripts/eco2_reset_proof.sh | the patch's reset net equals net10092 | proved with test_mode free | pass | caught (the inverted test_mode) |
-| scripts/reset_term.sh | job_ready and res_valid within 2 ps of release 1.1 at SS | +1.9 ps and +1.4 ps | pass | caught (ECO 1's layout, +23.7 ps) |
+| scripts/eco2_hops.tcl at FF and SS | every new hop of ECO 2 holds | +16.0 ps at FF at the worst of 18 | pass | caught (a plan cut short) |
+| scripts/eco2_reset_proof.sh | ECO 1's reset net equals net10092 | proved with test_mode free | pass | caught (the inverted test_mode) |
+| scripts/reset_timing.tcl at SS, TT and FF | hresetn meets its budget, one corner a session | setup +757.1 / +897.3 / +973.5 ps, hold +62.0 / +39.1 / +22.1 ps | pass | caught (2,450 ps of the period outside) |
+| scripts/eco3_reset_proof.sh | the slave's reset nets equal hresetn and its inverse | 4 of 4 proofs with test_mode free | pass | caught (ECO 2's netlist) |
+| scripts/reset_term.sh | job_ready and res_valid within 2 ps of release 1.1 at SS | +1.5 ps and +1.1 ps | pass | caught (ECO 1's layout, +23.7 ps) |
 | scripts/scan_order.py | the hand-off order file matches the chains | written by make handoff | pass | caught (swapped order) |
 
-`make own-checks-bad` caught 14 of 14 on R16's layout after two fixes that
-the earlier attempts showed (R16's record, section 5): the SLVT fault now
-skips dont_touch cells, and scan:synchronizers, which had missed a spare on
-a first stage, finds the first stages by structure and counts a branch that
-ends in a repeater. The figures on R16 and the faulty-input results are given
-in R16's record (`runs/r16_release_1_3.rst`). The wire_correlation fault is a SPEF with doubled
+`make own-checks-bad` caught 16 of 16 on ECO 3's layout of run R18, the
+two checks that ECO 3 adds among them: reset_timing on an SDC that gives
+hresetn 2,450 ps of its 2,500 ps period outside, and eco3_reset_proof on
+ECO 2's netlist, whose reset term still takes the synchronizer. On R16's
+layout it had caught 14 of 14 after two fixes that the earlier attempts
+showed (R16's record, section 5): the SLVT fault now skips dont_touch
+cells, and scan:synchronizers, which had missed a spare on a first stage,
+finds the first stages by structure and counts a branch that ends in a
+repeater. The wire_correlation fault is a SPEF with doubled
 resistance, so it does not pass through the script's own extraction with
 the kit's cut resistance, which runs when no SPEF is given (on R08's layout
 that extraction gave the 47.4 % that sign-off's SPEF gives).
@@ -215,7 +232,8 @@ scan input tied low, two neighbouring flops swapped in the order file (for
 scan_shift_sim and scan_order.py), a spare cell's input joined to the reset
 synchronizer's first stage, ECO 1's layout against release 1.1's for
 reset_term, the patch's inverted test_mode against the reset tree for
-reset_proof, and a plan cut short for scan_hops.
+reset_proof, a plan cut short for scan_hops, the hresetn budget widened for
+reset_timing and ECO 2's netlist for eco3_reset_proof.
 
 ## Layout of the repository
 
