@@ -63,8 +63,8 @@ R18   a2620be   sign-off of  +77.3      0         +21.7 SS  0          0     10,
       to        ECO 3                             +4.4 FF                    0 cells
       0b5877c   (record                                                      added, 5
                 open)                                                        nets rerouted
-R19   e584c32   sign-off of  R19_WNS    0         R19_HOLD  0          0     10,721 um2;
-                four                                                         0 cells
+R19   e584c32   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+                four                              +4.4 FF                    0 cells
                 layouts                                                      added, 5
                                                                              nets rerouted
 ===== ========= ============ ========== ========= ========= ========== ===== =============
@@ -77,3 +77,9 @@ passed and wire_correlation failed at 48.4 %; reset_term +1.9 ps and
 +1.4 ps. The sign-off rewrote runs/signoff.csv with no change to any
 figure. R16's DEFs were not at hand, so the DEFs were not compared line for
 line.
+
+R19 built releases 1.1 to 1.4 in a fresh clone, with an empty build folder
+and an empty HOME, at eight threads. Two of its four sign-offs were killed
+for want of memory inside ``make signoff`` and passed when run again in the
+same clone (runs/r19_release_1_4.rst, section 3). The DEFs of all four
+layouts equal R18's past their headers.

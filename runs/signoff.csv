@@ -59,3 +59,23 @@ rex_engine_eco2,setup_slack_ns,0.077251
 rex_engine_eco2,synth_cells,68931
 rex_engine_eco2,timed_endpoints,50871
 rex_engine_eco2,wire_length_um,602400
+rex_engine_eco3,bench_cycles,94394
+rex_engine_eco3,bench_intake_bytes_per_kcycle,3974
+rex_engine_eco3,bench_lanes,3
+rex_engine_eco3,bench_long_tagged_bytes_per_kcycle,1970
+rex_engine_eco3,bench_one_bank_bytes_per_kcycle,989
+rex_engine_eco3,bench_scan_bytes_per_kcycle,2936
+rex_engine_eco3,cell_area_um2,10720.9
+rex_engine_eco3,core_area_um2,36637.5
+rex_engine_eco3,die_area_um2,37476.5
+rex_engine_eco3,excepted_endpoints,366
+rex_engine_eco3,exceptions,8
+rex_engine_eco3,hold_slack_ns,0.004411
+rex_engine_eco3,max_delays_ns,1.25
+rex_engine_eco3,period_ns,1.25
+rex_engine_eco3,power_mw,62.9493
+rex_engine_eco3,scan_bytes_per_kcycle_per_lane,978.667
+rex_engine_eco3,setup_slack_ns,0.077251
+rex_engine_eco3,synth_cells,69458
+rex_engine_eco3,timed_endpoints,50870
+rex_engine_eco3,wire_length_um,602401

@@ -74,7 +74,7 @@ Release history:
 | 1.1 | 86327c4 | R12 | PASS, 28 checks | +76.6 / +7.2 ps | 48.0 % of 2,921 | 853,644 |
 | 1.2 | 3c08b15 | R14 | PASS, 28 checks for rex_engine and 29 for rex_engine_eco1 | +77.3 / +4.5 ps | 48.5 % of 2,924 | 858,330 |
 | 1.3 | 67562c0 | R16 | PASS, 28 checks for rex_engine, 29 for rex_engine_eco1 and 29 for rex_engine_eco2 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,324 |
-| 1.4 | e584c32 | R19 | PASS for rex_engine, rex_engine_eco1, rex_engine_eco2 and rex_engine_eco3 (RELEASE_COUNTS) | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,328 |
+| 1.4 | e584c32 | R19 | PASS, 28 checks for rex_engine and 29 each for rex_engine_eco1, rex_engine_eco2 and rex_engine_eco3 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,328 |
 
 ## Status and release 1.4
 
