@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # make setup | synth | floorplan | place-gp | place | cts | grt | route | final |
-#      eco | eco1 | signoff | own-checks-bad | correlation-split | handoff | check |
+#      eco | eco1 | eco2 | eco3 | signoff | own-checks-bad | correlation-split | handoff | check |
 #      synth-modules | clean
 #
 # Each stage is rerun when the content of what it reads changes: its stamp

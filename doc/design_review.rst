@@ -203,6 +203,14 @@ patched copy's twelve runs, where ``+test=err_count`` takes the place of
 ``+test=malformed`` and runs the malformed case first, with the same
 figures. Each passed.
 
+In release run R19 the sign-off of rex_engine_eco3 ran ECO 3's copy of the
+twelve runs, whose ``+test=reset_hclk`` and ``+test=reset_core`` hold the
+first-cycle checks of findings F20 and H2 to H4 (16 of 16 items passed), and
+the same runs on ECO 3's synthesis and final netlist from three random
+starts and from all ones (gatesim, 24 of 24). ``make eco3-f20`` ran the two
+runs on ECO 1's RTL, where both failed with the F20 symptom, in run R18 and
+in CI.
+
 ======================= ===================== =================================
 Finding                 Run                   Result
 ======================= ===================== =================================

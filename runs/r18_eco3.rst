@@ -11,8 +11,9 @@ R18 Metal-only ECO 3
 ======
 
 R18 rebuilt releases 1.1 to 1.3 from an empty build folder at eight threads
-on commit a2620be (``make eco2``), then ran flow/eco3.tcl on ECO 2's final
-database with scripts from commits 69d3ef4 to 0b5877c. ECO 3 takes the hclk
+on commit e4ba9d3 (``make eco2``), on a machine whose build cache had been
+emptied, then ran flow/eco3.tcl on ECO 2's final database with the scripts of
+the working tree between commits 252fa9d and 0b5877c. ECO 3 takes the hclk
 domain's reset from hresetn without the synchronizer (ECO 3's notes,
 eco/eco3/notes.rst) by moving four pins of the slave's reset term and its
 spare synchronizer, and routes the five touched nets alone. Sign-off

@@ -59,7 +59,7 @@ R16   67562c0   sign-off of  +77.3      0         +21.7 SS  0          0     10,
                 three                             +4.4 FF                    0 cells
                 layouts                                                      added, 26
                                                                              nets rerouted
-R18   a2620be   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
+R18   e4ba9d3   sign-off of  +77.3      0         +21.7 SS  0          0     10,721 um2;
       to        ECO 3                             +4.4 FF                    0 cells
       0b5877c   (record                                                      added, 5
                 open)                                                        nets rerouted

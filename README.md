@@ -90,8 +90,11 @@ clone was made at commit 69d3ef4, whose base, timing-ECO, ECO 1 and ECO 2
 stages equal release 1.4's, and `make eco2` there rebuilt releases 1.1 to
 1.3 from nothing. The clone was then brought to commit e584c32 and `make
 signoff` ran ECO 3's synthesis and script, all four sign-offs side by side
-and the own checks on ECO 3's layout. R19's record gives the verdicts
-(`runs/r19_release_1_4.rst`).
+and the own checks on ECO 3's layout. Two of the four sign-offs,
+rex_engine_eco1 and rex_engine_eco3, were killed there for want of memory
+while other jobs shared the machine, so `make signoff` failed; both passed
+when run again in the same clone on the same layouts. R19's record gives
+the verdicts (`runs/r19_release_1_4.rst`).
 
 Release 1.4 carries ECO 3, a metal-only ECO on release 1.3's layout: the
 same cells in the same places, fill included, with four pins moved and five
@@ -309,7 +312,10 @@ sign-offs shared the machine (load average 19.66 at the end), it passed 17
 of 17 in 657 s. On a replaced machine running Debian 13, from a fresh clone
 of dc0136a with an empty HOME, beside a full
 `make signoff` at eight threads (load average 5.22 at the end), `.ci/run`
-passed 17 of 17 in 657 s; global placement took 562 s. The full run beside it (R17, `runs/runs.rst`) repeated R16's verdicts and sign-off figures.
+passed 17 of 17 in 657 s; global placement took 562 s. The full run beside it (R17, `runs/runs.rst`) repeated R16's verdicts and sign-off figures. With ECO 3's steps in place of ECO 1's mutants and coverage, `.ci/run`
+from a fresh clone of 6569ec5 with an empty HOME, beside the last sign-offs
+of release run R19 (load average 7.34 at the end), passed 21 of 21 in
+802 s; global placement took 685 s.
 
 The whole run, from an empty build folder to GDS and the sign-off verdict, is:
 
