@@ -94,7 +94,7 @@ rex_engine                     SIGNOFF PASS, 28 passed               make signof
 rex_engine_eco1                SIGNOFF PASS, 29 passed               again
 rex_engine_eco2                SIGNOFF PASS, 29 passed               make signoff
 rex_engine_eco3                SIGNOFF PASS, 29 passed               again
-rex_engine_eco3, --release     RELEASE_VERDICT                       after
+rex_engine_eco3, --release     SIGNOFF PASS, 30 passed, record 22    after
 ============================== ===================================== ==========
 
 Each covers func and shift at SS, TT and FF with the lock judged (antenna,
@@ -118,6 +118,14 @@ random starts and from all ones (24 of 24).
    PASS  mutants      2 of 2 items passed, 1780 s
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS rex_engine_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/rex_engine_eco3.toml --release`` then ran on R19's
+layout with the record that the rerun wrote, and passed every release bar:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rex_engine_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Sign-off's figures of ECO 3's layout are given below, with release 1.3's
 (R16) beside them.

@@ -59,8 +59,8 @@ pin are removed. core_rst_n keeps both. In shift mode the tester still holds
 hresetn high, and the case analysis stays.
 
 The fabric must therefore drive hresetn from a flop clocked by hclk, as it
-drives the bus, and release it within the input budget. doc/integration.rst
-states this requirement.
+drives the bus, and release it within the input budget. The integration
+notes (section 5) state this requirement.
 
 2.3 Outcome at each phase
 -------------------------

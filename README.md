@@ -93,8 +93,10 @@ signoff` ran ECO 3's synthesis and script, all four sign-offs side by side
 and the own checks on ECO 3's layout. Two of the four sign-offs,
 rex_engine_eco1 and rex_engine_eco3, were killed there for want of memory
 while other jobs shared the machine, so `make signoff` failed; both passed
-when run again in the same clone on the same layouts. R19's record gives
-the verdicts (`runs/r19_release_1_4.rst`).
+when run again in the same clone on the same layouts. `signoff run
+signoff/rex_engine_eco3.toml --release` on R19's layout then passed, 30
+checks with the record's 22 of 22. R19's record gives the verdicts
+(`runs/r19_release_1_4.rst`).
 
 Release 1.4 carries ECO 3, a metal-only ECO on release 1.3's layout: the
 same cells in the same places, fill included, with four pins moved and five
