@@ -29,7 +29,7 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {"port": "hresetn", "active": "low", "sync": true}
   ],
   "bench": {
     "top": "rex_engine_tb",
@@ -47,7 +47,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_hclk",
-      "+test=malformed",
+      "+test=core_reset_race",
+      "+test=err_count",
       "+test=capture",
       "+test=latency",
       "+test=starvation"

@@ -111,19 +111,23 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # ------------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ------------------------------------------------------------------------------
 
+# The fabric drives hresetn from an hclk flop, as it drives the bus, so the pin
+# takes the AHB budget and keeps its hold check. The hclk domain leaves reset
+# at the first edge that samples it high.
+set_port_budget hclk hresetn 1250
+
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival hclk]     0 [get_ports hresetn]
 
-# Each reset pin is sampled by a two-flop synchronizer in its own domain, so
-# only the wire from the pin is bounded, by one core_clk cycle.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] \
-    -comment "reset pins reach two-flop synchronizers; the wire is bounded by one core_clk cycle"
+# core_rst_n is sampled by a two-flop synchronizer, so only the wire from the
+# pin is bounded, by one core_clk cycle.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -comment "core_rst_n reaches a two-flop synchronizer; the wire is bounded by one core_clk cycle"
 
-# In shift, test_mode bypasses the synchronizers, and the tester holds both
-# resets inactive while the chains shift. Left free, the pin would reach
+# In shift, test_mode bypasses the core synchronizer and the tester holds both
+# resets inactive while the chains shift. Left free, a pin would reach
 # job_ready and res_valid through the reset gating within the cycle bound
 # above (in run R06 the path to res_valid missed it, less the 625 ps output
 # budget, by 73 ps).
@@ -131,16 +135,17 @@ if {$rex_mode eq "shift"} {
     set_case_analysis 1 [get_ports {core_rst_n hresetn}]
 }
 
-# The synchronizer, not this path, sets the reset's hold margin.
-set_false_path -hold -from [get_ports {core_rst_n hresetn}] \
-    -comment "the synchronizer sets the reset's hold margin"
+# The synchronizer, not this path, sets the core reset's hold margin.
+set_false_path -hold -from [get_ports core_rst_n] \
+    -comment "the synchronizer sets the core reset's hold margin"
 
 # ------------------------------------------------------------------------------
 # Clock crossings
 # ------------------------------------------------------------------------------
 
-# The AHB request and acknowledge cross through two-flop synchronizers, and the
-# address, size, write flag and data they carry are held while they cross.
+# The AHB request and acknowledge, the core reset flag, its hclk view and the
+# hclk reset mark cross through two-flop synchronizers, and the address, size,
+# write flag and data that the request carries are held while they cross.
 # Every path between the clocks is one of these, so each gets a skew-free
 # bound of one core_clk cycle in place of a setup check.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] \
@@ -151,9 +156,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk] \
     -comment "held access is stable when the synchronized request samples it"
 
-# The read data, the error flag and the core reset cross back the same way.
+# The read data and the error flag cross back the same way, with the
+# acknowledge and the core reset flag.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] \
-    -comment "acknowledge and core reset through synchronizers, response held while it crosses"
+    -comment "acknowledge and core reset flag through synchronizers, response held while it crosses"
 
 # Held read data and error are stable when the acknowledge samples them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk] \

@@ -6,8 +6,9 @@
 # Usage: tclsh flow/setup.tcl PLATFORM_DIR OUTPUT_DIR
 #
 # Everything written here narrows what the kit gives: cells are only added to
-# the don't-use list, and a layer's R or C is never set below the kit's value.
-# The calibration factors below only raise them.
+# the don't-use list, and no R or C, of a layer or of the placement estimate
+# of signal and clock wires, is set below the kit's value. The calibration
+# factors below only raise them.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: setup.tcl PLATFORM_DIR OUTPUT_DIR"
@@ -201,6 +202,7 @@ proc table_at {rows spacing} {
 # The kit's correlated values, the floor for every layer
 set kit_rc {}
 set kit_via_rc {}
+set kit_wire_rc {}
 foreach line [split [read_file $platform_dir/setRC.tcl] \n] {
     if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> name resistance capacitance]} {
         dict set kit_rc $name [list $resistance $capacitance]
@@ -208,6 +210,12 @@ foreach line [split [read_file $platform_dir/setRC.tcl] \n] {
     if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> name resistance]} {
         dict set kit_via_rc $name $resistance
     }
+    if {[regexp {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+        dict set kit_wire_rc $kind [list $resistance $capacitance]
+    }
+}
+foreach kind {signal clock} {
+    if {![dict exists $kit_wire_rc $kind]} { fail "no set_wire_rc -$kind in $platform_dir/setRC.tcl" }
 }
 
 # A wire with one neighbour at minimum spacing and the next track on the
@@ -304,10 +312,17 @@ dict for {name resistance} $kit_via_rc {
     puts $channel [format "set_layer_rc -via %-3s -resistance %.4e" $name [expr {$route_r_scale * $resistance}]]
 }
 puts $channel ""
-lassign [mean_rc $layer_rc $signal_layers {*}[dict get $placement_rc_scale signal]] h_res h_cap v_res v_cap
-puts $channel [format "set_wire_rc -signal -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" $h_res $h_cap $v_res $v_cap]
-lassign [mean_rc $layer_rc $clock_layers {*}[dict get $placement_rc_scale clock]] h_res h_cap v_res v_cap
-puts $channel [format "set_wire_rc -clock  -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" $h_res $h_cap $v_res $v_cap]
+# The placement estimate of each kind of net is the calibrated mean, and never
+# below the kit's own set_wire_rc value for that kind.
+foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
+    lassign [mean_rc $layer_rc $layers {*}[dict get $placement_rc_scale $kind]] h_res h_cap v_res v_cap
+    lassign [dict get $kit_wire_rc $kind] kit_r kit_c
+    puts $channel [format "# %s: calibrated R %.6e / %.6e, C %.6e / %.6e (H / V); kit R %.6e, C %.6e" \
+        $kind $h_res $v_res $h_cap $v_cap $kit_r $kit_c]
+    puts $channel [format "set_wire_rc -%-6s -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" \
+        $kind [expr {max($h_res, $kit_r)}] [expr {max($h_cap, $kit_c)}] \
+        [expr {max($v_res, $kit_r)}] [expr {max($v_cap, $kit_c)}]]
+}
 close $channel
 file rename -force $rc_file.tmp $rc_file
 

@@ -21,6 +21,9 @@ LONG = 5
 STACK_OVERFLOW = 6
 STEP_LIMIT = 7
 
+# Statuses that ERR_COUNT counts
+ERROR_STATUSES = (BAD_LENGTH, BAD_RULE, SHORT, LONG, STACK_OVERFLOW, STEP_LIMIT)
+
 STATUS_NAMES = {
     NO_MATCH: "NO_MATCH",
     MATCH: "MATCH",
@@ -46,6 +49,7 @@ STACK_DEPTH = 256
 
 STEP_LIMIT_RESET = 0x1000
 AGE_LIMIT_RESET = 4
+COUNT_MODULUS = 1 << 32
 
 # Backtracking opcodes
 OP_FAIL = 0
@@ -61,6 +65,9 @@ OP_MATCH = 7
 REG_CTRL = 0x00
 REG_STEP_LIMIT = 0x08
 REG_AGE_LIMIT = 0x0C
+REG_JOB_COUNT = 0x10
+REG_SCAN_STEPS = 0x14
+REG_ERR_COUNT = 0x1C
 RULE_BASE = 0x0200
 CLASS_BASE = 0x0400
 PROGRAM_BASE = 0x0800
@@ -550,8 +557,29 @@ def run_stream(tables, beats, applied=None):
     return outcomes
 
 
+# -----------------------------------------------------------------------------
+# Counting registers
+# -----------------------------------------------------------------------------
+
 def total_steps(outcomes):
-    return sum(outcome.dfa_steps for outcome in outcomes) % (1 << 32)
+    return sum(outcome.dfa_steps for outcome in outcomes) % COUNT_MODULUS
+
+
+def job_count(outcomes):
+    return len(outcomes) % COUNT_MODULUS
+
+
+def error_count(outcomes):
+    return sum(outcome.status in ERROR_STATUSES for outcome in outcomes) % COUNT_MODULUS
+
+
+def counters(outcomes):
+    """Counting registers once every record of the outcomes has been sent."""
+    return {
+        REG_JOB_COUNT: job_count(outcomes),
+        REG_SCAN_STEPS: total_steps(outcomes),
+        REG_ERR_COUNT: error_count(outcomes),
+    }
 
 
 # -----------------------------------------------------------------------------
@@ -626,7 +654,8 @@ def main():
         except (ModelError, OSError, ValueError) as error:
             outcomes, problems = [], [str(error)]
         state = "FAIL" if problems else "ok"
-        print(f"{state:4} {folder}: {len(outcomes)} records, steps {total_steps(outcomes)}")
+        print(f"{state:4} {folder}: {job_count(outcomes)} records, {error_count(outcomes)} errors, "
+              f"steps {total_steps(outcomes)}")
         for problem in problems:
             print(f"     {problem}")
         failures += bool(problems)

@@ -39,7 +39,12 @@ module rex_ahb_slave
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic core_reset_flag;
+  logic core_reset_meta;
   logic core_in_reset;
+  logic core_reset_echo;
+  logic hclk_reset_mark;
+  logic hclk_in_reset;
 
   // No synchronizer is reset. A request or acknowledge synchronizer cleared
   // by its own domain's reset would read "seen low" at once, and the core
@@ -58,11 +63,37 @@ module rex_ahb_slave
     .q   (acknowledge_seen)
   );
 
-  rex_sync u_core_reset_sync (
-    .clk (hclk),
+  // Core reset handshake in four phases. The core raises core_reset_flag in
+  // its reset; the hclk side's view of it, core_in_reset, rises and its echo
+  // comes back; the core lowers the flag once out of reset; the view falls
+  // and so does its echo. The flag stays up until the echo has come back, so
+  // the hclk side sees every core reset at any clock ratio, and it is raised
+  // only while the echo is low, so a high echo always answers the flag raised
+  // last. The view's second stage is cleared by the hclk reset, which leaves
+  // no access behind, so the loop starts from known values.
+  always_ff @(posedge hclk) begin
+    core_reset_meta <= core_reset_flag;
+    hclk_reset_mark <= hclk_rst;
+    if (hclk_rst) begin
+      core_in_reset <= 1'b0;
+    end else begin
+      core_in_reset <= core_reset_meta;
+    end
+  end
+
+  rex_sync u_core_reset_echo_sync (
+    .clk (core_clk),
     .rst (1'b0),
-    .d   (core_rst),
-    .q   (core_in_reset)
+    .d   (core_in_reset),
+    .q   (core_reset_echo)
+  );
+
+  // An hclk reset ends the handshake as well, since it ends every access.
+  rex_sync u_hclk_reset_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (hclk_reset_mark),
+    .q   (hclk_in_reset)
   );
 
   // ==========================================================================
@@ -181,13 +212,44 @@ module rex_ahb_slave
   // Core side
   // ==========================================================================
 
-  logic armed;
-  logic busy;
-  logic accept;
+  logic       armed;
+  logic       busy;
+  logic       accept;
+  logic       core_reset_pending;
+  logic [1:0] released;
+  logic       hclk_reset_seen;
+
+  // hclk_in_reset counts for the handshake only from the third edge after
+  // the core leaves reset, when it was sampled after the release.
+  assign hclk_reset_seen = released[1] & hclk_in_reset;
+
+  // A core reset that comes while the echo of the last flag is still high
+  // waits in core_reset_pending until that echo has fallen.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      released           <= 2'b00;
+      core_reset_pending <= 1'b1;
+      if (!core_reset_echo) begin
+        core_reset_flag <= 1'b1;
+      end
+    end else begin
+      released <= {released[0], 1'b1};
+      if (hclk_reset_seen || (core_reset_flag && core_reset_echo)) begin
+        core_reset_pending <= 1'b0;
+        core_reset_flag    <= 1'b0;
+      end else if (core_reset_pending && !core_reset_echo) begin
+        core_reset_flag <= 1'b1;
+      end
+    end
+  end
 
   // A request is new only once it has been seen low since the last one, so
-  // a request left high across a core reset is not performed again.
-  assign accept = armed & request_seen & ~busy;
+  // a request left high across a core reset is not performed again. No
+  // request is accepted while the handshake above runs or while the hclk side
+  // is seen in reset: the hclk side has by then ended, with ERROR or by its
+  // reset, every access that it held, and the request has fallen.
+  assign accept = armed & request_seen & ~busy & ~core_reset_pending & ~core_reset_flag &
+                  ~core_reset_echo & ~hclk_in_reset;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

@@ -29,6 +29,7 @@ module rex_cfg
   input  logic        result_idle,
   input  logic [LANES-1:0] lane_step,
   input  logic        record_sent,
+  input  logic        error_sent,
 
   output logic        class_map_write,
   output logic [4:0]  class_map_index,
@@ -59,6 +60,7 @@ module rex_cfg
   localparam logic [5:0] REG_JOB_COUNT  = 6'h04;
   localparam logic [5:0] REG_SCAN_STEPS = 6'h05;
   localparam logic [5:0] REG_CONFIG     = 6'h06;
+  localparam logic [5:0] REG_ERR_COUNT  = 6'h07;
 
   logic       in_registers;
   logic       in_rules;
@@ -88,7 +90,8 @@ module rex_cfg
                    | (in_registers & (register_offset == REG_STATUS))
                    | (in_registers & (register_offset == REG_JOB_COUNT))
                    | (in_registers & (register_offset == REG_SCAN_STEPS))
-                   | (in_registers & (register_offset == REG_CONFIG));
+                   | (in_registers & (register_offset == REG_CONFIG))
+                   | (in_registers & (register_offset == REG_ERR_COUNT));
 
   assign stopped = ~run & idle;
 
@@ -118,6 +121,7 @@ module rex_cfg
   // ==========================================================================
 
   logic [31:0] job_count;
+  logic [31:0] err_count;
   logic [31:0] scan_steps;
   logic [2:0]  lane_steps;
   logic [2:0]  lane_steps_q;
@@ -142,11 +146,15 @@ module rex_cfg
       lane_steps_q <= 3'd0;
       scan_steps   <= 32'd0;
       job_count    <= 32'd0;
+      err_count    <= 32'd0;
     end else begin
       lane_steps_q <= lane_steps;
       scan_steps   <= scan_steps + 32'(lane_steps_q);
       if (record_sent) begin
         job_count <= job_count + 32'd1;
+      end
+      if (error_sent) begin
+        err_count <= err_count + 32'd1;
       end
     end
   end
@@ -161,6 +169,7 @@ module rex_cfg
       REG_JOB_COUNT:  register_value = job_count;
       REG_SCAN_STEPS: register_value = scan_steps;
       REG_CONFIG:     register_value = 32'(LANES);
+      REG_ERR_COUNT:  register_value = err_count;
       default:        register_value = 32'd0;
     endcase
   end

@@ -53,12 +53,10 @@ module rex_engine
     .rst_out   (core_rst)
   );
 
-  rex_reset_sync u_hclk_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (hresetn),
-    .test_mode (test_mode),
-    .rst_out   (hclk_rst)
-  );
+  // The fabric releases hresetn on an hclk edge and a master may start a
+  // transfer in the next cycle, so the bus side takes it as a synchronous
+  // reset with no release delay of its own.
+  assign hclk_rst = ~hresetn;
 
   // Chains are stitched after synthesis
   assign scan_out = 8'h00;
@@ -91,6 +89,7 @@ module rex_engine
   logic        result_idle;
   logic [LANES-1:0] lane_step;
   logic        record_sent;
+  logic        error_sent;
 
   // Table port
   logic        tbl_write;
@@ -285,6 +284,7 @@ module rex_engine
     .result_idle     (result_idle),
     .lane_step       (lane_step),
     .record_sent     (record_sent),
+    .error_sent      (error_sent),
     .class_map_write (class_map_write),
     .class_map_index (class_map_index),
     .class_map_wdata (class_map_wdata),
@@ -578,6 +578,7 @@ module rex_engine
     .res_data     (res_data),
     .res_last     (res_last),
     .record_sent  (record_sent),
+    .error_sent   (error_sent),
     .idle         (result_idle)
   );
 

@@ -39,6 +39,7 @@ module rex_result
   output logic [63:0] res_data,
   output logic        res_last,
   output logic        record_sent,
+  output logic        error_sent,
   output logic        idle
 );
 
@@ -219,6 +220,19 @@ module rex_result
   assign more_beats  = res_valid && res_ready && !res_last;
   assign record_done = res_valid && res_ready && res_last;
 
+  // The status is taken from the first beat, which holds it for as long as
+  // the record is offered.
+  logic [3:0] first_status;
+  logic       record_error;
+
+  assign first_status = res_data[57:54];
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_data[63]) begin
+      record_error <= first_status >= ST_BAD_LENGTH && first_status <= ST_STEP_LIMIT;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -262,12 +276,14 @@ module rex_result
       cap_release <= '0;
       bt_release  <= 1'b0;
       record_sent <= 1'b0;
+      error_sent  <= 1'b0;
     end else begin
       free_valid     <= record_done && !record_bad;
       cap_release[0] <= record_done && !record_bad && record_source == SRC_CAPTURE0;
       cap_release[1] <= record_done && !record_bad && record_source == SRC_CAPTURE1;
       bt_release     <= record_done && !record_bad && record_source == SRC_BACKTRACK;
       record_sent    <= record_done;
+      error_sent     <= record_done && record_error;
     end
   end
 
