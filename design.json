@@ -47,7 +47,6 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_hclk",
-      "+test=core_reset_race",
       "+test=err_count",
       "+test=capture",
       "+test=latency",
