@@ -60,19 +60,22 @@ proc fault_outline {block} {
     return [format "die %.3f um wide, now %.3f um" [expr {[$die dx] / 1000.0}] [expr {$width / 1000.0}]]
 }
 
-# A second load on the first stage of the core reset synchronizer
+# A second load on the first stage of the core reset synchronizer: a new
+# buffer beside it, its input on the first stage's output
 proc fault_sync {block} {
-    set spare [$block findInst eco1__260_]
-    if {$spare eq "NULL"} {
-        fail "no spare cell eco1__260_"
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+        fail "no master BUFx2_ASAP7_75t_R"
     }
     foreach inst [$block getInsts] {
         if {![string match {u_core_reset_sync.meta_n$*} [$inst getName]]} continue
         set net [[$inst findITerm QN] getNet]
-        $spare setDoNotTouch 0
-        [$spare findITerm A] disconnect
-        [$spare findITerm A] connect $net
-        return "eco1__260_/A on [$net getName], the QN of [$inst getName]"
+        set load [odb::dbInst_create $block $master fault_sync_load]
+        lassign [$inst getLocation] x y
+        $load setLocation $x $y
+        $load setPlacementStatus PLACED
+        [$load findITerm A] connect $net
+        return "fault_sync_load/A on [$net getName], the QN of [$inst getName]"
     }
     fail "no first stage u_core_reset_sync.meta_n"
 }

@@ -88,23 +88,10 @@ step signoff_function signoff run signoff/rex_engine.toml --only lock,design,ben
 step signoff_mutants  signoff run signoff/rex_engine.toml --only mutants --out build/signoff/ci_mutants -j $jobs
 step signoff_coverage signoff run signoff/rex_engine.toml --only coverage --out build/signoff/ci_coverage -j $jobs
 
-# ECO 1 on its patched copy of the sources
-step eco1_sources     make eco1-src
-step eco1_model       bash -c 'cd build/eco1/src && python3 model/test_model.py'
-step eco1_function    signoff run signoff/rex_engine_eco1.toml --only lock,design,bench \
-                              --out build/signoff/ci_eco1_function -j $jobs
-step eco2_design      signoff run signoff/rex_engine_eco2.toml --only lock,design --out build/signoff/ci_eco2_design -j $jobs
-
-# ECO 3 on its patched copy, the product's sources: mutants and coverage are
-# judged here and no longer on ECO 1's copy
-step eco3_sources     make eco3-src
-step eco3_reset_x     env DESIGN_JSON=build/eco3/src/design.json RESET_X_TB=build/eco3/src/tb/reset_x_tb.sv \
-                              RESET_X_OUT=build/reset_x_eco3 bash scripts/reset_x.sh
-step eco3_function    signoff run signoff/rex_engine_eco3.toml --only lock,design,bench \
-                              --out build/signoff/ci_eco3_function -j $jobs
-step eco3_mutants     signoff run signoff/rex_engine_eco3.toml --only mutants --out build/signoff/ci_eco3_mutants -j $jobs
-step eco3_coverage    signoff run signoff/rex_engine_eco3.toml --only coverage --out build/signoff/ci_eco3_coverage -j $jobs
-step eco3_f20         make eco3-f20
+# The bench on release 1.4's AHB slave and on the hclk reset synchronizer of
+# releases 1.0 to 1.3, where the runs that hold their checks must fail
+step race_before      make race-before
+step f20_before       make f20-before
 
 # The database is built by then; -o keeps the three makes below from
 # rewriting its stamp at the same time.

@@ -10,11 +10,8 @@
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco3}
-eco2=build/flow/results/asap7/rex_engine/eco2
+results=${1:-build/flow/results/asap7/rex_engine/eco}
 base=build/flow/results/asap7/rex_engine/base
-released=build/flow/results/asap7/rex_engine/eco
-eco1=build/flow/results/asap7/rex_engine/eco1
 chains=$results/scan_chains.txt
 out=${OWN_CHECKS_BAD_DIR:-build/own_checks_bad}
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
@@ -22,13 +19,12 @@ threads=${NUM_CORES:-8}
 
 export PLATFORM_DIR=$platform_dir
 export RC_TCL=build/setup/layer_rc.tcl
-export SDC=${SDC:-build/eco3/src/constraints/rex_engine.sdc}
+export SDC=${SDC:-constraints/rex_engine.sdc}
 # The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
 export REX_MODE=func
 
 for file in "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" \
-    "$base/4_cts.odb" "$base/2_floorplan.odb" "$chains" "$released/6_final.odb" "$eco1/6_final.odb" \
-    "$eco1/6_final.v" "$eco2/6_final.v" "$SDC"; do
+    "$base/4_cts.odb" "$base/2_floorplan.odb" "$base/3_place.odb" "$chains" "$SDC"; do
   if [[ ! -r $file ]]; then
     echo "FAIL own_checks_bad: missing $file"
     exit 1
@@ -147,9 +143,7 @@ FLOORPLAN_DB=$base/2_floorplan.odb LOGIC_POWER_MW=424 \
   expect_fail grid_ir "ten times the logic power" \
   '^FAIL grid_ir: worst drop' "${openroad_run[@]}" scripts/grid_ir.tcl
 
-new_cells=$results/eco1_cells.txt
-[[ -f $new_cells ]] || new_cells=""
-CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef NEW_CELLS=$new_cells \
+CTS_ODB=$base/4_cts.odb ROUTE_ODB=$results/6_final.odb SPEF=$out/cap_x3.spef NEW_CELLS="" \
   expect_fail cts_route_slack "extracted capacitance tripled" \
   '^FAIL cts_route_slack: slack drops' "${openroad_run[@]}" scripts/cts_route_slack.tcl
 
@@ -191,24 +185,11 @@ FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$out/sync_bad.odb FLOW_CONFIG=flow/r
   expect_fail floorplan_sync "a second load on a synchronizer's first stage" '^FAIL scan:synchronizers' \
   "${openroad_run[@]}" scripts/check_floorplan.tcl
 
-NUM_CORES=$threads expect_fail reset_term "ECO 1's layout, whose patch loads the synchronizer's flop" \
-  '^FAIL reset_term: job_ready' bash scripts/reset_term.sh "$released" "$eco1"
-
-expect_fail reset_proof "the patch's inverted test_mode against the reset tree" \
-  '^FAIL eco2_reset_proof' bash scripts/eco2_reset_proof.sh "$eco1/6_final.v" eco1__107_ net10092
-
 sed 's/^set_port_budget hclk hresetn 1250$/set_port_budget hclk hresetn 2450/' "$SDC" > "$out/reset_budget.sdc"
 grep -q 'hresetn 2450$' "$out/reset_budget.sdc" || { echo "FAIL own_checks_bad: hresetn budget not found in $SDC"; exit 1; }
 SDC=$out/reset_budget.sdc SPEF=$results/6_final.spef ODB=$results/6_final.odb CORNER=SS \
   expect_fail reset_timing "hresetn given 2,450 ps of the 2,500 ps period outside" '^reset_timing: FAIL' \
   "${openroad_run[@]}" scripts/reset_timing.tcl
-
-expect_fail eco3_reset_proof "ECO 2's netlist, whose reset term still takes the synchronizer" \
-  '^FAIL eco3_reset_proof' bash scripts/eco3_reset_proof.sh "$eco2/6_final.v" "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"
-
-head -n 20 eco/eco2/plan.txt > "$out/plan_short.txt"
-ODB=$results/6_final.odb SPEF=$results/6_final.spef REX_MODE=func CORNER=FF PLAN=$out/plan_short.txt \
-  expect_fail scan_hops "a plan cut short" '^eco2_hops: FAIL' "${openroad_run[@]}" scripts/eco2_hops.tcl
 
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
 echo "$caught caught, $missed missed" | tee -a "$out/summary.txt"

@@ -4,23 +4,21 @@
 # ==============================================================================
 #
 # scripts/signoff.sh [RESULTS_DIR], from the project's root, once the final
-# layouts are built. Exits 0 only on SIGNOFF PASS for the released layout and
-# ECOs 1 to 3, with every own check passing on ECO 3's layout.
+# layout is built. Exits 0 only on SIGNOFF PASS with every own check passing.
 
 set -uo pipefail
 
-results=${1:-build/flow/results/asap7/rex_engine/eco3}
+results=${1:-build/flow/results/asap7/rex_engine/eco}
 base=build/flow/results/asap7/rex_engine/base
 out=${OWN_CHECKS_DIR:-build/own_checks}
 # SIGNOFF_CONFIGS="" runs the own checks alone.
-read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml signoff/rex_engine_eco1.toml signoff/rex_engine_eco2.toml signoff/rex_engine_eco3.toml}"
+read -r -a configs <<< "${SIGNOFF_CONFIGS-signoff/rex_engine.toml}"
 platform_dir=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 threads=${NUM_CORES:-8}
 
 export PLATFORM_DIR=$platform_dir
 export RC_TCL=build/setup/layer_rc.tcl
-# ECO 3's constraints time hresetn as a synchronous input.
-export SDC=${SDC:-build/eco3/src/constraints/rex_engine.sdc}
+export SDC=${SDC:-constraints/rex_engine.sdc}
 # The SDC reads its mode from REX_MODE; the layout checks judge mission mode.
 export REX_MODE=func
 export SPEF=$results/6_final.spef
@@ -35,12 +33,10 @@ summary=()
 # Sign-off command
 # ------------------------------------------------------------------------------
 
-# The layouts are judged side by side, each with half the threads.
 for config in "${configs[@]+"${configs[@]}"}"; do
   name=$(basename "$config" .toml)
-  signoff run "$config" -j $(( (threads + 1) / 2 )) --record > "$out/signoff_$name.log" 2>&1 &
+  signoff run "$config" -j "$threads" --record > "$out/signoff_$name.log" 2>&1
 done
-wait
 for config in "${configs[@]+"${configs[@]}"}"; do
   name=$(basename "$config" .toml)
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$out/signoff_$name.log" | tail -n 1)
@@ -85,11 +81,7 @@ openroad_check vt_share         600  scripts/vt_share.tcl
 ROWS_CSV=$out/wire_correlation.csv \
   openroad_check wire_correlation 3600 scripts/wire_correlation.tcl
 
-# ECO 1's new cells were never timed at CTS, so the endpoints behind them are
-# listed apart.
-new_cells=$results/eco1_cells.txt
-[[ -f $new_cells ]] || new_cells=""
-CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB NEW_CELLS=$new_cells \
+CTS_ODB=$base/4_cts.odb ROUTE_ODB=$ODB NEW_CELLS="" \
   openroad_check cts_route_slack 3600 scripts/cts_route_slack.tcl
 
 FLOORPLAN_DB=$base/2_floorplan.odb PLACE_DB=$ODB FLOW_CONFIG=flow/rex_engine/config.mk \
@@ -101,32 +93,10 @@ REX_MODE=shift openroad_check reset_paths_shift 900 scripts/reset_paths.tcl
 
 own_check scan_shift_sim 3600 bash scripts/scan_shift_sim.sh "$results/6_final.v" "$results/scan_chains.txt"
 
-# ECO 2's new scan hops, one corner a session. With the kit's SDFH views the
-# timer checks SI only through its unconditional arcs, which case analysis
-# leaves on with scan_en at 0, so each hop's hold is read there.
-for corner in FF SS; do
-  REX_MODE=func CORNER=$corner PLAN=eco/eco2/plan.txt \
-    openroad_check "scan_hops_${corner,,}" 900 scripts/eco2_hops.tcl
-done
-
-# ECO 2 moves ERR_COUNT's reset loads from the patch's reset net to a net of
-# the released tree, which must carry the same function with test_mode free.
-own_check reset_proof 1800 bash scripts/eco2_reset_proof.sh build/flow/results/asap7/rex_engine/eco1/6_final.v \
-  eco1__109_ net10092
-
-# hresetn against hclk with ECO 3's budget, one corner a session
+# hresetn against hclk with the AHB budget, one corner a session
 for corner in SS TT FF; do
   CORNER=$corner openroad_check "reset_timing_${corner,,}" 900 scripts/reset_timing.tcl
 done
-
-# ECO 3 takes the slave's reset term off the synchronizer, so both of its
-# nets must follow hresetn with test_mode free.
-own_check eco3_reset_proof 1800 bash scripts/eco3_reset_proof.sh "$results/6_final.v" \
-  "${ECO3_RESET_LOW:?}" "${ECO3_RESET_HIGH:?}"
-
-# The reset term that gates job_ready and res_valid, against release 1.1's
-# layout
-NUM_CORES=$threads own_check reset_term 1800 bash scripts/reset_term.sh build/flow/results/asap7/rex_engine/eco "$results"
 
 # ------------------------------------------------------------------------------
 # Summary

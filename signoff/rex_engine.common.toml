@@ -1,6 +1,6 @@
 # ===========================================================================
 # rex_engine.common.toml
-# Sign-off settings shared by the block and its ECOs
+# Sign-off settings of the block
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -54,7 +54,15 @@ output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Clocks, resets and the static test controls
+# hresetn comes from an hclk flop of the fabric, with the AHB budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, core_rst_n and the static test controls
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -79,9 +87,9 @@ name = "fakeram7_256x32"
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "hresetn"]
+from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each synchronized in its own domain"
+reason = "asynchronous core reset pin, synchronized in the core domain"
 
 # AHB request handshake between hclk and core_clk
 [[crossing]]
@@ -89,11 +97,11 @@ scheme = "synchroniser"
 from   = ["u_ahb_slave.request", "u_ahb_slave.acknowledge"]
 reason = "four-phase request and acknowledge levels, two flops on each side"
 
+# Core reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset_sync.sync_n"]
-to     = ["u_ahb_slave.u_core_reset_sync.meta"]
-reason = "core reset state read by the hclk side as a level, so bus accesses are refused while the core is in reset"
+from   = ["u_ahb_slave.core_reset_flag", "u_ahb_slave.core_in_reset", "u_ahb_slave.hclk_reset_mark"]
+reason = "four-phase core reset flag and its hclk view, and the hclk reset mark, each a level through two flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -58,6 +58,18 @@ module rex_engine_tb;
   localparam int AHB_WAIT_MAX  = 100;
   localparam int STALL_LIMIT   = 40000;
   localparam int RETRY_MAX     = 64;
+  localparam int RACE_WAIT_MAX = 40;
+  localparam int RACE_TRIES    = 16;
+
+  // Writes raced against a core reset
+  localparam int RACE_REGISTER = 0;
+  localparam int RACE_RUN      = 1;
+  localparam int RACE_BANK     = 2;
+
+  localparam logic [31:0] RACE_OLD_LOW  = 32'h0111_0222;
+  localparam logic [31:0] RACE_OLD_HIGH = 32'h0555_0666;
+  localparam logic [31:0] RACE_STAGED   = 32'haaaa_aaaa;
+  localparam logic [31:0] RACE_HIGH     = 32'h3333_3333;
 
   // ==========================================================================
   // Ports
@@ -140,6 +152,12 @@ module rex_engine_tb;
 
   int          cycle       = 0;
   int          last_progress = 0;
+
+  // Core reset race, counts of one sweep
+  logic [15:0] race_word   = 16'h0;
+  int          race_errors = 0;
+  int          race_okays  = 0;
+  int          race_kept   = 0;
 
   // ==========================================================================
   // Failure and counts
@@ -2292,12 +2310,20 @@ module rex_engine_tb;
     // core_rst_n changes between edges
     static task core_reset_fall();
       #(core_period * 0.3);
-      core_rst_n = 1'b0;
-      core_fall_edges = 0;
+      core_reset_assert();
     endtask
 
     static task core_reset_rise();
       #(core_period * 0.3);
+      core_reset_release();
+    endtask
+
+    static function void core_reset_assert();
+      core_rst_n = 1'b0;
+      core_fall_edges = 0;
+    endfunction
+
+    static function void core_reset_release();
       core_rst_n = 1'b1;
       core_rise_edges = 0;
       sb_reset_epoch();
@@ -2310,7 +2336,7 @@ module rex_engine_tb;
       count_shift = 32'h0;
       rec_time.delete();
       rec_status.delete();
-    endtask
+    endfunction
 
     // Registers and tables after a core reset: rules disabled, the rest kept
     static function void check_after_core_reset(string what);
@@ -2621,6 +2647,211 @@ module rex_engine_tb;
       while (next_job < n_case_jobs) void'(take_job());
       end_checks(1'b0, "reset_core");
       if (n_cut == 0) fail("reset_core: no record was cut by the mid-record reset");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset race
+    // ------------------------------------------------------------------------
+
+    static function string race_name(int kind);
+      case (kind)
+        RACE_RUN:  return "write of CTRL.RUN";
+        RACE_BANK: return "high half of a bank word";
+        default:   return "write of STEP_LIMIT";
+      endcase
+    endfunction
+
+    // Every access of the race must end, also while a core reset is missed
+    static task race_wait(int id, string what);
+      int waited;
+      waited = 0;
+      while (!op_done[id] && !failed) begin
+        @(posedge hclk);
+        waited++;
+        if (waited > RACE_WAIT_MAX && !op_done[id])
+          fail($sformatf("%s: the %s at %h never ended, ahb_hreadyout still low %0d hclk cycles after it was queued",
+                         what, op_write[id] ? "write" : "read", op_addr[id], RACE_WAIT_MAX));
+      end
+      if (op_abort[id]) fail($sformatf("%s: the access to %h was aborted", what, op_addr[id]));
+    endtask
+
+    static task race_write(logic [15:0] addr, logic [31:0] data, string what);
+      int id;
+      id = ahb_push(1'b1, addr, 3'd2, data, CHK_NONE, 32'h0, what);
+      race_wait(id, what);
+      if (op_err[id] && !failed) fail($sformatf("%s: setup write of %h to %h was answered ERROR", what, data, addr));
+    endtask
+
+    // Read after a core reset, repeated while the hclk side still sees it
+    static task race_read(logic [15:0] addr, string what, output logic [31:0] value);
+      int id;
+      int tries;
+      tries = 0;
+      do begin
+        id = ahb_push(1'b0, addr, 3'd2, 32'h0, CHK_NONE, 32'h0, what);
+        race_wait(id, what);
+        tries++;
+        if (op_err[id] && tries >= RACE_TRIES && !failed)
+          fail($sformatf("%s: read of %h still ERROR after %0d tries", what, addr, RACE_TRIES));
+      end while (op_err[id] && !failed);
+      value = op_rdata[id];
+    endtask
+
+    // One write against one core reset. The write is queued at a falling
+    // edge of hclk, so its address phase is taken at edge T one and a half
+    // cycles later. core_rst_n falls at T + fall, whatever the core_clk
+    // phase, and is held low for hold core cycles and 0.3 ns, which the
+    // synchronizer samples low hold or hold + 1 times.
+    static task race_point(int kind, int hold, real fall, int point);
+      string       what;
+      string       times;
+      string       answer;
+      logic [15:0] addr;
+      logic [31:0] wdata;
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [63:0] word;
+      realtime     t_fall;
+      realtime     t_rise;
+      realtime     t_addr;
+      int          id;
+
+      addr  = kind == RACE_RUN ? A_CTRL : kind == RACE_BANK ? race_word + 16'h4 : A_STEP_LIMIT;
+      wdata = kind == RACE_RUN ? 32'h1 : kind == RACE_BANK ? RACE_HIGH : 32'h0000_0100 + 32'(point);
+      what  = $sformatf("core reset race, %s, hclk %.2f ns, core_clk %.2f ns, core_rst_n low %0d core cycles from %.4f ns after the address phase",
+                        race_name(kind), hclk_period, core_period, hold, fall);
+
+      // Old bank word, then the staged low half
+      if (kind == RACE_BANK) begin
+        race_write(race_word, RACE_OLD_LOW, what);
+        race_write(race_word + 16'h4, RACE_OLD_HIGH, what);
+        race_write(race_word, RACE_STAGED, what);
+      end
+
+      // Reset and write
+      @(negedge hclk);
+      t_addr = $realtime + 2.5 * hclk_period;
+      t_fall = t_addr + fall;
+      t_rise = t_fall + core_period * hold + 0.3;
+      fork
+        begin
+          #(t_fall - $realtime);
+          core_reset_assert();
+          #(t_rise - $realtime);
+          core_reset_release();
+        end
+        begin
+          @(negedge hclk);
+          id = ahb_push(1'b1, addr, 3'd2, wdata, CHK_NONE, 32'h0, what);
+        end
+      join
+      race_wait(id, what);
+      if (failed) return;
+      times = $sformatf("address phase at %.3f ns, core_rst_n low from %.3f to %.3f ns", t_addr, t_fall, t_rise);
+      if (op_t_addr[id] - t_addr > 0.002 || t_addr - op_t_addr[id] > 0.002) begin
+        fail($sformatf("%s: the bench took the address phase at %.3f ns, not at %.3f ns", what, op_t_addr[id], t_addr));
+        return;
+      end
+      answer = op_err[id] ? "ERROR" : "OKAY";
+      if (op_err[id]) race_errors++;
+      else race_okays++;
+
+      // Outcome once the core is out of reset
+      while ((!core_rst_n || core_rise_edges < 2) && !failed) @(posedge core_clk);
+      case (kind)
+        RACE_REGISTER: begin
+          race_read(A_STEP_LIMIT, what, value);
+          if (op_err[id] ? value !== STEP_LIMIT_RESET : value !== STEP_LIMIT_RESET && value !== wdata)
+            fail($sformatf("%s: STEP_LIMIT reads %h after its write of %h was answered %s (%s)", what, value, wdata, answer, times));
+        end
+
+        RACE_RUN: begin
+          race_read(A_CTRL, what, value);
+          race_read(A_STATUS, what, status);
+          if (op_err[id] && (value[0] || status[0]))
+            fail($sformatf("%s: CTRL reads %h and STATUS %h after the write of RUN was answered ERROR (%s)", what, value, status, times));
+          else if (value[31:1] != 0 || status !== {30'h0, 1'b1, value[0]})
+            fail($sformatf("%s: CTRL reads %h and STATUS %h after the write of RUN was answered %s (%s)", what, value, status, answer, times));
+          if (value[0]) race_write(A_CTRL, 32'h0, what);
+        end
+
+        default: begin
+          race_read(race_word, what, word[31:0]);
+          race_read(race_word + 16'h4, what, word[63:32]);
+
+          // A table write answered ERROR may have been performed just before
+          // the reset reached the hclk side, and the table keeps it. A low
+          // half of zero shows a write performed after the reset.
+          if (op_err[id] && word === {RACE_HIGH, RACE_STAGED}) race_kept++;
+          if (op_err[id] ? word !== {RACE_OLD_HIGH, RACE_OLD_LOW} && word !== {RACE_HIGH, RACE_STAGED} :
+                           word !== {RACE_HIGH, RACE_STAGED} && word !== {RACE_HIGH, 32'h0})
+            fail($sformatf("%s: the bank word reads {%h, %h} after a write of its high half %h was answered %s, over {%h, %h} with %h staged (%s)",
+                           what, word[63:32], word[31:0], RACE_HIGH, answer, RACE_OLD_HIGH, RACE_OLD_LOW, RACE_STAGED, times));
+        end
+      endcase
+    endtask
+
+    // Falls from first to last in steps of 1 / steps hclk cycles
+    static task race_sweep(int kind, real period, int hold, int first, int last, int steps);
+      @(negedge hclk);
+      hclk_period = period;
+      hclk_cycles(4);
+      deadline = $realtime + real'(last - first + 1) * 200.0 * period;
+      race_errors = 0;
+      race_okays  = 0;
+      race_kept   = 0;
+      for (int step = first; step <= last && !failed; step++)
+        race_point(kind, hold, period * real'(step) / real'(steps), step - first);
+      if (failed) return;
+      $display("RACE %s, hclk %.2f ns, core_rst_n low %0d core cycles: %0d points, %0d ERROR, %0d OKAY%s",
+               race_name(kind), period, hold, last - first + 1, race_errors, race_okays,
+               kind == RACE_BANK ? $sformatf(", %0d of the ERROR writes performed before the reset", race_kept) : string'(""));
+      if (race_errors == 0)
+        fail($sformatf("core reset race, %s, hclk %.2f ns: no write met the core reset", race_name(kind), period));
+    endtask
+
+    static task run_core_reset_race();
+      real rated;
+      int  kinds [3];
+      int  part;
+
+      wait_jobs_done("core reset race");
+      set_run(1'b0);
+      wait_idle("core reset race");
+      rated = hclk_period;
+      race_word = A_BANK + 16'h07f8;
+      while (image.exists(int'(race_word)) && race_word > A_BANK) race_word -= 16'h0008;
+      if (image.exists(int'(race_word))) fail("core reset race: the case leaves no bank word free");
+
+      // +race_part=1 to 4 runs one part alone
+      if (!$value$plusargs("race_part=%d", part)) part = 0;
+
+      // Falls from two hclk cycles before to three after the address phase
+      kinds = '{RACE_REGISTER, RACE_RUN, RACE_BANK};
+      foreach (kinds[k]) begin
+        if (part != 0 && part != k + 1) continue;
+        for (int hold = 4; hold <= 6; hold++) race_sweep(kinds[k], rated, hold, -16, 24, 8);
+        race_sweep(kinds[k], 2.55, 4, -16, 24, 8);
+        race_sweep(kinds[k], 2.6, 4, -16, 24, 8);
+      end
+
+      // Resets shorter than an hclk cycle, across the data phase
+      if (part == 0 || part == 4) begin
+        race_sweep(RACE_REGISTER, 10.0, 4, -20, 80, 20);
+        race_sweep(RACE_REGISTER, 6.67, 4, -20, 80, 20);
+      end
+
+      @(negedge hclk);
+      hclk_period = rated;
+      hclk_cycles(4);
+      deadline = $realtime + core_period * 300000.0;
+      race_write(race_word, 32'h0, "core reset race, bank word cleared");
+      race_write(race_word + 16'h4, 32'h0, "core reset race, bank word cleared");
+      wr(A_STEP_LIMIT, STEP_LIMIT_RESET);
+      check_after_core_reset("after the core reset race");
+      enable_rules();
+      take_jobs(4);
+      end_checks(1'b0, "core reset race");
     endtask
 
     // ------------------------------------------------------------------------
@@ -3473,7 +3704,16 @@ module rex_engine_tb;
       "long_tagged":  bench::run_rate("long_tagged", "long_tagged_bytes_per_kcycle", 1'b0, 0);
       "backpressure": bench::run_backpressure();
       "ahb":          bench::run_ahb();
-      "reset_core":   bench::run_reset_core();
+      // The core reset race rides on the core reset run, because the
+      // sign-off takes twelve bench runs at most.
+      "reset_core":   begin
+        bench::run_reset_core();
+        bench::run_core_reset_race();
+      end
+      "core_reset_race": begin
+        bench::start_case("ahb_tables");
+        bench::run_core_reset_race();
+      end
       "reset_hclk":   bench::run_reset_hclk();
       "malformed":    bench::run_malformed();
       // The malformed case rides on the ERR_COUNT run, because the sign-off
