@@ -75,12 +75,17 @@ by ECO 3 in release 1.4.
      - ``+test=backpressure``
    * - F6
      - A core reset during an AHB handshake loses the acknowledge, and the
-       write is performed twice after the reset.
+       write is performed twice after the reset. A request raised as the
+       core leaves reset is performed and answered ERROR, and a core reset
+       shorter than an hclk period can go unseen and stall the bus.
      - high
-     - The core reset is synchronized into hclk, the hclk side answers ERROR
-       while it is asserted, and the core ignores a request until it has
-       seen it low (section 10.2).
-     - ``+test=reset_core``
+     - A four-phase core reset handshake: the core's reset flag stays up
+       until the hclk side's view of it has come back, the hclk side answers
+       ERROR while the view is high, and the core accepts no request until
+       the view has fallen and its echo is low, nor one it has not seen low
+       since the last (section 10.2).
+     - ``+test=reset_core``, its core reset race sweep included;
+       ``make race-before``
    * - F7
      - An hclk reset during a handshake changes the held address and data
        under the core, and the next access can take an old acknowledge.

@@ -88,40 +88,8 @@ eco       eco.tcl, port_buffers.tcl,   SPEF per corner, clock leaf       eco/6_f
           kit_cuts.tcl                 split, port buffers, slew, setup
                                        and hold repair, every net
                                        routed again, antennas, fill
-eco1      eco1.tcl, scan_twins.tcl     ECO 1's gate patch joined to the  eco1/6_final.odb
-                                       routed layout, new flops on
-                                       ungated leaves and two chains,
-                                       repair of the new nets, released
-                                       fill restored, touched nets
-                                       routed again
-eco2      eco2.tcl, plan.txt           Metal-only: scan hops and reset   eco2/6_final.odb
-                                       loads rewired as the plan gives,
-                                       hold of each new hop timed, only
-                                       the touched nets routed, every
-                                       other net's wiring compared
 handoff   handoff.tcl                  Views for chip integration        build/handoff
 ========= ============================ ================================= ====================
-
-A functional ECO leaves the sources and the stages above as they are, so
-that make keeps rebuilding the released layout. ECO 1's patch (eco/eco1)
-is applied to a copy of the sources under build/eco1/src, which is
-synthesized with the base settings (``make eco1-synth``) for sign-off's
-equivalence check. Its gate patch, written as the change itself in terms of
-the released flops and next-state nets, is synthesized alike and joined to
-the released layout by eco1.tcl (``make eco1``). Every released cell is
-locked while the new cells are legalized, and only the patch and its new
-nets are repaired. signoff/rex_engine_eco1.toml judges the result with the
-same limits, a [frozen] table against the released database and the ECO's
-own goals.
-
-ECO 2 changes wires and vias only. ``make eco2-plan`` chooses the scan runs
-to move from ECO 1's layout and writes eco/eco2/plan.txt, which is committed,
-and ``make eco2`` rewires the plan's hops and ERR_COUNT's reset loads on
-ECO 1's final database and routes the 26 touched nets alone. The stage
-stops if a hop would hold below 10 ps before routing, if an antenna needs a
-diode, if any net outside the plan changes its wiring, or if the traced scan
-order differs from the plan's. signoff/rex_engine_eco2.toml freezes every
-cell, fill included, against ECO 1's database (eco/eco2/notes.rst).
 
 The checks that the flow gives a stage are `make check` (floorplan, pins,
 scan and routing layers on the placed database), `make grid-ir` (static drop
@@ -155,13 +123,6 @@ Hold margin, global route    0 ps                          10 ps
 Setup and hold margin, ECO   0 ps                          10 ps and 5 ps
 Clock pin slew, ECO          none                          55 ps at SS, for sign-off's
                                                            60 ps at TT
-Leaf slew for a new sink,    none                          40 ps at SS on the released
-ECO 1                                                      parasitics, at most two new
-                                                           sinks a leaf
-Scan hop, ECO 2              none                          at most 8 um, 12 ps of hold
-                                                           timed alone before the plan
-                                                           is chosen, 10 ps with every
-                                                           hop wired
 Global route adjustments     0.25 on every layer           M2 0.60, M3 0.50, M4 0.30,
                              (fastroute.tcl)               M5 to M7 0.10
 Cut R, extraction            database value                setRC.tcl's, restored before
@@ -173,9 +134,11 @@ Layer C, global route        setRC.tcl                     Larger of setRC.tcl a
                                                            rules' value for one
                                                            neighbour at minimum spacing
 Signal R and C, placement    setRC.tcl                     Mean of the layers M2 to M7,
-                                                           R times 1.62, C times 1.07
+                                                           R times 1.62, C times 1.07,
+                                                           each at least setRC.tcl's
 Clock R and C, placement     setRC.tcl                     Mean of the layers M5 to M7,
-                                                           R times 2.04
+                                                           R times 2.04, each at least
+                                                           setRC.tcl's
 ============================ ============================= =============================
 
 Each value either removes cells or layers from what the kit allows or makes

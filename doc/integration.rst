@@ -237,11 +237,14 @@ because those bits are zero in every beat of a record.
 
 core_rst_n passes a two-flop synchronizer in the core domain, so both
 assertion and release reach the flops on a core_clk edge. It must be held
-low for at least four core_clk cycles with the clock running. The wire from
-the pin to its synchronizer is bounded by one core_clk cycle, and the
-Liberty views give that bound as a setup check.
+low for at least four core_clk cycles with the clock running, and no
+minimum in hclk cycles applies, because the AHB slave sees every core reset
+through its reset handshake at any ratio of the two clocks (rex_engine
+interface, section 7.2). The wire from the pin to its synchronizer is
+bounded by one core_clk cycle, and the Liberty views give that bound as a
+setup check.
 
-From release 1.4 hresetn is a synchronous input of hclk, as the AHB-Lite
+hresetn is a synchronous input of hclk, as the AHB-Lite
 bus reset is. The slave enters reset at the first hclk edge that samples
 hresetn low and leaves it at the first that samples it high, so a master
 may start a transfer in the first cycle after release (rex_engine
@@ -255,9 +258,7 @@ interface, section 7.1). The chip must meet the rules below.
   400 MHz or more and running.
 - Every master on the same hresetn enters reset at the first edge that
   samples it low and treats a transfer cut by the reset as lost.
-
-Releases 1.0 to 1.3 passed hresetn through a two-flop synchronizer and
-ignored a transfer in the first two cycles after release (finding F20).
+- Both resets are asserted at power-up.
 
 The resets of the two domains can be asserted and released in any order,
 with the outcomes below.
@@ -268,15 +269,19 @@ Reset               Outcome
 core_rst_n alone    Jobs and records in flight are dropped, the rules are
                     disabled and the registers return to their reset values.
                     job_ready and res_valid are low from the second core_clk
-                    edge after the pin falls, and every AHB access gets
-                    ERROR while the core is in reset.
-hresetn alone       The engine goes on scanning. An access whose request
-                    was raised completes in the core, and the slave
+                    edge after the pin falls. Every AHB access gets ERROR
+                    from the slave's sight of the reset until its handshake
+                    ends, at most five hclk cycles after the pin rises at
+                    the rated clocks, and an access answered ERROR is never
+                    performed after the reset.
+hresetn alone       The engine goes on scanning. An access that the core has
+                    accepted completes there, and the slave
                     answers every transfer with OKAY and ahb_hreadyout
                     high until the first edge that samples hresetn high.
 both                Each domain leaves reset on its own clock. The AHB
-                    handshake waits until each side has seen the other's
-                    line low, so no access is lost or performed twice.
+                    handshakes wait until each side has seen the other's
+                    lines low, so no access is performed twice or after a
+                    core reset that answered it ERROR.
 scan shift          test_mode bypasses the core synchronizer, and the
                     tester holds core_rst_n and hresetn high while the
                     chains shift.

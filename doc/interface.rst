@@ -41,7 +41,7 @@ ahb_hreadyout   out  1     hclk       1,250 ps
 ahb_hresp       out  1     hclk       1,250 ps
 core_rst_n      in   1     async      held low four core_clk cycles
 hresetn         in   1     hclk       1,250 ps, held low four hclk
-                                      cycles (async before 1.4)
+                                      cycles
 scan_en         in   1     static     0 in func, 1 in shift
 test_mode       in   1     static     0 in func, 1 in shift
 =============== ==== ===== ========== ===================================
@@ -89,7 +89,12 @@ job_last before the stated length                   SHORT record
 Stated length reached without job_last              later beats dropped up to
                                                     job_last, LONG record
 Header with job_last high and a legal length        SHORT record
-job_first high on a payload beat                    ignored, beat is payload
+job_first high on a payload beat                    ignored, beat is payload.
+                                                    The sender must still
+                                                    drive job_first low,
+                                                    because after a core
+                                                    reset such a beat is
+                                                    taken as a header.
 =================================================== =========================
 
 3.4 Latency
@@ -121,6 +126,15 @@ m     1 for a MATCH record, 0 for NO_MATCH
 S     start term of the table below, plus one when edge H + S is odd, where
       H is the header edge
 ===== ========================================================================
+
+A MATCH record comes one step (two edges) later than N when end mod 16 is 2,
+F div 16 is above (end - 1) div 16 and R is 3 or more. The lane then keeps no
+class word at the turn, so the reverse pass fetches the word of byte end - 1
+and then the word before it, one fetch at a time, and the second arrives a
+step after byte end - 3 needs it. A MATCH record can also come one step later
+when the turn comes before intake has written the window's last class word,
+because intake is served first on the class memory. N is exact for every
+other job of this section.
 
 The first term is the scan. A DFA step takes two cycles, so every byte of
 either pass adds two edges, and the turn from the forward to the reverse pass
@@ -200,7 +214,8 @@ eight hclk cycles later. An OKAY read returns ahb_hrdata in the cycle in which
 ahb_hreadyout rises. An ERROR response is two cycles: ahb_hresp high with
 ahb_hreadyout low, then ahb_hresp high with ahb_hreadyout high. Pipelined
 address phases are accepted only when the previous transfer completes, as
-AHB-Lite requires.
+AHB-Lite requires. Outside its own data phases the slave drives
+ahb_hreadyout high and ahb_hresp low.
 
 5.2 Access outcomes
 -------------------
@@ -211,14 +226,15 @@ below.
 ============================================== ======== =====================
 Access                                         Response Effect
 ============================================== ======== =====================
-Any access while the core domain is in reset   ERROR    none
+Any access while the hclk side sees a core     ERROR    none, or performed
+reset (section 7.2)                                     before the reset
 Write of a size other than a word              ERROR    none
 Write to an address not aligned to 4           ERROR    none
 Address outside the map                        ERROR    none
 Write to STATUS, JOB_COUNT, SCAN_STEPS, CONFIG ERROR    none
-Write to ERR_COUNT (from ECO 1)                ERROR    none
-Write to 0x1C before ECO 1, or to an unused    OKAY     none, and a read
-register offset (0x20 to 0xFC)                          returns zero
+Write to ERR_COUNT                             ERROR    none
+Write to an unused register offset (0x20 to    OKAY     none, and a read
+0xFC)                                                   returns zero
 Write to the window region                     ERROR    none
 Table region while RUN is 1 or IDLE is 0       ERROR    none
 Read of any size                               OKAY     whole word returned
@@ -259,7 +275,6 @@ AHB access during an hclk reset            the core completes an access
                                            is reset with the slave
 Access in the first hclk cycle after       served normally once the core
 hresetn rises                              acknowledge has been seen low
-                                           (from release 1.4)
 Job beat in the first core_clk cycle after taken only when job_ready is high;
 core_rst_n rises                           job_ready rises one cycle after
                                            the synchronized reset falls
@@ -285,9 +300,10 @@ The effect of each reset on the ports is given below.
 Reset           Core-side ports                         hclk-side ports
 =============== ======================================= =======================
 core_rst_n      job_ready and res_valid low from the    every access ERROR
-alone           first core_clk edge in reset; jobs and  while the core is in
-                records in flight dropped; rules        reset
-                disabled; registers to reset values
+alone           first core_clk edge in reset; jobs and  from the hclk side's
+                records in flight dropped; rules        sight of the reset
+                disabled; registers to reset values     until its handshake
+                                                        ends (section 7.2)
 hresetn alone   unchanged, scanning goes on             idle, ahb_hreadyout
                                                         high, OKAY to IDLE
 =============== ======================================= =======================
@@ -295,7 +311,7 @@ hresetn alone   unchanged, scanning goes on             idle, ahb_hreadyout
 7.1 Bus reset
 -------------
 
-From release 1.4 hresetn is a synchronous input of hclk. The fabric drives
+hresetn is a synchronous input of hclk. The fabric drives
 it from an hclk flop, as it drives the bus, within the budget of section 2,
 and holds it low for at least four hclk cycles. The slave enters reset at
 the first hclk edge that samples hresetn low and leaves it at the first that
@@ -314,20 +330,19 @@ Edge A                          ahb_hreadyout is high and ahb_hresp OKAY. A
                                 performs an access that it has accepted,
                                 once, and an acknowledge that it raises
                                 falls once it sees the request low. An
-                                access whose request was not yet raised is
-                                dropped. ahb_hrdata can still take the
-                                response of an access whose acknowledge is
-                                seen at edge A.
+                                access that the core has not accepted by the
+                                time it sees the request low or the hclk
+                                side in reset is dropped. ahb_hrdata can
+                                still take the response of an access whose
+                                acknowledge is seen at edge A.
 Edge A to edge R                every transfer is ignored, with
                                 ahb_hreadyout high and OKAY
 Edge R                          the address phase of the cycle that ends at
                                 edge R is taken. The access has wait states
                                 while the acknowledge of an access cut by the
                                 reset is still seen high, and ERROR while the
-                                hclk side sees the core in reset, which
-                                lasts up to five hclk cycles after
-                                core_rst_n rises. Otherwise it is served as
-                                in section 5.
+                                hclk side sees a core reset (section 7.2).
+                                Otherwise it is served as in section 5.
 hresetn falling between edges   the first edge after the fall may see it
                                 either way, flop by flop, so for that cycle
                                 each register of the slave holds its reset
@@ -349,8 +364,39 @@ while an access is in progress, because a core that holds a cut access
 across the reset can otherwise answer the first access after it with the
 cut access's response.
 
-Releases 1.0 to 1.3 pass hresetn through a two-flop synchronizer, so the
-slave enters and leaves reset two edges after edges A and R. A transfer
-whose address phase ends at edge R or the next edge is ignored there, and
-the master sees OKAY with the read data of before the reset (finding F20).
-Release 1.4 fixes this.
+7.2 Core reset
+--------------
+
+The core reset reaches the hclk side through a four-phase handshake. The
+core raises a reset flag at the first core_clk edge at which its domain is in
+reset. The hclk side's view of the flag rises two hclk edges later, and its
+echo reaches the core two core_clk edges after that. The core lowers the flag
+at the first edge at which it is out of reset and sees the echo high. The
+view falls two hclk edges later, and the core accepts requests again once its
+echo has fallen. The outcome at each phase is given below.
+
+=============================== =============================================
+Phase                           Outcome
+=============================== =============================================
+Before the view rises           accesses are served as in section 5. A write
+                                that the core accepts before it enters
+                                reset is performed, and the reset then
+                                restores the registers of the specification,
+                                section 5.3, and leaves the tables written.
+View high                       an address phase is answered ERROR, and an
+                                access in its data phase when the view rises
+                                ends with ERROR. The core accepts none of
+                                them.
+View fallen, echo not yet low   an access is taken and waits until the core
+                                accepts its request.
+=============================== =============================================
+
+The flag stays up until its echo has come back, so the hclk side sees a core
+reset of any length at any ratio of the two clocks. After core_rst_n rises the
+view falls at most two hclk edges after the later of the third core_clk edge
+and the echo's arrival, which is at most five hclk cycles at the rated
+clocks. A core reset that comes while the previous view is still high raises
+its flag once that view has fallen, so every echo answers the flag raised
+last. An hclk reset ends the handshake as well, since the hclk side holds no
+access after it. The core then lowers its flag once it is out of reset and
+sees the hclk side in reset.

@@ -251,15 +251,15 @@ Address         Region       Acc  Contents
 
 Class map word w holds the classes of bytes 8w to 8w+7, the class of byte
 8w+k in bits 4k+3 to 4k. Bank b's word w lies at 0x4000 + 0x800b + 8w. A tag
-table word w lies at 0x1000 + 8w. Window word w lies at 0x2000 + 16w, its
-bytes 4k to 4k+3 at offset 4k.
+table word w lies at 0x1000 + 8w. Window word w lies at 0x2000 + 16w. The
+32-bit read at its offset 4k holds byte 4k + j in bits 8j + 7 to 8j.
 
 A 64-bit word of a bank or of the tag table is written in two accesses. A
 write to the low half (offset 0) is held in a staging register. A write to the
 high half (offset 4) writes the staging register and the new high half to the
 memory together. A read of either half returns that half of the stored word.
 The staging register is shared by all 64-bit regions, is cleared by a core
-reset and is not changed by a read or by a write to any other region.
+reset, and is changed only by a low-half write and by a core reset.
 
 5.3 Registers
 -------------
@@ -276,8 +276,7 @@ Offset Name        Acc  Reset  Fields
 0x10   JOB_COUNT   RO   0      records sent, modulo 2^32
 0x14   SCAN_STEPS  RO   0      DFA steps of all lanes, both passes, modulo 2^32
 0x18   CONFIG      RO   --     bits 3:0: LANES
-0x1C   ERR_COUNT   RO   0      from ECO 1: records sent with status 2 to 7,
-                                modulo 2^32
+0x1C   ERR_COUNT   RO   0      records sent with status 2 to 7, modulo 2^32
 ====== =========== ==== ====== ============================================
 
 ERR_COUNT counts the records whose status is BAD_LENGTH, BAD_RULE, SHORT,
@@ -285,14 +284,15 @@ LONG, STACK_OVERFLOW or STEP_LIMIT (section 4.2), as the first beat carries
 it. JOB_COUNT and ERR_COUNT both step at the core_clk edge that follows the
 edge at which a record's last beat is taken, so between core resets they
 differ by the number of records with status 0 or 1, modulo 2^32. A record cut
-short by a core reset is counted by neither. Before ECO 1, offset 0x1C reads
-zero, and a write to it is answered OKAY and changes nothing, as at the
-unused offsets 0x20 to 0xFC.
+short by a core reset is counted by neither.
 
-Clearing RUN stops intake before the next header. Jobs already accepted run to
-completion and return their records, and STATUS.IDLE is then 1. IDLE is 1 when
-no job holds a half-window, intake's buffer is empty, and no record is waiting
-or being sent. The tables can be loaded only while RUN is 0 and IDLE is 1.
+Clearing RUN stops intake before the next header. No header is taken after
+the OKAY response of the write that clears RUN. Jobs already accepted run to
+completion and return their records, and STATUS.IDLE is then 1. IDLE is 1
+when no job holds a half-window, intake's buffer is empty, and no record is
+waiting or being sent. IDLE is 1 from the second core_clk edge after the edge
+that takes the last beat of the last record. The tables can be loaded only
+while RUN is 0 and IDLE is 1.
 
 6. Units and pipeline
 =====================
@@ -385,7 +385,7 @@ Waiting jobs are held in their half-windows in order of arrival. When a lane
 context is free, dispatch starts the oldest waiting DFA job that has a copy
 free in that context's parity. A job whose banks are busy does not hold up
 younger jobs. Each start of a younger job while the oldest waiting job waits
-is counted; when the count reaches AGE_LIMIT, no other job starts until the
+is counted; when the count is at or above AGE_LIMIT, no other job starts until the
 oldest one has started, so a rule that spans several banks is never starved.
 Capture jobs are started the same way, on the capture unit of a parity with a
 free copy, in order of arrival. Backtracking jobs start on the backtracking
@@ -414,10 +414,11 @@ high  7:0       copies: bit b set when a copy lies at bank base b
 high  12:8      tags: tag count, 0 to 16
 high  20:13     tag_base: tag table base
 high  28:21     prog_start: first instruction of a backtracking rule
-high  31:29     zero
+high  31:29     zero: ignored on write, read as zero
 ===== ========= ==========================================================
 
-A DFA rule needs at least one copy. A rule whose copies field is zero is never
+Every next state of a rule's image has state[8:6] at most span, and other
+values are forbidden. A DFA rule needs at least one copy. A rule whose copies field is zero is never
 started and holds its half-windows, so the loader must not enable it.
 
 7.2 Forward pass
@@ -534,7 +535,10 @@ Opcode Name      Operands                   Action
 8-15   --                                   fail
 ====== ========= ========================== ===================================
 
-The opcode is bits 31:28 of the instruction. Stack entries are 32 bits.
+The opcode is bits 31:28 of the instruction. Bits not listed as operands are
+ignored. An instruction takes at least two core_clk cycles. Pops, backreference
+compares and window fetches add cycles, and the speed is otherwise not
+specified. Stack entries are 32 bits.
 
 ======= ======= =========================================================
 Bits    Kind    Fields
@@ -550,7 +554,9 @@ A push onto a full stack of 256 entries ends the job with STACK_OVERFLOW. The
 step count of a job starts at zero and is compared with STEP_LIMIT before each
 instruction is fetched: when it equals STEP_LIMIT the job ends with
 STEP_LIMIT, so a MATCH that is the STEP_LIMIT-th instruction still matches and
-a STEP_LIMIT of zero runs no instruction. The program counter is eight bits
+a STEP_LIMIT of zero runs no instruction. Each job compares its 16-bit step
+count with the current STEP_LIMIT, so a value written below a running job's
+count takes effect when the count wraps to it. The program counter is eight bits
 and wraps from 255 to 0. For a MATCH with a tag count above zero, tags 0 to 7 of the record
 are the capture registers and tags 8 to 15 are 0x3FF.
 
@@ -577,17 +583,16 @@ no asynchronous reset, so both the assertion and the release of the core
 reset reach the domain's flops and its output gates on a clock edge, and no
 neighbour sees an output change between edges. Every other core flop is
 reset synchronously from that synchronizer's output. core_rst_n must be held
-low for at least four core_clk cycles with the clock running. In test_mode
-the synchronizer is bypassed by the pin.
+low for at least four core_clk cycles with the clock running. The hclk side
+sees every core reset at any ratio of the two clocks, so no minimum in hclk
+cycles applies. In test_mode the synchronizer is bypassed by the pin.
 
 hresetn is the AHB-Lite bus reset, which the fabric drives from an hclk flop
-and releases after an hclk edge. From release 1.4 the slave takes it as a
-synchronous reset with no synchronizer, so the hclk domain leaves reset at
-the first edge that samples hresetn high, and a transfer in the first cycle
-after release is served. hresetn must be held low for at least four hclk
-cycles, with core_clk running.
-Releases 1.0 to 1.3 passed it through a two-flop synchronizer as well, and
-ignored a transfer in the first two cycles after release (finding F20).
+and releases after an hclk edge. The slave takes it as a synchronous reset
+with no synchronizer, so the hclk domain leaves reset at the first edge that
+samples hresetn high, and a transfer in the first cycle after release is
+served. hresetn must be held low for at least four hclk cycles, with core_clk
+running. Both resets are asserted at power-up.
 
 job_ready and res_valid are their registers ANDed with the inverted core reset
 of the synchronizer, so they are low from the first edge at which the core
@@ -597,16 +602,29 @@ the two outputs are undefined until then, and the neighbours must ignore them.
 
 A core reset alone drops every job in flight, frees every half-window, cuts
 any record in progress, disables every rule and restores the registers of
-section 5.3 to their reset values. While the core domain is in reset, the hclk
-side answers every access with ERROR. The core reset is synchronized into the
-hclk domain for that purpose. After its reset the core side ignores the AHB
-request until it has seen it low, so an access is never performed twice.
+section 5.3 to their reset values. The two sides pass it by a four-phase
+handshake. The core raises a reset flag in its reset. While the hclk side's
+view of the flag is high, it answers every access with ERROR, and it ends
+with ERROR an access that it holds when the view rises. The core lowers the
+flag once it is out of reset and the view has come back to it, and accepts no
+request until the view has fallen and that has come back too. The flag stays
+up until the hclk side has seen it, so a core reset of any length is seen,
+and an access answered ERROR is performed only when the core accepted it
+before it entered reset, whose register values the reset then restores. A
+core reset that comes while the previous handshake is still ending raises its
+flag once the view has fallen. After core_rst_n rises the hclk side answers
+ERROR until two hclk edges after the flag falls, at most five hclk cycles at
+the rated clocks. The core side also accepts a request only once it has seen
+it low since the last one, so an access is never performed twice.
 
 An hclk reset alone leaves the engine scanning. The core side completes an
-access whose request was raised, and after the reset the hclk side raises no
-new request until its acknowledge synchronizer reads low. The rex_engine
-interface gives the outcome at each phase of hresetn (section 7.1). The held address, size, write
-flag and data have no reset, so a reset never changes them under the core.
+access that it has accepted, accepts no new one while it sees the hclk side
+in reset, and after the reset the hclk side raises no new request until its
+acknowledge synchronizer reads low. An hclk reset also ends a core reset
+handshake, because it ends every access. The rex_engine interface gives the
+outcome at each phase of either reset (sections 7.1 and 7.2). The held
+address, size, write flag and data have no reset, so a reset never changes
+them under the core.
 
 10.3 Clock crossings
 --------------------
@@ -615,7 +633,11 @@ AHB accesses cross by a four-phase request and acknowledge handshake. The hclk
 side holds address, size, write flag and write data, raises the request, and
 the core side performs the access, holds read data and error flag, and raises
 the acknowledge. Request and acknowledge each pass a two-flop synchronizer.
-The core reset into hclk passes a third. There are no other crossings.
+The core reset handshake of section 10.2 passes three more: the core's reset
+flag into hclk, the hclk side's view of it back to the core, and a mark of
+the hclk reset into the core. The second stage of the flag's synchronizer is
+cleared by the hclk reset, so that the flag, its view and their echo start
+from known values at power-up. There are no other crossings.
 
 10.4 Modes
 ----------
