@@ -3,11 +3,11 @@
 # proof_lane_turn.sh
 # Proof that lane 0's own-cycle turn changes no output
 # ===========================================================================
-# proof_lane_turn.sh [RTL_DIR [OUT_DIR]]: RTL_DIR defaults to ECO 1's copy.
+# proof_lane_turn.sh [RTL_DIR [OUT_DIR]]
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-rtl="$(cd "${1:-$root/build/eco1/src/rtl}" && pwd)"
+rtl="$(cd "${1:-$root/rtl}" && pwd)"
 out="${2:-$root/build/proofs/lane_turn}"
 wrappers="$root/tests/proofs/turn_wrappers.sv"
 mkdir -p "$out"

@@ -3,11 +3,11 @@
 # proof_pack_class.sh
 # Proof that intake's pack_class reload changes no output
 # ===========================================================================
-# proof_pack_class.sh [RTL_DIR [OUT_DIR]]: RTL_DIR defaults to ECO 1's copy.
+# proof_pack_class.sh [RTL_DIR [OUT_DIR]]
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-rtl="$(cd "${1:-$root/build/eco1/src/rtl}" && pwd)"
+rtl="$(cd "${1:-$root/rtl}" && pwd)"
 out="${2:-$root/build/proofs/pack_class}"
 wrappers="$root/tests/proofs/pack_class_wrappers.sv"
 kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x64.v"

@@ -3,11 +3,11 @@
 # proof_tbl_read.sh
 # Proof that rex_cfg's tbl_read stuck high changes no output
 # ===========================================================================
-# proof_tbl_read.sh [RTL_DIR [OUT_DIR]]: RTL_DIR defaults to ECO 1's copy.
+# proof_tbl_read.sh [RTL_DIR [OUT_DIR]]
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-rtl="${1:-$root/build/eco1/src/rtl}"
+rtl="${1:-$root/rtl}"
 out="${2:-$root/build/proofs/tbl_read}"
 wrappers="$root/tests/proofs/tbl_read_wrappers.sv"
 mkdir -p "$out"
@@ -60,13 +60,15 @@ grep -E "Found [0-9]+ \\\$equiv cells|Of those cells [0-9]+ are proven" "$out/eq
 # tbl_read | tbl_write reaches every user of tbl_read but the window port,
 # which takes tbl_read only with the window as the target. So the mutant is
 # equivalent if no table write is under way with the window as the target.
-# The hclk side of the slave is cut: its held access and request level become
-# free inputs in every cycle, which covers any relation of the two clocks.
+# The hclk side of the slave is cut: its held access, request level, view of
+# the core reset flag and hclk reset mark become free inputs in every cycle,
+# which covers any relation of the two clocks.
 cat > "$out/env.ys" <<YS
 read_slang --top cfg_env --single-unit --ignore-assertions ${sources[*]} $rtl/rex_clock_gate.sv $wrappers
 proc
 flatten
-cutpoint w:u_slave.held_write w:u_slave.held_addr w:u_slave.held_size w:u_slave.held_wdata w:u_slave.request
+cutpoint w:u_slave.held_write w:u_slave.held_addr w:u_slave.held_size w:u_slave.held_wdata w:u_slave.request \
+    w:u_slave.core_in_reset w:u_slave.hclk_reset_mark
 opt_clean
 select -assert-none w:hclk %co:+[CLK] t:\$dff t:\$sdff t:\$dffe t:\$sdffe t:\$adff %u %u %u %u %i
 async2sync
