@@ -271,7 +271,7 @@ core_rst_n alone    Jobs and records in flight are dropped, the rules are
                     job_ready and res_valid are low from the second core_clk
                     edge after the pin falls. Every AHB access gets ERROR
                     from the slave's sight of the reset until its handshake
-                    ends, at most five hclk cycles after the pin rises at
+                    ends, at most eight hclk cycles after the pin rises at
                     the rated clocks, and an access answered ERROR is never
                     performed after the reset.
 hresetn alone       The engine goes on scanning. An access that the core has

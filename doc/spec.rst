@@ -613,8 +613,10 @@ and an access answered ERROR is performed only when the core accepted it
 before it entered reset, whose register values the reset then restores. A
 core reset that comes while the previous handshake is still ending raises its
 flag once the view has fallen. After core_rst_n rises the hclk side answers
-ERROR until two hclk edges after the flag falls, at most five hclk cycles at
-the rated clocks. The core side also accepts a request only once it has seen
+ERROR until two hclk edges after the flag falls. At the rated clocks that is
+at most eight hclk cycles after core_rst_n rises, counting one edge lost in
+each synchronizer, and five after a reset long enough for the echo to have
+come back. The core side also accepts a request only once it has seen
 it low since the last one, so an access is never performed twice.
 
 An hclk reset alone leaves the engine scanning. The core side completes an
