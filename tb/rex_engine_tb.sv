@@ -71,6 +71,11 @@ module rex_engine_tb;
   localparam logic [31:0] RACE_STAGED   = 32'haaaa_aaaa;
   localparam logic [31:0] RACE_HIGH     = 32'h3333_3333;
 
+  // Back-to-back core resets, write address phase in hclk edges after the
+  // first rise
+  localparam int RACE_LEAD_FIRST = 4;
+  localparam int RACE_LEAD_LAST  = 7;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -2810,6 +2815,96 @@ module rex_engine_tb;
         fail($sformatf("core reset race, %s, hclk %.2f ns: no write met the core reset", race_name(kind), period));
     endtask
 
+    // Two core resets and one write of STEP_LIMIT. The first reset falls
+    // 0.3 ns after hclk edge P0, the second falls a given time after the
+    // first rises, and each is held low four core cycles and 0.3 ns. The
+    // address phase is taken at the lead-th hclk edge after the first rise.
+    // At the rated clocks leads 4 to 7 run from the last edge at which the
+    // hclk side still sees the first reset to three edges after its view has
+    // fallen, so the second reset meets a write in each phase of its request.
+    static task race_twice_point(real second, int lead, int point);
+      string       what;
+      string       times;
+      string       answer;
+      logic [31:0] wdata;
+      logic [31:0] value;
+      realtime     t_edge;
+      realtime     t_fall [2];
+      realtime     t_rise [2];
+      realtime     t_addr;
+      int          edges;
+      int          id;
+
+      wdata = 32'h0000_0200 + 32'(point);
+      what  = $sformatf("core reset race, write of STEP_LIMIT after two core resets, hclk %.2f ns, core_clk %.2f ns, second fall %.4f ns after the first rise, address phase at hclk edge %0d after it",
+                        hclk_period, core_period, second, lead);
+
+      // Reset times and the address phase edge
+      @(negedge hclk);
+      t_edge    = $realtime + 1.5 * hclk_period;
+      t_fall[0] = t_edge + 0.3;
+      t_rise[0] = t_fall[0] + core_period * 4 + 0.3;
+      t_fall[1] = t_rise[0] + second;
+      t_rise[1] = t_fall[1] + core_period * 4 + 0.3;
+      edges     = int'($ceil((t_rise[0] - t_edge) / hclk_period)) + lead - 1;
+      t_addr    = t_edge + hclk_period * edges;
+
+      // Resets and write
+      fork
+        begin
+          for (int k = 0; k < 2; k++) begin
+            #(t_fall[k] - $realtime);
+            core_reset_assert();
+            #(t_rise[k] - $realtime);
+            core_reset_release();
+          end
+        end
+        begin
+          repeat (edges) @(negedge hclk);
+          id = ahb_push(1'b1, A_STEP_LIMIT, 3'd2, wdata, CHK_NONE, 32'h0, what);
+        end
+      join
+      race_wait(id, what);
+      if (failed) return;
+      times = $sformatf("address phase at %.3f ns, core_rst_n low from %.3f to %.3f ns and from %.3f to %.3f ns",
+                        t_addr, t_fall[0], t_rise[0], t_fall[1], t_rise[1]);
+      if (op_t_addr[id] - t_addr > 0.002 || t_addr - op_t_addr[id] > 0.002) begin
+        fail($sformatf("%s: the bench took the address phase at %.3f ns, not at %.3f ns", what, op_t_addr[id], t_addr));
+        return;
+      end
+      answer = op_err[id] ? "ERROR" : "OKAY";
+      if (op_err[id]) race_errors++;
+      else race_okays++;
+
+      // Outcome once the core is out of the second reset
+      while ((!core_rst_n || core_rise_edges < 2) && !failed) @(posedge core_clk);
+      race_read(A_STEP_LIMIT, what, value);
+      if (!op_err[id] && value === STEP_LIMIT_RESET) race_kept++;
+      if (op_err[id] ? value !== STEP_LIMIT_RESET : value !== STEP_LIMIT_RESET && value !== wdata)
+        fail($sformatf("%s: STEP_LIMIT reads %h after its write of %h was answered %s (%s)", what, value, wdata, answer, times));
+    endtask
+
+    // Second fall from 1/8 to last/8 hclk cycles after the first rise
+    static task race_twice_sweep(real period, int last);
+      int points;
+      @(negedge hclk);
+      hclk_period = period;
+      hclk_cycles(4);
+      points = last * (RACE_LEAD_LAST - RACE_LEAD_FIRST + 1);
+      deadline = $realtime + real'(points) * 200.0 * period;
+      race_errors = 0;
+      race_okays  = 0;
+      race_kept   = 0;
+      for (int step = 1; step <= last && !failed; step++)
+        for (int lead = RACE_LEAD_FIRST; lead <= RACE_LEAD_LAST && !failed; lead++)
+          race_twice_point(period * real'(step) / 8.0, lead, race_errors + race_okays);
+      if (failed) return;
+      $display("RACE write of STEP_LIMIT after two core resets, hclk %.2f ns, core_rst_n low 4 core cycles each: %0d points, %0d ERROR, %0d OKAY, %0d of the OKAY writes undone by the second reset",
+               period, points, race_errors, race_okays, race_kept);
+      if (race_errors == 0)
+        fail($sformatf("core reset race, write of STEP_LIMIT after two core resets, hclk %.2f ns: no write met a core reset", period));
+    endtask
+
     static task run_core_reset_race();
       real rated;
       int  kinds [3];
@@ -2823,7 +2918,7 @@ module rex_engine_tb;
       while (image.exists(int'(race_word)) && race_word > A_BANK) race_word -= 16'h0008;
       if (image.exists(int'(race_word))) fail("core reset race: the case leaves no bank word free");
 
-      // +race_part=1 to 4 runs one part alone
+      // +race_part=1 to 5 runs one part alone
       if (!$value$plusargs("race_part=%d", part)) part = 0;
 
       // Falls from two hclk cycles before to three after the address phase
@@ -2839,6 +2934,14 @@ module rex_engine_tb;
       if (part == 0 || part == 4) begin
         race_sweep(RACE_REGISTER, 10.0, 4, -20, 80, 20);
         race_sweep(RACE_REGISTER, 6.67, 4, -20, 80, 20);
+      end
+
+      // Second reset while the first handshake ends
+      if (part == 0 || part == 5) begin
+        race_twice_sweep(rated, 64);
+        race_twice_sweep(2.55, 64);
+        race_twice_sweep(2.6, 64);
+        race_twice_sweep(10.0, 64);
       end
 
       @(negedge hclk);
