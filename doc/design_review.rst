@@ -1023,3 +1023,93 @@ found while the bench of the patched copy was written.
        section 7.1). The case is kept as a listed weakness.
      - not in the sign-off bench, because it breaks the clock rule; a
        probe run outside it showed the fault
+
+8. Review of the core reset handshake
+=====================================
+
+The core reset handshake of the AHB slave (specification, section 10.2)
+replaces the two-flop copy of the core reset level that the hclk side read
+before. The findings below came from working the cases of the RTL through,
+and from the bench's core reset race sweeps (``+test=core_reset_race``,
+parts 1 to 5, within ``+test=reset_core``) and probe copies of the RTL run
+on them. No independent review was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the level copy, a request raised as the core leaves a four-cycle
+       reset was performed and answered ERROR (STEP_LIMIT read 0x0101 after
+       its write got ERROR), and a core reset shorter than an hclk period
+       at hclk 100 MHz left the access waiting until hresetn.
+     - high
+     - The four-phase handshake (F6).
+     - parts 1 to 4 of the race; ``make race-before`` fails them on the
+       level copy
+   * - K2
+     - A core reset that comes while the echo of the last flag is still
+       high would raise its flag at once, so the core could lower it on
+       the old echo.
+     - medium
+     - The flag is raised only while the echo is low, and a reset that
+       comes earlier waits in a pending bit.
+     - part 5 of the race fails (a hang) on a copy without the re-raise of
+       the pending flag. A copy that raises the flag in every reset passed
+       all 1,024 points of part 5: with hclk no faster than core_clk its
+       early fall leaves the view low for one hclk cycle, too short for a
+       request. The pending bit is therefore not seen at the ports at the
+       tested clocks.
+   * - K3
+     - The flag, its view and their echo form a loop with no reset of its
+       own, so in four-state simulation it stays unknown at power-up.
+     - low
+     - The view's second stage is cleared by the hclk reset, and the
+       documents require both resets at power-up. In silicon the loop
+       settles within one handshake from any state.
+     - the four-state reset simulation (``make reset-x``), with the resets
+       released in either order
+   * - K4
+     - An hclk reset during a core reset handshake must end it, or the first
+       access after hresetn would wait for a round trip and meet ERROR.
+     - medium
+     - A mark of the hclk reset crosses to the core. Sampled from the third
+       core_clk edge after the core leaves reset, it ends the handshake, and
+       while it is seen the core accepts no request, so a request that the
+       hclk reset cut is not accepted late.
+     - ``+test=reset_core``'s first-cycle checks with both resets, core
+       released before, with and after hresetn
+   * - K5
+     - Gating the core's accept with the hclk reset mark changes the outcome
+       of a request raised just before edge A in a window of about one
+       core_clk cycle: it is now dropped where it could be performed.
+     - low
+     - Both outcomes were possible before, by the same race of two
+       synchronizers, and the rex_engine interface (section 7.1) gives
+       both.
+     - ``+test=reset_hclk``
+   * - K6
+     - The view's synchronizer has the hclk reset gate between its stages,
+       so the project's own check of first stages (scan:synchronizers)
+       does not count it.
+     - low
+     - Sign-off's crossing check judges it, with hresetn as a reset that
+       may gate a synchronizer.
+     - sign-off's crossings check
+   * - K7
+     - The ERROR window after core_rst_n rises is longer after a short reset
+       with a slow hclk, by the round trip of the flag.
+     - low
+     - The documents give the window as two hclk edges after the flag falls,
+       at most eight hclk cycles at the rated clocks.
+     - the race sweeps retry reads while ERROR; the latest ERROR seen was
+       4.34 hclk cycles after core_rst_n rose
+
+The handshake is not proved formally. Its evidence is the sweeps of the
+bench at hclk 2.5, 2.55, 2.6, 6.67 and 10 ns with core_clk at 1.25 ns, and no
+ratio with hclk faster than core_clk was run.

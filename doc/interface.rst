@@ -388,7 +388,9 @@ View high                       an address phase is answered ERROR, and an
                                 ends with ERROR. The core accepts none of
                                 them.
 View fallen, echo not yet low   an access is taken and waits until the core
-                                accepts its request.
+                                accepts its request, or ends with ERROR when
+                                the view of a further core reset rises
+                                first.
 =============================== =============================================
 
 The flag stays up until its echo has come back, so the hclk side sees a core
@@ -396,8 +398,10 @@ reset of any length at any ratio of the two clocks. After core_rst_n rises the
 view falls two hclk edges after the later of the third core_clk edge and the
 echo's arrival. At the rated clocks that is at most eight hclk cycles,
 counting one edge lost in each synchronizer, and five after a reset long
-enough for the echo to have come back. A core reset that comes while the previous view is still high raises
-its flag once that view has fallen, so every echo answers the flag raised
-last. An hclk reset ends the handshake as well, since the hclk side holds no
+enough for the echo to have come back.
+
+A core reset that comes while the echo of the previous flag is still high
+raises its flag once that echo has fallen, so every echo answers the flag
+raised last. An hclk reset ends the handshake as well, since the hclk side holds no
 access after it. The core then lowers its flag once it is out of reset and
 sees the hclk side in reset.

@@ -612,7 +612,7 @@ up until the hclk side has seen it, so a core reset of any length is seen,
 and an access answered ERROR is performed only when the core accepted it
 before it entered reset, whose register values the reset then restores. A
 core reset that comes while the previous handshake is still ending raises its
-flag once the view has fallen. After core_rst_n rises the hclk side answers
+flag once the echo of the view's fall has come back. After core_rst_n rises the hclk side answers
 ERROR until two hclk edges after the flag falls. At the rated clocks that is
 at most eight hclk cycles after core_rst_n rises, counting one edge lost in
 each synchronizer, and five after a reset long enough for the echo to have

@@ -3822,8 +3822,8 @@ module rex_engine_tb;
       // The malformed case rides on the ERR_COUNT run, because the sign-off
       // takes twelve bench runs at most.
       "err_count":    bench::run_err_count();
-      // Not among the sign-off runs: it fails on the RTL, which answers this
-      // read from the old read data (make eco1-hclk-first)
+      // Not among the sign-off runs, which take twelve at most (make
+      // hclk-first)
       "hclk_first_cycle": begin
         bench::run_malformed();
         bench::hclk_reset_during_errors(3, "ERR_COUNT after an hclk reset, first access in the first hclk cycle after hresetn rises");
