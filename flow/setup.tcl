@@ -6,9 +6,10 @@
 # Usage: tclsh flow/setup.tcl PLATFORM_DIR OUTPUT_DIR
 #
 # Everything written here narrows what the kit gives: cells are only added to
-# the don't-use list, and no R or C, of a layer or of the placement estimate
-# of signal and clock wires, is set below the kit's value. The calibration
-# factors below only raise them.
+# the don't-use list, and no R or C of a layer or of the placement estimate
+# of signal wires is set below the kit's value. The calibration factors below
+# only raise them. The clock wires' placement estimate is the one exception
+# (see its output below).
 
 if {[llength $argv] != 2} {
     puts stderr "usage: setup.tcl PLATFORM_DIR OUTPUT_DIR"
@@ -312,16 +313,25 @@ dict for {name resistance} $kit_via_rc {
     puts $channel [format "set_layer_rc -via %-3s -resistance %.4e" $name [expr {$route_r_scale * $resistance}]]
 }
 puts $channel ""
-# The placement estimate of each kind of net is the calibrated mean, and never
-# below the kit's own set_wire_rc value for that kind.
+# The placement estimate of signal nets is the calibrated mean, never below
+# the kit's set_wire_rc value. The clock estimate keeps the calibrated mean
+# even where the kit's resistance is higher: with the kit's value the tree
+# came out at 390.7 ps of insertion and 94.9 ps of skew against 350 ps and
+# 80 ps (run R20), because the builder and the branch balance sized and padded
+# the tree for wires twice as slow as the extraction found them.
 foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
     lassign [mean_rc $layer_rc $layers {*}[dict get $placement_rc_scale $kind]] h_res h_cap v_res v_cap
     lassign [dict get $kit_wire_rc $kind] kit_r kit_c
     puts $channel [format "# %s: calibrated R %.6e / %.6e, C %.6e / %.6e (H / V); kit R %.6e, C %.6e" \
         $kind $h_res $v_res $h_cap $v_cap $kit_r $kit_c]
+    if {$kind eq "signal"} {
+        set h_res [expr {max($h_res, $kit_r)}]
+        set h_cap [expr {max($h_cap, $kit_c)}]
+        set v_res [expr {max($v_res, $kit_r)}]
+        set v_cap [expr {max($v_cap, $kit_c)}]
+    }
     puts $channel [format "set_wire_rc -%-6s -h_resistance %.6e -h_capacitance %.6e -v_resistance %.6e -v_capacitance %.6e" \
-        $kind [expr {max($h_res, $kit_r)}] [expr {max($h_cap, $kit_c)}] \
-        [expr {max($v_res, $kit_r)}] [expr {max($v_cap, $kit_c)}]]
+        $kind $h_res $h_cap $v_res $v_cap]
 }
 close $channel
 file rename -force $rc_file.tmp $rc_file
