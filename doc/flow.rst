@@ -136,21 +136,35 @@ Layer C, global route        setRC.tcl                     Larger of setRC.tcl a
 Signal R and C, placement    setRC.tcl                     Mean of the layers M2 to M7,
                                                            R times 1.62, C times 1.07,
                                                            each at least setRC.tcl's
-Clock R and C, placement     setRC.tcl                     Mean of the layers M5 to M7,
-                                                           R times 2.04, each at least
-                                                           setRC.tcl's
+Clock R and C, placement     setRC.tcl, R 5.140e-2 and     Mean of the layers M5 to M7,
+                             C 1.445e-1 (kohm, fF per um)  R times 2.04: R 2.423e-2 and
+                                                           3.246e-2 (H, V), below the
+                                                           kit's (a miss), C 1.761e-1
+                                                           and 1.719e-1
 ============================ ============================= =============================
 
 Each value either removes cells or layers from what the kit allows or makes
-an estimate more pessimistic, with two exceptions besides the layer
+an estimate more pessimistic, with three exceptions besides the layer
 adjustments, which only weigh the layers against each other for the global
 router (the correlation record, section 3, gives their reason). The Vt list adds LVT and
 SLVT to the kit's RVT, because RVT alone does not close 800 MHz, and the
 project's own Vt check holds SLVT to its limit on the final layout. The cut
 resistance of the extraction is the kit's own, which the set-up's estimate
-values would otherwise replace in the database. The calibration factors come from the correlation record and are
-the block's measured figures. A new block starts from them and measures its
-own on its first routed database.
+values would otherwise replace in the database. The calibration factors come
+from the correlation record and are the block's measured figures. A new block
+starts from them and measures its own on its first routed database.
+
+The clock wires' placement resistance is below the kit's, which misses the
+requirement that the set-up only tightens the kit's values. Run R20 laid the
+block out with the kit's value as the floor, and core_clk then reached
+390.7 ps of insertion and 94.9 ps of skew at SS on the extraction, against
+350 ps and 80 ps. The tree builder buffered the tree for wires twice as slow
+as the extraction found them, and the branch balance, which measures on the
+same estimate, padded the east tap's register tree with five delay cells in
+series. Until the balance measures on the global-route estimate and the
+builder's clustering is set for the slower wire, the calibrated value
+stays, and a new block that takes the baseline estimates its clock latency
+and skew on placement with about half the kit's wire resistance.
 
 5. A new block
 ==============
