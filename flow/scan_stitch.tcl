@@ -63,8 +63,9 @@ foreach {from to} $sources {
     }
 }
 
-# A receiver whose output reaches exactly one flop is a synchronizer's first
-# stage, and that flop its second.
+# A receiver whose output reaches exactly one flop, of its own clock, is a
+# synchronizer's first stage, and that flop its second. A flop of the other
+# clock is held crossing data, which a pair would pull into the wrong chain.
 set second_stage {}
 set paired {}
 dict for {inst flag} $receivers {
@@ -77,7 +78,8 @@ dict for {inst flag} $receivers {
         }
     }
     set second [lindex [dict keys $reached] 0]
-    if {[dict size $reached] == 1 && ![dict exists $paired $second]} {
+    if {[dict size $reached] == 1 && ![dict exists $paired $second]
+            && [dict get $domain $second] eq [dict get $domain $inst]} {
         dict set second_stage $inst $second
         dict set paired $second $inst
     }

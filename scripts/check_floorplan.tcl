@@ -606,8 +606,8 @@ report [expr {$flop_count > 0 && $plain_flops == 0}] "scan:replaced" "$flop_coun
 report [expr {$enables_free == 0}] "scan:enable" "$enables_free scan flops whose SE is not driven from scan_en"
 
 # A crossing receiver (a synchronizer's first stage, or a flop of held
-# crossing data) captures from a flop of the other clock or from a reset pin
-# through a few gates.
+# crossing data) captures from a flop of the other clock or from the
+# asynchronous reset pin through a few gates. hresetn is an hclk input.
 proc crossing_receiver {inst} {
     global scan_flops
     set own [dict get $scan_flops $inst]
@@ -619,7 +619,7 @@ proc crossing_receiver {inst} {
         if {$net eq "NULL" || [dict exists $seen $net] || $depth > 4} continue
         dict set seen $net 1
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in {core_rst_n hresetn}} { return 1 }
+            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] eq "core_rst_n"} { return 1 }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -706,7 +706,7 @@ if {$complete} {
     report [expr {![llength $bad_ends]}] "scan:ends" \
         "[llength $bad_ends] chains end on a crossing receiver[expr {[llength $bad_ends] ? ": $bad_ends" : ""}]"
 
-    # A synchronizer's first stage captures from a reset pin or a flop of the
+    # A synchronizer's first stage captures from core_rst_n or a flop of the
     # other clock through at most four gates, buffers and inverters not
     # counted, and from no flop of its own clock, and its second stage's D
     # comes from its QN through repeaters alone. Each branch of the first stage's QN must end at that second
@@ -724,7 +724,7 @@ if {$complete} {
             if {$net eq "NULL" || [dict exists $seen $net] || $depth > 4} continue
             dict set seen $net 1
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in {core_rst_n hresetn}} { set captures 1 }
+                if {[$bterm getIoType] eq "INPUT" && [$bterm getName] eq "core_rst_n"} { set captures 1 }
             }
             foreach iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
