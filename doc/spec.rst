@@ -655,21 +655,16 @@ shift 1        1         core_clk and hclk at 100 MHz
 
 Scan flops are inserted after synthesis. Chains 0 to 6 are on core_clk and
 chain 7 on hclk, and no chain ends on a synchronizer's first stage. In the
-RTL scan_out is tied low. The chain lengths are listed below. ECO 1 splices
-its 34 new flops into two chains beside the cells they sit by, and ECO 2
-moves runs of flops between neighbouring core chains, so that they again
-differ by at most one flop.
+RTL scan_out is tied low. The chain lengths of run R21 are listed below.
 
-===== ======== ============== ============== ==============
-Chain Clock    Before ECO 1   ECO 1          From ECO 2
-===== ======== ============== ============== ==============
-0, 1  core_clk 1,711 each     1,711 each     1,715 each
-2     core_clk 1,711          1,744          1,716
-3     core_clk 1,710          1,710          1,716
-4, 5  core_clk 1,711 each     1,711 each     1,716 each
-6     core_clk 1,711          1,712          1,716
-7     hclk     97             97             97
-===== ======== ============== ============== ==============
+===== ======== ==============
+Chain Clock    Flops
+===== ======== ==============
+0 - 2 core_clk 1,717 each
+3     core_clk 1,716
+4 - 6 core_clk 1,717 each
+7     hclk     96
+===== ======== ==============
 
 11. Floorplan and clocking
 ==========================
