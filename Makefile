@@ -189,7 +189,8 @@ $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(RESULTS_DIR)/6_final.sd
 # and GDS steps run again. Its margins are what sign-off's extraction and
 # derates took from the flow's own figures on earlier runs. Sign-off holds
 # clock pins to 60 ps of slew at TT; the ECO judges the slow corner, where
-# slews ran 6 % higher on run R08, with some room.
+# slews ran 6 % higher on run R08, with some room. Data slews are judged 10 %
+# under sign-off's 320 ps, for the same reason.
 ECO_DIR    := $(WORK_DIR)/results/asap7/rex_engine/eco
 ECO_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.sdc $(RESULTS_DIR)/6_final.spef \
     $(FLOW_CONFIG) flow/eco.tcl flow/kit_cuts.tcl flow/port_buffers.tcl flow/route_global.tcl $(call ORFS_SCRIPTS,final_report.tcl)
@@ -200,6 +201,7 @@ eco: $(ECO_DIR)/6_final.gds
 
 $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
 	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=../base/6_final SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 ECO_CLOCK_SLEW_PS=55 \
+	    ECO_SLEW_LIMIT_PS=288 \
 	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

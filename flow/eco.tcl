@@ -169,7 +169,10 @@ proc stronger_master {master} {
 }
 
 # Repair_design cannot run here (see below), so each driver of a pin over its
-# slew limit at either corner takes the next stronger cell.
+# slew limit at either corner takes the next stronger cell. The ECO routes
+# every net again, which took a 99-load net from under the 320 ps limit to
+# 331.5 ps at SS in run R21, so the limit here is ECO_SLEW_LIMIT_PS.
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * 1e-12 / [sta::time_ui_sta 1]}] [current_design]
 set report [file join $::env(REPORTS_DIR) 7_eco_slew.rpt]
 report_check_types -max_slew -violators > $report
 set channel [open $report]
