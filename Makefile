@@ -207,6 +207,10 @@ $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.sdc $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.gds
 
+# The ECO keeps the chains as stitched.
+$(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/6_final.gds
+	cp $(RESULTS_DIR)/scan_chains.txt $@
+
 .PHONY: cts grt route final eco
 
 
@@ -304,7 +308,7 @@ HANDOFF_CHECK   = mkdir -p $(HANDOFF_LOG_DIR) && \
     bash scripts/handoff_check.sh 2>&1 | tee $(HANDOFF_LOG_DIR)/8_handoff_check.log
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF_SOURCE)/6_final.gds
+handoff: $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_SOURCE)/scan_chains.txt
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/rex_engine.gds
@@ -335,12 +339,12 @@ handoff-compare:
 
 # Sign-off of the final layout and the own checks on it
 .PHONY: signoff
-signoff: $(ECO_DIR)/6_final.gds
+signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/scan_chains.txt
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh $(ECO_DIR)
 
 # Each own layout check once on a faulty copy of the final layout
 .PHONY: own-checks-bad
-own-checks-bad: $(ECO_DIR)/6_final.gds
+own-checks-bad: $(ECO_DIR)/6_final.gds $(ECO_DIR)/scan_chains.txt
 	NUM_CORES=$(NUM_CORES) bash scripts/own_checks_bad.sh $(ECO_DIR)
 
 # The correlation record's split of the wire-delay error (doc/correlation.rst),

@@ -520,8 +520,10 @@ proc is_scan {inst} {
 }
 
 # The port or clock-gate-free source behind a net, through repeaters and clock gates
+# Placement buffers scan_en in chains up to 74 repeaters deep (run R21), so
+# the walk gives up only after 128.
 proc source_port {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
