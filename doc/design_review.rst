@@ -194,8 +194,8 @@ by ECO 3 in release 1.4.
        reset through a two-flop synchronizer of its own, modelled on the
        slave's, so its first transfer came two edges after hresetn rose,
        just when the slave left reset.
-     - ``+test=reset_hclk`` and ``+test=reset_core`` of ECO 3's bench;
-       ``make eco3-f20`` fails both on ECO 1's RTL (section 7)
+     - ``+test=reset_hclk`` and ``+test=reset_core``; ``make f20-before``
+       fails both with the synchronizer of releases 1.0 to 1.3 (section 7)
 
 3. Status of the coverage
 =========================
@@ -203,18 +203,15 @@ by ECO 3 in release 1.4.
 The bench runs below are those of the release run R16 at commit 67562c0
 with LANES 3, in the sign-off of rex_engine (twelve runs of the testbench on
 the RTL, 16 of 16 items passed), with release 1.3's new checks (section 4).
-The sign-offs of rex_engine_eco1 and rex_engine_eco2 in the same run ran the
-patched copy's twelve runs, where ``+test=err_count`` takes the place of
-``+test=malformed`` and runs the malformed case first, with the same
-figures. Each passed.
-
-In release run R19 the sign-off of rex_engine_eco3 ran ECO 3's copy of the
-twelve runs, whose ``+test=reset_hclk`` and ``+test=reset_core`` hold the
-first-cycle checks of findings F20 and H2 to H4 (16 of 16 items passed), and
-the same runs on ECO 3's synthesis and final netlist from three random
-starts and from all ones (gatesim, 24 of 24). ``make eco3-f20`` ran the two
-runs on ECO 1's RTL, where both failed with the F20 symptom, in run R18 and
-in CI.
+Release 1.5's sources hold ECO 1's and ECO 3's bench, in which
+``+test=err_count`` takes the place of ``+test=malformed`` and runs the
+malformed case first, and ``+test=reset_hclk`` and ``+test=reset_core`` hold
+the first-cycle checks of findings F20 and H2 to H4. ``+test=reset_core``
+also runs the core reset race of section 8 (1,841 points). In runs R21 and
+R22 the sign-off ran the twelve runs on the RTL (16 of 16 items passed) and
+on the synthesis and final netlist (gatesim, 24 of 24), and ``make
+f20-before`` and ``make race-before`` failed the runs that hold those checks
+on the earlier RTL, in CI.
 
 ======================= ===================== =================================
 Finding                 Run                   Result
@@ -603,32 +600,27 @@ patched bench deposits both counters into the RTL registers, JOB_COUNT at
 its distance from ERR_COUNT, and then counts. Sign-off's design check allows
 no reference into the design, and gate-level simulation runs the same twelve
 runs on a flat netlist without those registers. The deposit is therefore
-built only with REX_COUNT_PRESET, by ``make eco1-count-wrap``, and every
+built only with REX_COUNT_PRESET, by ``make count-wrap``, and every
 other build prints that the wrap was not simulated. The results of the
 project's own runs are given below.
 
 ======================= ================================ ==========================
 Run                     Outcome                          Result
 ======================= ================================ ==========================
-make eco1-count-wrap    ERR_COUNT from 0xFFFFFFFD reads  pass; a counter that
+make count-wrap         ERR_COUNT from 0xFFFFFFFD reads  pass; a counter that
                         3 after six error records,       saturates instead is
                         JOB_COUNT 43 above it            caught
 +test=err_count, hclk   OKAY with the count of the       pass, counts exact after
 resets                  records taken around the read    the traffic
-make eco1-hclk-first    OKAY with 3, the CONFIG value    fail
-                        read before the reset, with 24
-                        error records counted
+make hclk-first         OKAY with the count of the       pass (23, with 22 error
+                        records taken before the address records before the
+                        phase                            address phase)
 make proof-tbl-read     both inductions proved           pass
 ======================= ================================ ==========================
 
-The last row of the hclk resets fails on ECO 1's copy, as it should. A read
-whose address phase falls in the first hclk cycle after hresetn rises meets
-the slave while its reset synchronizer still holds the hclk domain in
-reset, so the address phase is ignored and the transfer ends OKAY with the
-old read data (finding F20). Releases 1.0 to 1.3 carry the fault, and ECO 3
-fixes it in release 1.4. ECO 3's bench puts the first-cycle checks into
-``+test=reset_hclk`` and ``+test=reset_core`` of the twelve, which pass on
-ECO 3's copy and fail on ECO 1's RTL (``make eco3-f20``). Mutant 107 of the
+The read of ``make hclk-first`` falls in the first hclk cycle after hresetn
+rises. It failed on ECO 1's copy (finding F20) and passes on the sources of
+release 1.5, which take hresetn as a synchronous reset. Mutant 107 of the
 default draw is still reached only by a preset, which the sign-off builds
 leave out.
 
