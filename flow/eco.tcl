@@ -80,7 +80,7 @@ utl::info FLW 997 "[llength $port_buffers] output ports buffered: [join $port_bu
 # sinks pass the limit at the slow corner is split: the half of its sinks
 # farther from its driver gets a copy of the driver, placed among them and fed
 # from the driver's own input, so those sinks keep their depth in the tree.
-proc split_leaf {driver_pin limit_ps} {
+proc split_net {driver_pin prefix sig_type} {
     global block
     set driver [sta::sta_to_db_inst [$driver_pin instance]]
     set net [sta::sta_to_db_net [get_nets -of_objects $driver_pin]]
@@ -106,10 +106,10 @@ proc split_leaf {driver_pin limit_ps} {
         incr sum_x [lindex $sink 1]
         incr sum_y [lindex $sink 2]
     }
-    set name "clock_split_[$driver getName]"
+    set name "${prefix}_[$driver getName]"
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
+    $copy_net setSigType $sig_type
     foreach iterm [$copy getITerms] {
         if {[$iterm isInputSignal]} { $iterm connect $input }
         if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
@@ -133,7 +133,7 @@ foreach pin [all_registers -clock_pins] {
     dict set split_drivers [get_full_name $driver] $driver
 }
 dict for {name driver} $split_drivers {
-    set moved [split_leaf $driver $clock_slew_limit]
+    set moved [split_net $driver clock_split CLOCK]
     utl::info FLW 989 "Clock leaf of $name split, $moved sinks on a copy of its driver."
 }
 
@@ -169,9 +169,12 @@ proc stronger_master {master} {
 }
 
 # Repair_design cannot run here (see below), so each driver of a pin over its
-# slew limit at either corner takes the next stronger cell. The ECO routes
-# every net again, which took a 99-load net from under the 320 ps limit to
-# 331.5 ps at SS in run R21, so the limit here is ECO_SLEW_LIMIT_PS.
+# slew limit at either corner takes the next stronger cell, or, if it is a
+# buffer or an inverter, gives the far half of its loads to a copy of itself
+# as a clock leaf does. The ECO routes every net again, which took a 99-load
+# net from under the 320 ps limit to 331.5 ps at SS in run R21, so the limit
+# here is ECO_SLEW_LIMIT_PS. With its BUFx10 driver upsized to BUFx12 alone,
+# that net still read 344.1 ps at FF after the ECO.
 set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * 1e-12 / [sta::time_ui_sta 1]}] [current_design]
 set report [file join $::env(REPORTS_DIR) 7_eco_slew.rpt]
 report_check_types -max_slew -violators > $report
@@ -185,6 +188,12 @@ foreach {line pin_name} $slew_pins {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [sta::sta_to_db_inst [$driver instance]]
         if {[dict exists $upsized [$inst getName]]} continue
+        if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            dict set upsized [$inst getName] "split"
+            set moved [split_net $driver slew_split SIGNAL]
+            utl::info FLW 1000 "Slew: net of [$inst getName] split, $moved loads on a copy of its driver."
+            continue
+        }
         set master [stronger_master [$inst getMaster]]
         if {$master eq ""} {
             utl::warn FLW 998 "No stronger cell for [$inst getName] ([[$inst getMaster] getName])."
@@ -195,7 +204,7 @@ foreach {line pin_name} $slew_pins {
     }
 }
 dict for {name change} $upsized {
-    utl::info FLW 999 "Slew: $name from $change."
+    if {$change ne "split"} { utl::info FLW 999 "Slew: $name from $change." }
 }
 
 # ------------------------------------------------------------------------------
