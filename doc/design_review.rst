@@ -624,10 +624,12 @@ release 1.5, which take hresetn as a synchronous reset. Mutant 107 of the
 default draw is still reached only by a preset, which the sign-off builds
 leave out.
 
-The draws on ECO 3's copy, each with its own output folder, are given below.
-They caught as many mutants as the same draws on release 1.3's sources, and
-no new survivor appeared. The survivors are those listed above, with mutant
-97 of seed 3 numbered 96 in this draw.
+The draws on release 1.5's sources, each with its own output folder, are
+given below. They caught as many mutants as the same draws on release 1.3's
+sources and on ECO 3's copy, and no new survivor appeared: the default draw
+left mutants 1, 5, 93 and 107, seed 1 left 101 and 102, seed 2 left 19 and
+seed 3 left 11, 27 and 96. Mutant 97 of seed 3 in release 1.3's draw is
+numbered 96 in this draw and in ECO 3's.
 
 ============= ============= =================
 Draw          All           Control
