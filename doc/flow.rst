@@ -91,6 +91,15 @@ eco       eco.tcl, port_buffers.tcl,   SPEF per corner, clock leaf       eco/6_f
 handoff   handoff.tcl                  Views for chip integration        build/handoff
 ========= ============================ ================================= ====================
 
+The timing ECO judges data slews at 288 ps, 10 % under sign-off's limit,
+because it routes every net again after its repair. A driver over that limit
+takes the next stronger cell, and a buffer or inverter instead gives the far
+half of its loads to a copy of itself fed from its own input. The step works
+down the list of pins over the limit as it was before any split, so a pin
+that a split moved to the copy splits the copy's net in turn. On run R22
+net11632's 99 loads so ended on five parallel buffers with 50, 25, 12, 6
+and 6 loads, where one split would have been enough.
+
 The checks that the flow gives a stage are `make check` (floorplan, pins,
 scan and routing layers on the placed database), `make grid-ir` (static drop
 of the floorplan's grid), `make signoff-early` and `make signoff`. After

@@ -67,6 +67,14 @@ R19   e584c32   sign-off of  +77.3      0         +21.7 SS  0          0     10,
                 four                              +4.4 FF                    0 cells
                 layouts                                                      added, 5
                                                                              nets rerouted
+R20   65cef04   final        +67.5      0         +0.6 FF   0          0     kit clock R;
+                (stopped)                                                    390.7 ps
+                                                                             insertion
+R21   33ec01f   sign-off     +75.1      0         +6.2 FF   0          0     slew fail,
+                                                                             27 passed
+R22   3d0085d   sign-off     +80.9      0         +6.0      0          0     PASS, 28
+      to                                                                     checks
+      1b5446d
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 
 R17 repeated release 1.3's ``make signoff`` from a fresh clone of dc0136a on

@@ -1,24 +1,24 @@
 name,figure,value
-rex_engine,bench_cycles,94376
+rex_engine,bench_cycles,94394
 rex_engine,bench_intake_bytes_per_kcycle,3974
 rex_engine,bench_lanes,3
 rex_engine,bench_long_tagged_bytes_per_kcycle,1970
 rex_engine,bench_one_bank_bytes_per_kcycle,989
 rex_engine,bench_scan_bytes_per_kcycle,2936
-rex_engine,cell_area_um2,10692.2
-rex_engine,core_area_um2,36637.5
-rex_engine,die_area_um2,37476.5
-rex_engine,excepted_endpoints,370
+rex_engine,cell_area_um2,10666.9
+rex_engine,core_area_um2,36538.1
+rex_engine,die_area_um2,37375.8
+rex_engine,excepted_endpoints,376
 rex_engine,exceptions,8
-rex_engine,hold_slack_ns,0.007167
+rex_engine,hold_slack_ns,0.006
 rex_engine,max_delays_ns,1.25
 rex_engine,period_ns,1.25
-rex_engine,power_mw,62.8902
+rex_engine,power_mw,63.0334
 rex_engine,scan_bytes_per_kcycle_per_lane,978.667
-rex_engine,setup_slack_ns,0.076569
-rex_engine,synth_cells,69210
-rex_engine,timed_endpoints,50735
-rex_engine,wire_length_um,599413
+rex_engine,setup_slack_ns,0.080892
+rex_engine,synth_cells,68889
+rex_engine,timed_endpoints,50898
+rex_engine,wire_length_um,588590
 rex_engine_eco1,bench_cycles,94394
 rex_engine_eco1,bench_intake_bytes_per_kcycle,3974
 rex_engine_eco1,bench_lanes,3
