@@ -127,14 +127,20 @@ S     start term of the table below, plus one when edge H + S is odd, where
       H is the header edge
 ===== ========================================================================
 
-A MATCH record comes one step (two edges) later than N when end mod 16 is 2,
-F div 16 is above (end - 1) div 16 and R is 3 or more. The lane then keeps no
-class word at the turn, so the reverse pass fetches the word of byte end - 1
-and then the word before it, one fetch at a time, and the second arrives a
-step after byte end - 3 needs it. A MATCH record can also come one step later
-when the turn comes before intake has written the window's last class word,
-because intake is served first on the class memory. N is exact for every
-other job of this section.
+The scan term of a MATCH record is one step longer, S + 2(F + R + m + 1),
+when end mod 16 is 2, F div 16 is above (end - 1) div 16 and R is 3 or more.
+The lane then keeps no class word at the turn, so the reverse pass fetches
+the word of byte end - 1 and then the word before it, one fetch at a time,
+and the second arrives a step after byte end - 3 needs it.
+
+The scan term of a MATCH record whose S + 2F is at most ceil(L/4) + 7 can
+also be one step longer, and two steps longer when the case above applies
+too. Intake's class word writes are served before the lanes' fetches on the
+class memory and a lane has one fetch at a time, so a fetch held back by a
+write can hold back the reverse pass's fetch by a step. Whether it does
+depends on the cycles of intake's writes, so this case is a bound, found by
+simulation and not proved. N, with the scan term of the first case where it
+applies, is exact for every other job of this section.
 
 The first term is the scan. A DFA step takes two cycles, so every byte of
 either pass adds two edges, and the turn from the forward to the reverse pass
