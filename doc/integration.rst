@@ -12,19 +12,13 @@ rex_engine integration datasheet
 
 rex_engine is delivered as one hardened block with one level, placed and
 signed off flat in ASAP7, for sixteen placements on the coprocessor. The
-chip sees it through the views that ``make handoff`` writes from ECO 3's
-routed database into ``build/handoff``. The layout of run R19 (release 1.4,
-with the ERR_COUNT register of ECO 1, the rewiring of metal-only ECO 2 and
-the bus reset of metal-only ECO 3) passes sign-off (SIGNOFF PASS), and every
-figure below names the run whose layout it was measured on. It keeps the
-pins, outline and grid of run R08, ECO 1 adds its cells without moving any,
-and ECOs 2 and 3 change wires and vias alone, so the figures of those
-sections hold for all of them. No ECO changes a port: the LEF of release
-1.4 has the same 249 pins and size as release 1.3's (``make
-handoff-compare``, R18), and those of releases 1.3, 1.2 and 1.1 are equal.
-ECO 3 changes how hresetn is timed, and section 5 gives the chip's rules for
-it. The hand-off reports named in each section give the same
-figures for a later run.
+chip sees it through the views that ``make handoff`` writes from the timing
+ECO's routed database into ``build/handoff``. Release 1.5 is laid out from
+the sources by runs R21 (the stages up to the routed database) and R22 (the
+timing ECO and sign-off, SIGNOFF PASS). Run R23 rebuilt it from an empty
+build folder and repeated R22's layout, and the figures below are R23's
+unless a section names another run. Section 5 gives the chip's rules for
+the two resets.
 
 The views are listed below.
 
@@ -50,27 +44,28 @@ netlists against the kit's views, reads each corner's Liberty and SPEF with
 the netlist, and requires an arc or a check against a clock for every port
 that has a timed path in the netlist. It also reads the GDS with KLayout and
 checks its top cell against the LEF outline, and checks the scan order file
-against the layout's chains. On run R08 all seven checks then written
-passed, on the layouts of runs R12 and R14 as well, and on run R16's and on
-ECO 3's layout of run R18 all eight.
+against the layout's chains. All eight checks passed on the layouts of runs
+R22 and R23.
 
 2. Outline and pins
 ===================
 
-The outline of run R08 is given below. The die origin is at (0, 0).
+The outline of run R23 is given below. The die origin is at (0, 0). It is
+0.594 um narrower than that of releases 1.1 to 1.4 (221.022 um), so the
+east edge and its pins lie 0.594 um further west.
 
 =================== ================================================
 Item                Value
 =================== ================================================
-Die                 221.022 x 169.560 um
-Core                218.862 x 167.400 um, 1.08 um inside the die
+Die                 220.428 x 169.560 um
+Core                218.268 x 167.400 um, 1.08 um inside the die
 Signal layers       M1 to M7
 Block supply mesh   M8 and M9 straps
 Obstructions        whole outline on M1 to M8
 Open to the chip    M9 between the supply pins, and every layer above
 =================== ================================================
 
-The signal pins of run R08 are placed as below. Every pin is 24 nm wide on a
+The signal pins of run R23 are placed as below. Every pin is 24 nm wide on a
 192 nm pitch along its edge, and coordinates are pin centres.
 
 ============================== ====== ===== ===== ==========================
@@ -106,7 +101,7 @@ core_clk  1,250 ps    10,000 ps    35 ps, 8 ps    engine
 hclk      2,500 ps    10,000 ps    75 ps, 8 ps    AHB-Lite slave
 ========= =========== ============ ============== =============
 
-The clock arrival at every sink of run R16 is given below, SRAM clock pins
+The clock arrival at every sink of run R23 is given below, SRAM clock pins
 included, from an ideal edge at the block's pin, on the extracted
 parasitics with the SDC's derates. Earliest is the least early arrival,
 latest the greatest late arrival, mean the average over the sinks of the
@@ -115,18 +110,18 @@ midpoint of early and late, and skew the spread of the late arrivals.
 ========= ====== ====== ========= ======== ======== ========
 Clock     Corner Sinks  Earliest  Latest   Mean     Skew
 ========= ====== ====== ========= ======== ======== ========
-core_clk  SS     12,023 228.0 ps  320.7 ps 275.3 ps 56.3 ps
-core_clk  TT     12,023 182.8 ps  260.3 ps 219.0 ps 46.7 ps
-core_clk  FF     12,023 158.8 ps  231.4 ps 190.3 ps 46.3 ps
-hclk      SS     97     38.3 ps   50.8 ps  44.3 ps  5.3 ps
-hclk      TT     97     30.1 ps   41.0 ps  35.4 ps  5.5 ps
-hclk      FF     97     25.9 ps   36.2 ps  30.9 ps  5.9 ps
+core_clk  SS     12,031 236.1 ps  328.7 ps 277.7 ps 58.3 ps
+core_clk  TT     12,031 188.4 ps  258.5 ps 220.7 ps 38.5 ps
+core_clk  FF     12,031 162.8 ps  229.2 ps 191.4 ps 42.1 ps
+hclk      SS     96     37.8 ps   48.7 ps  43.3 ps  3.8 ps
+hclk      TT     96     29.6 ps   39.0 ps  34.4 ps  4.0 ps
+hclk      FF     96     25.5 ps   34.1 ps  30.0 ps  4.2 ps
 ========= ====== ====== ========= ======== ======== ========
 
 The core_clk tree is held to 350 ps of insertion at SS with at most 80 ps of
 skew. The project's clock tree check counts the SDC's BUFx2 driver on the
-clock pin, which adds about 15 ps, so run R16 stands at 336.1 ps there, with
-56.3 ps of skew. ``make handoff`` writes the
+clock pin, which adds about 15 ps, so run R23 stands at 344.0 ps there, with
+58.3 ps of skew. ``make handoff`` writes the
 figures above to ``8_handoff_clocks_<ss|ff|tt>.rpt`` in the ECO's report
 folder. The Liberty views carry the tree as
 minimum and maximum clock tree paths of each clock pin.
@@ -135,11 +130,11 @@ The sixteen engines have the same tree, so the coprocessor's spine reaches
 their core_clk pins with equal latency and needs no per-engine offset. The
 port budgets of section 4 count from the mean arrival at the block's
 registers, so the chip must clock the prefilter and the flow manager later
-than the block's pin by that mean, which is 288.6 ps at SS and 196.5 ps at FF
-on run R16 with the SDC's pin driver (sign-off's count). Note that the mean moves by 91 ps
-between the corners, and a neighbour whose tree tracks it by less takes the
-difference out of its budget. hclk needs the same for the fabric, with a
-mean of 68.6 ps at SS and 41.5 ps at FF. Both clocks run at 100 MHz in scan
+than the block's pin by that mean, which is 291.0 ps at SS and 197.7 ps at FF
+on run R23 with the SDC's pin driver (sign-off's count). Note that the mean
+moves by 93 ps between the corners, and a neighbour whose tree tracks it by
+less takes the difference out of its budget. hclk needs the same for the
+fabric, with a mean of 64.2 ps at SS and 39.3 ps at FF. Both clocks run at 100 MHz in scan
 shift.
 
 4. Port budgets
@@ -170,8 +165,7 @@ scan_out                 period
 scan_in[7],    hclk      40 % of the  the scan controller, chain 7
 scan_out[7]              period
 hresetn        hclk      1,250 ps     the fabric's reset controller drives
-                                      it from an hclk flop (from release
-                                      1.4)
+                                      it from an hclk flop
 ============== ========= ============ ====================================
 
 Every output is driven from a register or a tie cell through a port buffer,
@@ -180,8 +174,7 @@ job_valid reach their registers through a few gates of the stream control,
 inside the budgets above. The SDC drives every input with a BUFx2_ASAP7_75t_R
 and loads every output with 5 fF.
 
-The setup and hold requirements in the Liberty views of ECO 3's layout (run
-R18, whose layout R19 repeats) are given
+The setup and hold requirements in the Liberty views of run R23 are given
 below for the worst pin of each group, at the clock pin. A positive setup
 value is the time before the clock edge at the block's pin by which the data
 must be stable, and a positive hold value the time after it for which the
@@ -190,13 +183,13 @@ data must stay.
 ==================== ========= ========= ========= ========= =========
 Inputs               Clock     Setup SS  Hold SS   Setup FF  Hold FF
 ==================== ========= ========= ========= ========= =========
-job\_                core_clk  169.1 ps  198.2 ps  57.3 ps   148.7 ps
-res_ready            core_clk  176.7 ps  127.3 ps  62.9 ps   123.3 ps
-ahb\_                hclk      355.4 ps  -26.4 ps  161.8 ps  1.8 ps
-scan_in[0] to [6]    core_clk  -71.9 ps  188.9 ps  -95.6 ps  137.9 ps
-scan_in[7]           hclk      71.6 ps   -42.7 ps  26.5 ps   -6.9 ps
-core_rst_n           core_clk  -218.3 ps           -158.9 ps
-hresetn              hclk      346.7 ps  -43.1 ps  158.4 ps  -9.7 ps
+job\_                core_clk  200.6 ps  194.0 ps  106.4 ps  145.3 ps
+res_ready            core_clk  170.5 ps  142.0 ps  39.4 ps   132.3 ps
+ahb\_                hclk      353.7 ps  -28.7 ps  172.9 ps  -0.3 ps
+scan_in[0] to [6]    core_clk  -73.1 ps  172.9 ps  -84.9 ps  139.8 ps
+scan_in[7]           hclk      73.5 ps   -45.1 ps  27.8 ps   -8.4 ps
+core_rst_n           core_clk  -206.6 ps           -152.7 ps
+hresetn              hclk      303.1 ps  -15.6 ps  149.9 ps  0.7 ps
 ==================== ========= ========= ========= ========= =========
 
 The clock-to-output delays of the same views are given below with a 5 fF
@@ -205,28 +198,16 @@ load, for the shortest and the longest pin of each group.
 ==================== ========= ==================== ====================
 Outputs              Clock     SS                   FF
 ==================== ========= ==================== ====================
-job_ready            core_clk  557.2 to 558.1 ps    340.6 to 343.6 ps
-res_valid            core_clk  687.2 to 701.1 ps    414.6 to 422.2 ps
-res\_                core_clk  406.8 to 701.1 ps    266.7 to 422.2 ps
-ahb\_                hclk      155.9 to 191.4 ps    87.2 to 103.9 ps
-scan_out[0] to [6]   core_clk  418.5 to 524.9 ps    255.8 to 319.9 ps
-scan_out[7]          hclk      175.5 to 176.5 ps    94.9 to 95.5 ps
+job_ready            core_clk  605.7 to 624.1 ps    363.5 to 364.1 ps
+res_valid            core_clk  666.4 to 682.5 ps    401.6 to 404.5 ps
+res\_                core_clk  394.2 to 682.5 ps    257.0 to 404.5 ps
+ahb\_                hclk      156.2 to 182.8 ps    88.1 to 98.9 ps
+scan_out[0] to [6]   core_clk  389.9 to 527.2 ps    242.1 to 341.7 ps
+scan_out[7]          hclk      180.6 to 182.3 ps    98.6 to 99.2 ps
 ==================== ========= ==================== ====================
 
 ``make handoff`` writes these figures of each corner to
 ``8_handoff_ports_<ss|ff|tt>.rpt`` in the ECO's report folder.
-
-ECO 1's patch formed its counter's reset from the reset synchronizer's
-output, and that extra load on the synchronizer's flop made job_ready,
-res_valid and the core_rst_n check 19 to 24 ps later at SS in release 1.2
-(job_ready 579.3 ps). ECO 2 takes the counter's reset from the released reset
-tree instead, so the flop drives its release 1.1 load again. In release 1.4
-job_ready's clock-to-output at SS is 558.1 ps, 1.5 ps above release 1.1's
-556.6 ps (``make reset-term``).
-
-Up to release 1.3 hresetn had a setup check alone, from its one-cycle bound
-(17.3 ps at SS, 1.2 ps at FF). From release 1.4 it is timed against hclk
-like the ahb\_ inputs, with setup and hold arcs in every view.
 
 Eight ports have no arc. scan_en and test_mode are static in each mode,
 ahb_htrans[0] is not used by the slave, and res_data[62:58] are tied low,
@@ -296,10 +277,8 @@ CTRL.RUN, as the rex_engine specification gives in section 5.
 =======
 
 Scan flops replace every functional flop after synthesis, and eight chains
-are stitched by location. ECO 1 splices its 34 new flops into chains 2 and
-6, and ECO 2 moves six runs of 4 to 20 flops between neighbouring core
-chains to balance them again. The chains of run R16 are listed below, from
-``scan_chains.txt`` beside ECO 2's database. Chain n runs from scan_in[n] to
+are stitched by location. The chains of run R23 are listed below, from
+``scan_chains.txt`` beside the timing ECO's database. Chain n runs from scan_in[n] to
 scan_out[n]. ``make handoff`` writes the tester's order file,
 ``rex_engine_scan_order.txt``, with each flop's chain, position from
 scan_in and polarity.
@@ -307,14 +286,14 @@ scan_in and polarity.
 ====== ========= ====== ==================
 Chain  Clock     Flops  Shifted value
 ====== ========= ====== ==================
-0      core_clk  1,715  inverted
-1      core_clk  1,715  inverted
-2      core_clk  1,716  as shifted in
+0      core_clk  1,717  inverted
+1      core_clk  1,717  inverted
+2      core_clk  1,717  inverted
 3      core_clk  1,716  as shifted in
-4      core_clk  1,716  as shifted in
-5      core_clk  1,716  as shifted in
-6      core_clk  1,716  as shifted in
-7      hclk      97     inverted
+4      core_clk  1,717  inverted
+5      core_clk  1,717  inverted
+6      core_clk  1,717  inverted
+7      hclk      96     as shifted in
 ====== ========= ====== ==================
 
 The SDFH scan flop has only an inverted output, so each stage inverts the
@@ -337,13 +316,13 @@ hresetn        1
 core_clk, hclk 100 MHz
 ============== ===========================================
 
-A full load of the longest chain takes 1,716 cycles, 17.2 us at 100 MHz.
+A full load of the longest chain takes 1,717 cycles, 17.2 us at 100 MHz.
 
 7. Supplies and power
 =====================
 
 The block is supplied through its M9 straps, which are the LEF's supply
-pins. The straps of run R08 are given below. They run the full height of the
+pins. The straps of run R23 are given below. They run the full height of the
 core, from y = 1.071 um to 168.489 um.
 
 ====== ====== ====== ======= ========= ===========================
@@ -360,20 +339,21 @@ The block takes 2 % of the supply on each rail as its share of the static
 IR drop, counted from its M9 pins, with each 256x64 or 256x32 macro at
 1.5 mW and the 256x128 at 2.5 mW. The drop of the chip's grid up to the pins
 adds to it, so the chip may take its own static budget less the block's 2 %
-share. The figure of run R16 leaves part of the share unused, but the chip
+share. The figure of run R23 leaves part of the share unused, but the chip
 must not count on that margin, because the figure is measured anew on every
 run.
 
-The measured figures of run R16 are given below, at TT (0.70 V, 25 C) with
-the testbench workload's activity.
+The measured figures of run R23 (sign-off's power and IR drop checks) are
+given below, at TT (0.70 V, 25 C) with the testbench workload's activity.
+They are those of run R22's sign-off record too.
 
 =============================== ===============================
-Figure                          Run R16
+Figure                          Run R23
 =============================== ===============================
-Power                           62.95 mW
+Power                           63.03 mW
 Power in the SRAMs              50.23 mW
 Current per rail                about 90 mA
-Static IR drop, worse rail      0.96 % (6.7 mV)
+Static IR drop, worse rail      0.94 % (6.6 mV), VDD
 =============================== ===============================
 
 8. Timing views

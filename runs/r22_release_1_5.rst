@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. r22_release_1_5.rst
-.. Release run of release 1.5
+.. Release runs of release 1.5
 .. ==========================================================================
 
-==========================
-R21 and R22 Release 1.5
-==========================
+===============================
+R21 to R23 Release 1.5
+===============================
 
 1. Runs
 =======
@@ -56,11 +56,27 @@ runs/r22/signoff_excerpt.txt and the own checks in
 runs/r22/own_checks_summary.txt: 11 of 12 pass, wire_correlation fails at
 46.2 % of 2,886 nets.
 
-4. Not run
+4. Rebuild from an empty build (R23)
+====================================
+
+R23 ran on a replaced machine, in a fresh clone of 71d76df with an empty
+build folder and an empty HOME, at eight threads: ``make eco`` (2 h 42
+min), then ``make signoff`` (1 h 2 min) and ``make handoff`` (23 min). The
+stages gave R21's figures of section 2, the timing ECO gave R22's, and it
+put net11632's 99 loads on five parallel copies of its driver (50, 25, 12, 6
+and 6 loads), as R22's did. Sign-off ended as R22's, SIGNOFF PASS
+rex_engine with 28 checks, and rewrote runs/signoff.csv with no change to
+any figure; the own checks gave 11 of 12 with R22's figures and
+wire_correlation at 46.2 % of 2,886 nets. The routed layout has 588,589 um
+of wire and 848,298 vias by the router's count. ``make handoff`` read back
+8 of 8 views. Its reports gave the integration notes' outline, pin, clock,
+port, chain and power figures: the die is 220.428 x 169.560 um, the clock
+arrival at SS is 236.1 to 328.7 ps over 12,031 core_clk sinks, and
+job_ready's clock-to-output at SS is 605.7 to 624.1 ps. ``make images``
+drew runs/layout.png from R23's layout.
+
+5. Not run
 ==========
 
-``make own-checks-bad`` on R22's layout, the refresh of the integration
-notes' port, clock and power tables (they still give release 1.4's
-figures), and ``make handoff-compare`` against release 1.4's LEF, which is
-not on this machine. The release run is not one clean ``make signoff`` from
-an empty build, since R22 reran the ECO on a copy of R21's build.
+``make own-checks-bad`` on release 1.5's layout, and ``make
+handoff-compare`` against release 1.4's LEF, which is not on this machine.

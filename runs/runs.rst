@@ -75,6 +75,9 @@ R21   33ec01f   sign-off     +75.1      0         +6.2 FF   0          0     sle
 R22   3d0085d   sign-off     +80.9      0         +6.0      0          0     PASS, 28
       to                                                                     checks
       1b5446d
+R23   71d76df   sign-off     +80.9      0         +6.0      0          0     PASS, 28
+                (empty                                                       checks;
+                build)                                                       repeats R22
 ===== ========= ============ ========== ========= ========= ========== ===== =============
 
 R17 repeated release 1.3's ``make signoff`` from a fresh clone of dc0136a on
@@ -85,6 +88,15 @@ passed and wire_correlation failed at 48.4 %; reset_term +1.9 ps and
 +1.4 ps. The sign-off rewrote runs/signoff.csv with no change to any
 figure. R16's DEFs were not at hand, so the DEFs were not compared line for
 line.
+
+R23 rebuilt release 1.5 on a replaced machine from a fresh clone of
+71d76df, with an empty build folder and an empty HOME, at eight threads:
+``make eco`` in 2 h 42 min, ``make signoff`` in 1 h 2 min and ``make
+handoff``. Every stage figure of R21's record and every ECO figure of R22's
+came out the same, sign-off ended SIGNOFF PASS with 28 checks and rewrote
+runs/signoff.csv with no change to any figure, and the own checks gave R22's
+figures. R22's DEFs were not at hand, so the DEFs were not compared line
+for line.
 
 R19 built releases 1.1 to 1.4 in a fresh clone, with an empty build folder
 and an empty HOME, at eight threads. Two of its four sign-offs were killed

@@ -12,7 +12,7 @@ through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout](runs/layout.png)
 
-The picture (`make images`) shows the final layout of run R21: SRAM macros
+The picture (`make images`) shows the final layout of run R23: SRAM macros
 in dark grey, the cells of each unit in its own colour (configuration in
 purple, class map in cyan, intake in blue, AHB slave in pink, dispatch in
 orange, lanes in green, capture in red, backtracking in brown, result in
@@ -23,40 +23,42 @@ AHB slave at the south edge.
 
 The product is the final layout of the timing ECO
 (`build/flow/results/asap7/rex_engine/eco`), release 1.5, laid out from the
-sources by run R21. Each figure names the run that made it. R21's record is
-`runs/r21_release_1_5.rst`, R20's (`runs/r20_kit_clock_floor.rst`) gives the
-trial with the kit's clock-wire resistance, and `runs/runs.rst` lists every
-run.
+sources by runs R21 (the stages up to the routed database) and R22 (the
+timing ECO and sign-off). Run R23 rebuilt it with `make eco` and `make signoff` from an
+empty build folder and repeated R22's figures. Each figure names the run
+that made it. The record of R21 to R23 is `runs/r22_release_1_5.rst`, R20's
+(`runs/r20_kit_clock_floor.rst`) gives the trial with the kit's clock-wire
+resistance, and `runs/runs.rst` lists every run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +80.9 ps at the worst corner (sign-off record); flow: +77.8 / +322.3 ps at SS / FF | R21 sign-off |
-| core_clk hold slack, func, SS / TT / FF | at least 0 | +6.0 ps at the worst corner (sign-off record); flow: +13.0 / +6.0 ps at SS / FF | R21 sign-off |
-| hresetn, func, SS / TT / FF, AHB budget 1,250 ps | at least 0 | setup +801.9 / +919.3 / +980.7 ps; hold +36.6 / +24.2 / +13.4 ps, 29 endpoints | R21, reset_timing |
-| Setup slack, shift, SS / FF | at least 0 at 10 ns | met (sign-off slack check, 36 of 36 items) | R21 sign-off |
-| Port budgets (job 500 ps, res 625 ps, AHB and hresetn 1,250 ps) | in the SDC | in the SDC and met | R21 sign-off |
-| FF hold at every stage | positive | +12.2 ps after the tree, +10.1 at global route, +0.5 extracted, +6.2 after the timing ECO | R21 flow reports |
-| Scan chains, core, flops | at most 2 apart | 1,716 to 1,717; hclk chain 96 | R21, floorplan_check |
-| core_clk insertion / skew, every sink with the SRAM clock pins, SS | 350 ps / 80 ps | 344.0 ps / 58.3 ps | R21, clock_tree_check |
-| core_clk mean latency / skew, sign-off's count | none set | not extracted into this README (sign-off clocks check, 16 of 16 items) | R21 sign-off |
-| Clock pin slew at TT | at most 60 ps | within the limit (sign-off electrical check, 13 of 13 items) | R21 sign-off |
-| SLVT share of instances | at most 32 % | 16.33 % | R21, vt_share |
-| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | die 37,375.8 um2, core 36,538.1 um2 by sign-off | R21, floorplan check and sign-off |
-| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 588,590 um of wire | R21 sign-off |
-| Static IR drop per rail | at most 2 % | within 2 % (sign-off ir check, 2 of 2 items), an estimate on typical-only SRAM views | R21 sign-off; R08 for grid-ir |
-| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 46.2 % of 2,886 nets (open, `signoff/pending`) | R21, wire_correlation |
-| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | -1.3 ps worst drop against 40 ps | R21, cts_route_slack |
+| core_clk setup slack, func, SS / TT / FF | at least 0 at 1.25 ns | +80.9 ps at the worst corner (sign-off record); flow after the timing ECO: +77.8 / +322.3 ps at SS / FF | R22 sign-off and flow reports |
+| core_clk hold slack, func, SS / TT / FF | at least 0 | +6.0 ps at the worst corner (sign-off record); flow after the timing ECO: +13.0 / +6.0 ps at SS / FF | R22 sign-off and flow reports |
+| hresetn, func, SS / TT / FF, AHB budget 1,250 ps | at least 0 | setup +801.9 / +919.3 / +980.7 ps; hold +36.6 / +24.2 / +13.4 ps, 29 endpoints | R22, reset_timing |
+| Setup slack, shift, SS / FF | at least 0 at 10 ns | met (sign-off slack check, 36 of 36 items) | R22 sign-off |
+| Port budgets (job 500 ps, res 625 ps, AHB and hresetn 1,250 ps) | in the SDC | in the SDC and met | R22 sign-off |
+| FF hold at every stage | positive | +12.2 ps after the tree, +10.1 at global route, +0.5 extracted (R21); +6.0 after the timing ECO (R22) | R21 and R22 flow reports |
+| Scan chains, core, flops | at most 2 apart | 1,716 to 1,717; hclk chain 96 | R22, floorplan_check |
+| core_clk insertion / skew, every sink with the SRAM clock pins, SS | 350 ps / 80 ps | 344.0 ps / 58.3 ps | R22, clock_tree_check |
+| core_clk mean latency / skew, sign-off's count | none set | not extracted into this README (sign-off clocks check, 16 of 16 items) | R22 sign-off |
+| Clock pin slew at TT | at most 60 ps | within the limit (sign-off electrical check, 13 of 13 items) | R22 sign-off |
+| SLVT share of instances | at most 32 % | 16.33 % | R22, vt_share |
+| Outline | 1.3:1, 52 % utilization, die at most 37,477 um2 | die 37,375.8 um2, core 36,538.1 um2 by sign-off | R22, floorplan check and sign-off |
+| Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7; 588,590 um of wire | R22 sign-off |
+| Static IR drop per rail | at most 2 % | within 2 % (sign-off ir check, 2 of 2 items), an estimate on typical-only SRAM views | R22 sign-off; R08 for grid-ir |
+| Estimated against extracted wire delay, nets over 50 um | within 10 % on 95 % | 46.2 % of 2,886 nets (open, `signoff/pending`) | R22, wire_correlation |
+| CTS-to-route slack drop, 500 worst endpoints | within the 40 ps CTS margin | -1.3 ps worst drop against 40 ps | R22, cts_route_slack |
 | Clock-wire placement estimate of the flow set-up | at or above the kit's set_wire_rc | resistance 2.423e-2 and 3.246e-2 kohm/um (H, V) against the kit's 5.140e-2: a miss (below) | flow/setup.tcl; R20 |
-| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,889 at synthesis by sign-off's count | R21 sign-off |
-| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R21 sign-off bench |
-| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R21 sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; draws with --seed 1 to 3 caught 30, 29 and 28 of 30 and 18, 20 and 19 of 20 | R21 sign-off |
-| RTL coverage, lines and branches | 90 % | 100 %, 100 % | R21 sign-off |
-| AHB write racing a four-cycle core reset | ERROR leaves no trace, every access ends | 1,841 points of the core reset race pass on the RTL and on both netlists (bench 16 of 16, gatesim 24 of 24); release 1.4's slave fails (`make race-before`); a copy of the bench that counts each miss found 28 of 615 register, CTRL.RUN and bank points wrong and 14 of 202 short-reset points hung | R21 sign-off bench; the bench's race sweeps |
-| First access after hresetn rises (F20) | served | served in `+test=reset_hclk` and `+test=reset_core`; both fail with the synchronizer of releases 1.0 to 1.3 (`make f20-before`) | R21 sign-off bench |
-| DRC | no class beyond a stock block's | no judged marker on sign-off's sampled windows, markers only in the rules that stock blocks break too | R21 sign-off |
-| LVS, routing, antennas, grid | clean | clean | R21 sign-off |
-| Power, workload at TT | none set | 63.03 mW (estimate, typical-only SRAM views) | R21 sign-off |
+| Cell count | planned 50,000, corrected to 69,223 by the lane-count rule | 68,889 at synthesis by sign-off's count | R22 sign-off |
+| Scan rate, DFA steps per lane per 1,000 cycles | at least 950 | 979 (3 lanes, 2,936 in all) | R22 sign-off bench |
+| Intake rate, bytes per 1,000 cycles | at least 3,800 | 3,974 | R22 sign-off bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; draws with --seed 1 to 3 caught 30, 29 and 28 of 30 and 18, 20 and 19 of 20 | R22 sign-off; the seed draws on the same sources (design review, section 4) |
+| RTL coverage, lines and branches | 90 % | 100 %, 100 % | R22 sign-off |
+| AHB write racing a four-cycle core reset | ERROR leaves no trace, every access ends | 1,841 points of the core reset race pass on the RTL and on both netlists (bench 16 of 16, gatesim 24 of 24); release 1.4's slave fails (`make race-before`); a copy of the bench that counts each miss found 28 of 615 register, CTRL.RUN and bank points wrong and 14 of 202 short-reset points hung | R22 sign-off bench; the bench's race sweeps |
+| First access after hresetn rises (F20) | served | served in `+test=reset_hclk` and `+test=reset_core`; both fail with the synchronizer of releases 1.0 to 1.3 (`make f20-before`) | R22 sign-off bench |
+| DRC | no class beyond a stock block's | no judged marker on sign-off's sampled windows, markers only in the rules that stock blocks break too | R22 sign-off |
+| LVS, routing, antennas, grid | clean | clean | R22 sign-off |
+| Power, workload at TT | none set | 63.03 mW (estimate, typical-only SRAM views) | R22 sign-off |
 
 Release history:
 
@@ -67,7 +69,7 @@ Release history:
 | 1.2 | 3c08b15 | R14 | PASS, 28 checks for rex_engine and 29 for rex_engine_eco1 | +77.3 / +4.5 ps | 48.5 % of 2,924 | 858,330 |
 | 1.3 | 67562c0 | R16 | PASS, 28 checks for rex_engine, 29 for rex_engine_eco1 and 29 for rex_engine_eco2 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,324 |
 | 1.4 | e584c32 | R19 | PASS, 28 checks for rex_engine and 29 each for rex_engine_eco1, rex_engine_eco2 and rex_engine_eco3 | +77.3 / +4.4 ps | 48.4 % of 2,925 | 858,328 |
-| 1.5 | see runs/r22_release_1_5.rst | R21 | PASS, 28 checks | +80.9 / +6.0 ps | 46.2 % of 2,886 nets | not recorded |
+| 1.5 | 71d76df (layout of 3d0085d) | R21 and R22, rebuilt clean by R23 | PASS, 28 checks | +80.9 / +6.0 ps | 46.2 % of 2,886 nets | 848,298 (R23) |
 
 ## Status and release 1.5
 
@@ -112,10 +114,14 @@ at eight threads; its first timing ECO failed sign-off's slew check on one
 on a copy of R21's build, where the content stamps found every earlier stage
 unchanged, and `make signoff` there ended SIGNOFF PASS with 28 checks. Own
 checks on R22's layout: 11 of 12 pass, and wire_correlation fails at
-46.2 %. `make own-checks-bad` was not run on R22's layout, and the
-integration notes still give the port, clock and power figures of release
-1.4's layout (runs R16 and R18); both are open. `make handoff` on R22's
-layout read back 8 of 8 views.
+46.2 %. `make handoff` on R22's layout read back 8 of 8 views. Run R23
+rebuilt the release on a replaced machine from a fresh clone of 71d76df
+with an empty build folder and an empty HOME, at eight threads (`make eco`,
+`make signoff`, `make handoff`), and repeated every recorded figure of R21
+and R22: SIGNOFF PASS with 28 checks, own checks 11 of 12, hand-off 8 of 8.
+The integration notes give R23's port, clock, chain and power figures.
+`make own-checks-bad` was not run on release 1.5's layout, which stays
+open.
 
 Listed weaknesses that remain, each in `doc/design_review.rst`:
 
@@ -215,7 +221,7 @@ project's sign-off, together with OpenROAD and OpenROAD-flow-scripts
 Python 3 and the ASAP7 platform. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. No row of `signoff/pending` is a `tool:` row: every open item is
 the design's or the flow's. `scripts/drc_windows.py` (run with
-`$PYTHON_EXE`) counts the windows that sign-off's DRC runs judged,  The
+`$PYTHON_EXE`) counts the windows that sign-off's DRC runs judged. The
 kit's SDFH views switch the SI timing arcs off under case analysis with
 scan_en at 1 in the flow's own OpenSTA sessions, so ECO 2's hop check (at e584c32)
 read each new scan hop with scan_en at 0, where the same unconditional arc
